@@ -1,0 +1,543 @@
+..
+   ===========================================================================
+   interface.rst
+   Ports, packets, answers and registers of the classifier
+   ===========================================================================
+
+####################################
+Maringa-ACL interface specification
+####################################
+
+Maringa-ACL classifies IPv4 5-tuple keys against up to 256 rules at one key
+per clock of a 1.0 GHz core clock. Each rule matches a source prefix, a
+destination prefix, a source port range, a destination port range and a
+protocol range, and carries a 64-bit action. Rules are inserted and deleted
+in the background and become visible together at a commit. This document
+gives everything that can be seen at the ports of ``acl_top``, and the
+ports of the hardened slice ``acl_slice``. Sizes come from the package
+``acl_pkg``.
+
+1. Parameters
+=============
+
+The sizes below are fixed at synthesis. ``RULES_PER_SLICE`` may lie between
+32 and 64. Every other size follows from it.
+
+============================  ==========  ==============================================
+Name                          Value       Meaning
+============================  ==========  ==============================================
+``RULES_PER_SLICE``           64          rules held by one slice
+``SLICES``                    4           slices
+``SLOTS``                     256         rule slots, ``SLICES * RULES_PER_SLICE``
+``KEY_BYTES``                 13          bytes in a key, one table each
+``SLICE_CHAINS``              8           scan chains in each slice
+``TOP_CHAINS``                6           scan chains in the top's own logic
+``SCAN_CHAINS``               38          scan ports, ``SLICES * SLICE_CHAINS + TOP_CHAINS``
+============================  ==========  ==============================================
+
+A slot with global index ``s`` lies in slice ``s / RULES_PER_SLICE`` at
+local bit ``s % RULES_PER_SLICE``. Only slots below ``SLOTS`` exist. A lower
+slot index has the higher priority.
+
+2. Ports of acl_top
+===================
+
+The ports of the block are listed below. Every input and output is
+synchronous to the clock named in the table. ``in_ready`` and ``out_valid``
+come from registers, gated only by the reset (section 9), and never depend
+combinationally on ``in_valid`` or ``out_ready``.
+
+==================  =====  ======  ==========  ================================================
+Port                Dir    Width   Clock       Function
+==================  =====  ======  ==========  ================================================
+``clk``             in     1                   core clock, 1.0 GHz
+``rst_n``           in     1       async       core reset, active low
+``in_valid``        in     1       clk         a beat is offered
+``in_ready``        out    1       clk         the block takes the beat offered
+``in_data``         in     128     clk         beat (section 3)
+``out_valid``       out    1       clk         a result is offered
+``out_ready``       in     1       clk         the receiver takes the result offered
+``out_kind``        out    3       clk         kind of result (section 4)
+``out_status``      out    2       clk         status of an answer (section 4)
+``out_tag``         out    16      clk         tag of the beat that caused the result
+``out_hit``         out    1       clk         a lookup matched a rule
+``out_index``       out    8       clk         slot of the matching rule, or the slot named
+``out_action``      out    64      clk         action of the matching rule, or answer data
+``tck``             in     1                   test clock, 50 MHz, asynchronous
+``tms``             in     1       tck         TAP mode select
+``tdi``             in     1       tck         TAP data in
+``tdo``             out    1       tck         TAP data out, changes on the falling edge
+``trst_n``          in     1       async       TAP reset, active low
+``scan_clk``        in     1                   scan clock, 400 MHz
+``test_mode``       in     1       static      selects the shift clocks (section 11)
+``scan_en``         in     1       scan_clk    shift enable
+``scan_in``         in     38      shift_clk   scan chain inputs
+``scan_out``        out    38      shift_clk   scan chain outputs
+==================  =====  ======  ==========  ================================================
+
+A transfer happens on a rising edge of ``clk`` at which valid and ready are
+both high. ``in_data`` must hold while ``in_valid`` is high and ``in_ready``
+low. A result is held on the ``out_*`` ports until it is transferred.
+
+3. Ingress beats
+================
+
+3.1 Packets
+-----------
+
+Every packet starts with a beat whose top four bits give the opcode. A
+lookup, delete, commit and read-back take one beat, and an insert takes
+three consecutive beats. The second and third beats of an insert carry no
+opcode. Beat 0 of every packet has this layout.
+
+=============  ============================================
+Bits           Field
+=============  ============================================
+[127:124]      opcode
+[123:120]      reserved, ignored
+[119:104]      tag, returned with the answer
+[103:0]        arguments, by opcode
+=============  ============================================
+
+The opcodes are listed below. Any other opcode is a one-beat packet that is
+answered with kind ``UNKNOWN`` and status ``FORMAT``.
+
+======  ==========  ======  ============================================
+Code    Name        Beats   Arguments in beat 0
+======  ==========  ======  ============================================
+0       LOOKUP      1       [103:0] key
+1       INSERT      3       [103:96] first slot, port and protocol ranges
+2       DELETE      1       [103:96] slot
+3       COMMIT      1       none
+4       READ        1       [103:96] slot, [89:88] word
+======  ==========  ======  ============================================
+
+3.2 Key
+-------
+
+The key holds the 5-tuple in these bits. Key byte ``t`` is
+``key[8t+7:8t]`` and is looked up in table ``t`` of every slice.
+
+=============  ===================  ===============
+Bits           Field                Key bytes
+=============  ===================  ===============
+[103:72]       source address       12 (MSB) to 9
+[71:40]        destination address  8 (MSB) to 5
+[39:24]        source port          4 (MSB) and 3
+[23:8]         destination port     2 (MSB) and 1
+[7:0]          protocol             0
+=============  ===================  ===============
+
+3.3 Insert
+----------
+
+An insert is three beats in consecutive transfers. Lookups and other
+packets cannot come between them. The fields are these.
+
+======  ===========  ==================================
+Beat    Bits         Field
+======  ===========  ==================================
+0       [103:96]     first slot
+0       [95:88]      protocol high
+0       [87:80]      protocol low
+0       [79:64]      destination port high
+0       [63:48]      destination port low
+0       [47:32]      source port high
+0       [31:16]      source port low
+1       [127:96]     source prefix
+1       [95:64]      destination prefix
+1       [61:56]      source prefix length, 0 to 32
+1       [53:48]      destination prefix length, 0 to 32
+2       [63:0]       action
+======  ===========  ==================================
+
+Bits not named are ignored. Prefix bits beyond the prefix length are
+ignored. An insert whose prefix length exceeds 32, or whose low port or
+protocol exceeds its high one, is refused with status ``FORMAT``.
+
+3.4 Translation into pieces
+---------------------------
+
+The block holds a rule as one or more pieces. A piece has a byte range
+``[lo_t, hi_t]`` for each key byte ``t``, and a key matches a piece when
+``lo_t <= byte_t <= hi_t`` for all 13 bytes.
+
+A prefix of length ``L`` gives each of its four bytes one range. For the
+byte holding address bits ``[31-8j:24-8j]`` (``j = 0`` is the most
+significant), with ``n = min(8, max(0, L - 8j))`` fixed bits, the range is
+``lo = b & m`` and ``hi = lo | ~m`` over 8 bits, where ``b`` is the
+prefix's byte and ``m = 0xFF << (8 - n)``. The protocol range is used as
+given.
+
+A port range ``[lo, hi]``, with high and low bytes ``lh, ll`` and ``hh,
+hl``, gives one to three port pieces, in this order:
+
+1. If ``lh == hh``, one piece: high byte ``[lh, lh]``, low byte ``[ll, hl]``.
+   Otherwise:
+2. If ``ll != 0``, a piece with high byte ``[lh, lh]`` and low byte
+   ``[ll, 255]``.
+3. A middle piece with high byte ``[a, b]`` and low byte ``[0, 255]``, where
+   ``a`` is ``lh + 1`` if piece 2 exists and ``lh`` otherwise, and ``b`` is
+   ``hh - 1`` if piece 4 exists and ``hh`` otherwise. It is left out when
+   ``a > b``.
+4. If ``hl != 255``, a piece with high byte ``[hh, hh]`` and low byte
+   ``[0, hl]``.
+
+For example ``[1000, 3000]`` gives ``(3, [232,255])``, ``([4,10],
+[0,255])`` and ``(11, [0,184])``, and ``[0, 65535]`` gives one piece.
+
+The rule's pieces are every pair of a source port piece and a destination
+port piece, so a rule has ``ns * nd`` pieces, at most 9. Piece ``i * nd +
+j`` pairs source piece ``i`` with destination piece ``j`` and goes into
+slot ``first + i * nd + j``. All pieces carry the rule's action. The pieces
+of one rule never overlap, so their order among themselves changes no
+result.
+
+4. Results
+==========
+
+Every result is one transfer on the ``out_*`` ports. Its kind is one of
+these.
+
+======  ==========  =============================================
+Code    Kind        Cause
+======  ==========  =============================================
+0       LOOKUP      a lookup
+1       INSERT      answer to an insert
+2       DELETE      answer to a delete
+3       COMMIT      answer to a commit
+4       READ        answer to a read-back
+7       UNKNOWN     answer to a beat with an unknown opcode
+======  ==========  =============================================
+
+The status of an answer is one of these. A lookup's status is always 0.
+
+======  ==========  ==================================================
+Code    Status      Meaning
+======  ==========  ==================================================
+0       OK          done as asked
+1       SLOT        refused: a slot is missing, taken or not a rule's first
+2       FORMAT      refused: a field is out of range, or the opcode is unknown
+======  ==========  ==================================================
+
+The fields of each kind of result are these. Fields not named are 0.
+
+==========  ===============================================================================
+Kind        Fields
+==========  ===============================================================================
+LOOKUP      ``out_hit`` is 1 if any live rule matches. ``out_index`` is the lowest matching
+            slot and ``out_action`` its action. On a miss both are 0.
+INSERT      ``out_index`` is the first slot. ``out_action[3:0]`` is the number of pieces
+            when the status is OK.
+DELETE      ``out_index`` is the slot. ``out_action[3:0]`` is the number of pieces removed
+            when the status is OK.
+COMMIT      ``out_action[0]`` is 1 when the commit changed the live rules.
+READ        ``out_index`` is the slot. ``out_action`` is the descriptor word asked for
+            (section 6.5) when the status is OK.
+UNKNOWN     ``out_status`` is FORMAT.
+==========  ===============================================================================
+
+Every result carries the tag of the beat 0 that caused it in ``out_tag``.
+
+5. Lookups
+==========
+
+A key matches a slot when it matches the slot's piece and the slot's
+rule is live. The live rules are those that the last commit made live
+(section 6). A lookup returns the lowest matching slot and that slot's
+action. Lookups leave in the order they were accepted.
+
+With ``out_ready`` held high and no reset or BIST, the result of a lookup
+accepted at a clock edge is transferred at most 12 edges later. Lookups are
+accepted at every edge while no configuration work is pending. While work is
+pending, one edge in four is an update slot, at which ``in_ready`` is low,
+so at least three lookups in four are accepted.
+
+6. Configuration
+================
+
+6.1 Slot states
+---------------
+
+Each slot is in one of four states, reported by read-back. After a reset
+every slot is free.
+
+==========  =====================  ===============================================
+Code        State                  Meaning
+==========  =====================  ===============================================
+0           FREE                   holds no rule
+1           PENDING_ADD            inserted, not yet live
+2           LIVE                   live since a commit
+3           PENDING_DELETE         deleted, live until the next commit
+==========  =====================  ===============================================
+
+The state changes are these. No other change happens.
+
+=====================  ========================  ====================
+From                   Event                     To
+=====================  ========================  ====================
+FREE                   accepted insert           PENDING_ADD
+PENDING_ADD            accepted delete           FREE
+PENDING_ADD            commit                    LIVE
+LIVE                   accepted delete           PENDING_DELETE
+PENDING_DELETE         commit                    FREE
+=====================  ========================  ====================
+
+6.2 Queue and order
+-------------------
+
+Configuration packets enter a queue that holds at least three of them, and
+are carried out one at a time in the order they were accepted. Each is
+answered once, and answers leave in that same order. Lookups never wait for
+the queue: they are accepted while it holds packets, and their results
+leave between the answers. ``in_ready`` falls for every beat while the queue
+is nearly full.
+
+An answer leaves in an update slot when the packet is carried out. An
+insert or delete is answered when it has been checked and its slots' states
+have changed, which can be long before the tables have been rewritten. That
+work is finished before any later commit acts.
+
+6.3 Insert
+----------
+
+The insert is checked in this order. A prefix length over 32, a low port
+above its high port or a low protocol above its high one gives ``FORMAT``.
+A slot from ``first`` to ``first + pieces - 1`` that does not exist, or is
+not FREE, gives ``SLOT``. A refused insert changes nothing.
+
+An accepted insert writes each piece's descriptor and action, makes its
+slots PENDING_ADD and sets each piece's bit in the shadow tables of its
+slice. The pieces may lie in two slices.
+
+6.4 Delete
+----------
+
+A delete names a rule's first slot and removes all its pieces. It is
+refused with ``SLOT`` when the slot does not exist, is FREE or
+PENDING_DELETE, or holds a piece other than its rule's first. An accepted
+delete clears the pieces' bits in the shadow tables. A LIVE rule's slots
+become PENDING_DELETE and stay live until the next commit. A PENDING_ADD
+rule's slots become FREE at once.
+
+6.5 Read-back
+-------------
+
+A read-back returns one 64-bit word of a slot's descriptor, chosen by the
+word field. It is refused with ``SLOT`` when the slot does not exist. Each
+slot of a rule holds its own descriptor, which gives the rule's fields as
+inserted. A slot's descriptor is all zeros after a reset, and is kept when
+its rule is deleted. The state field is read at the moment the read-back is
+carried out.
+
+======  ===========  ========================================
+Word    Bits         Field
+======  ===========  ========================================
+0       [63:0]       action
+1       [63:32]      source prefix, as inserted
+1       [31:0]       destination prefix, as inserted
+2       [63:48]      source port low
+2       [47:32]      source port high
+2       [31:16]      destination port low
+2       [15:0]       destination port high
+3       [63:56]      protocol low
+3       [55:48]      protocol high
+3       [45:40]      source prefix length
+3       [37:32]      destination prefix length
+3       [27:24]      number of pieces of the rule
+3       [19:16]      piece number of this slot, 0 for the first
+3       [15:8]       first slot of the rule
+3       [1:0]        slot state (section 6.1)
+======  ===========  ========================================
+
+6.6 Commit
+----------
+
+A commit makes the pending changes live. A commit with no accepted insert
+or delete since the last commit that changed the rules changes nothing and
+is answered at once with ``out_action[0] = 0``. Any other commit waits until
+every slice has finished the work of earlier packets, then switches every
+slice to its new tables between two lookups and answers with
+``out_action[0] = 1``. Lookups whose results leave before the commit's
+answer used the old rules, and those whose results leave after it use the
+new ones. At the same moment PENDING_ADD slots become LIVE and
+PENDING_DELETE slots become FREE. Each slice then copies the new tables into
+its shadow tables, and the next packet waits for that copy.
+
+6.7 Requests that meet
+----------------------
+
+The outcome wherever two requests can meet on one address or resource is
+this.
+
+==========================================  ======================================================================
+Case                                        Outcome
+==========================================  ======================================================================
+Two commands on one table entry             Commands to a slice run one at a time in queue order, so the later
+                                            one reads what the earlier one wrote. Overlapping rules both match.
+Commit against queued commands              The commit waits for all earlier packets' table work. Packets after
+                                            it wait for its copy to the shadow tables.
+Read-back of a pending slot                 Gives the descriptor and the state PENDING_ADD or PENDING_DELETE, as
+                                            of the moment the read-back is carried out in queue order.
+Action table against an update slot         The action table is written only in update slots, which carry no key.
+                                            A slot's action is written only while the slot is FREE, so it never
+                                            changes the action of a live rule.
+Descriptor store against a read-back        Only the queue uses the store, one packet at a time, in order.
+Insert of slots freed by a pending delete   Refused with SLOT until the commit frees them.
+BIST against traffic                        Section 10.3.
+Each reset alone                            Section 9.
+==========================================  ======================================================================
+
+7. Flow control
+===============
+
+``in_ready`` is low while any of these holds: reset or the clearing after
+it (section 9), a BIST start request or BIST (section 10), a nearly full
+configuration queue, a nearly full result buffer, or an update slot. The
+result buffer holds every result of the keys and answers in flight, so a
+result is never dropped while ``out_ready`` is low.
+
+8. Update slots
+===============
+
+While any configuration packet is queued or being carried out, or any
+slice is busy, one clock edge in four is an update slot. No beat is accepted
+at an update slot. The slot travels down the lookup pipeline in place of a
+key. The slices use it to read or write their tables, the top uses it to
+write the action table and to send an answer, and a commit's switch rides
+in it.
+
+9. Resets
+=========
+
+Each reset acts on its own domain only, as below.
+
+=========================  ========================================================================================
+Reset                      Effect
+=========================  ========================================================================================
+``rst_n`` low              ``in_ready`` and ``out_valid`` fall at once, asynchronously. Everything in the ``clk``
+                           domain is reset: results not yet transferred, queued packets and their answers are
+                           lost, every slot becomes FREE, and each slice clears both halves of every table entry.
+                           The TAP and BIST status fail bits are kept, but the status done bit reads 0.
+``rst_n`` high             The reset is held inside the block for 16 more ``clk`` cycles after ``rst_n`` rises,
+                           whatever the length of the pulse. Each slice then clears its tables, which takes 256
+                           cycles, and the block clears the descriptor store. ``in_ready`` rises when all of this
+                           is done, within 400 cycles of ``rst_n`` rising. The first beat offered then is taken.
+``trst_n`` low             The TAP goes to Test-Logic-Reset with IDCODE in its instruction register. Nothing in the
+                           ``clk`` domain changes, and BIST is not started.
+``test_mode`` low          The shift-clock divider is cleared on each ``scan_clk`` edge (section 11).
+=========================  ========================================================================================
+
+A TAP write that starts BIST while ``rst_n`` is low, or during the 16
+cycles after, is ignored.
+
+10. TAP and BIST
+================
+
+10.1 TAP
+--------
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register, which
+captures ``0001``. ``tdo`` changes on the falling edge of ``tck`` and is 0
+outside Shift-IR and Shift-DR. The instructions are these. Every other code
+selects BYPASS.
+
+======  ===============  =======  =============================================
+Code    Instruction      Length   Register
+======  ===============  =======  =============================================
+0001    IDCODE           32       ``0x1AC15001``, captured in Capture-DR
+1000    BIST_CTRL        1        Update-DR with 1 starts BIST; captures 0
+1001    BIST_STATUS      53       status (section 10.2), captured in Capture-DR
+1111    BYPASS           1        captures 0
+======  ===============  =======  =============================================
+
+10.2 BIST status
+----------------
+
+The status register is shifted out least significant bit first.
+
+=========  ====================================================================
+Bits       Field
+=========  ====================================================================
+[0]        done: BIST has finished since the last ``rst_n``
+[52:1]     fail: bit ``1 + 13k + t`` is 1 when table ``t`` of slice ``k`` failed
+=========  ====================================================================
+
+The fail bits are copied when done rises and are kept until the next time
+it rises, or until ``trst_n``.
+
+10.3 Running BIST
+-----------------
+
+A BIST_CTRL write with 1 asks for BIST. The block then lowers ``in_ready``
+and carries out no further configuration packet. It waits until every
+accepted lookup has left the slices and every slice has finished its current
+work, including the clearing after reset, then starts the memory test in all
+52 tables together. Every lookup accepted before ``in_ready`` fell gets its
+correct result. Configuration packets that have not been answered get no
+answer. The test writes and reads every word of every table with a march
+and compacts the words read in a signature register beside each table. It
+finishes within 4,000 cycles. The tables then hold no rules, and
+``in_ready`` stays low until ``rst_n`` is asserted.
+
+11. Test mode
+=============
+
+``test_mode`` selects the clocks. With it low the core runs on ``clk``. With
+it high the top and slice 0 run on ``shift_clk0`` and slice ``k`` on
+``shift_clk<k>``, four 100 MHz clocks derived from ``scan_clk``, whose rising
+edges follow each other by one ``scan_clk`` period. While ``test_mode`` is
+low the divider is cleared at each ``scan_clk`` edge, and ``shift_clk0``
+rises first, on the first ``scan_clk`` edge after ``test_mode`` rises. With
+``test_mode`` high ``rst_n`` reaches the registers without the synchronizer,
+and ``scan_en`` shifts the chains. The SRAMs are disabled while ``scan_en``
+is high.
+
+Scan port ``k * SLICE_CHAINS + c`` is chain ``c`` of slice ``k``, and port
+``SLICES * SLICE_CHAINS + j`` is the top's chain ``j``. The chains are
+stitched in the netlist, so in the RTL ``scan_out`` is 0.
+
+12. Ports of acl_slice
+======================
+
+The slice is placed four times. Every port is registered inside the slice
+next to the port, and every port is synchronous to the slice's ``clk``.
+Its ports are these.
+
+==================  =====  ========  ===========================================================
+Port                Dir    Width     Function
+==================  =====  ========  ===========================================================
+``clk``             in     1         slice clock, from the top's clock mux
+``rst_n``           in     1         synchronous reset, active low
+``key_valid``       in     1         a lookup key is present
+``key_data``        in     104       the key
+``key_slot``        in     1         update slot in place of a key
+``key_commit``      in     1         the commit switch, which rides in an update slot
+``upd_valid``       in     1         a command, one cycle
+``upd_op``          in     2         0 sets, 1 clears the bit
+``upd_bit``         in     6         local bit, ``LOCAL_BITS`` wide
+``upd_lo``          in     104       byte range lows, byte ``t`` in ``[8t+7:8t]``
+``upd_hi``          in     104       byte range highs
+``upd_busy``        out    1         clearing after reset, a command or a copy is running
+``upd_done``        out    1         one-cycle pulse when the clearing, a command or a copy ends
+``res_valid``       out    1         a lookup result is present
+``res_hit``         out    1         the key matched a live rule
+``res_index``       out    6         lowest matching local bit, ``LOCAL_BITS`` wide
+``bist_start``      in     1         start the memory test, one cycle
+``bist_done``       out    1         the test has finished, until reset
+``bist_fail``       out    13        per table, valid with done
+``scan_en``         in     1         shift enable
+``test_mode``       in     1         test mode
+``scan_in``         in     8         chain inputs
+``scan_out``        out    8         chain outputs
+==================  =====  ========  ===========================================================
+
+A key entering the slice port at edge ``n`` gives its result at the slice's
+result port at edge ``n + 5``. Each table word holds half A in bits
+``[63:0]`` and half B in ``[127:64]``. The live half is A while the slice's
+epoch bit is 0 and B while it is 1. A set or clear reads and rewrites every
+entry of each table that its range covers, changing only the shadow half,
+and uses only update slots. ``key_commit`` flips the epoch between the key
+ahead of it and the key behind it, and the slice then copies the live half
+into the shadow half of every entry, in update slots. ``upd_busy`` is 1 from
+reset until the clearing ends, and ``upd_done`` pulses at its end.

@@ -1,0 +1,23 @@
+# Slice partition: the specification's limits
+kind = "block"
+kit = "asap7"
+cells = 54000                     # twice the planned 27,000
+
+[limits]
+ir_drop_pct = 0.48                # 0.6% share of the 3% budget, at 1.25 times the workload
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["func", "mbist"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["shift", "capture"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.075]
