@@ -514,7 +514,7 @@ Port                Dir    Width     Function
 ``key_slot``        in     1         update slot in place of a key
 ``key_commit``      in     1         the commit switch, which rides in an update slot
 ``upd_valid``       in     1         a command, one cycle
-``upd_op``          in     2         0 sets, 1 clears the bit
+``upd_op``          in     2         0 sets, 1 clears the bit, 2 and 3 rewrite entries unchanged
 ``upd_bit``         in     6         local bit, ``LOCAL_BITS`` wide
 ``upd_lo``          in     104       byte range lows, byte ``t`` in ``[8t+7:8t]``
 ``upd_hi``          in     104       byte range highs
@@ -540,4 +540,18 @@ entry of each table that its range covers, changing only the shadow half,
 and uses only update slots. ``key_commit`` flips the epoch between the key
 ahead of it and the key behind it, and the slice then copies the live half
 into the shadow half of every entry, in update slots. ``upd_busy`` is 1 from
-reset until the clearing ends, and ``upd_done`` pulses at its end.
+reset until the clearing ends, and ``upd_done`` pulses at its end, 259 cycles
+after ``rst_n`` rises at the slice port.
+
+The top keeps to these rules at the slice ports, and the slice relies on
+them:
+
+* ``key_valid`` and ``key_slot`` are never high in the same cycle.
+* ``upd_valid`` and ``key_commit`` are asserted only while the slice is idle,
+  after its last ``upd_done``. A command that arrives while the slice is busy
+  is ignored, and a commit that arrives then flips the epoch but starts no
+  copy.
+* A table whose low byte exceeds its high byte is left unchanged by a command.
+* ``bist_start`` is held until the slice's update work, including the clearing
+  after reset, has finished. One run is taken per reset. A later start is
+  ignored and ``bist_done`` stays high.
