@@ -1,0 +1,749 @@
+..
+   ===========================================================================
+   specification.rst
+   Architecture, floorplan, clocking and budgets of the classifier
+   ===========================================================================
+
+##########################
+Maringa-ACL specification
+##########################
+
+Maringa-ACL is the ACL stage of a firewall and switch chip that carries 16
+of them for 4,096 rules. It classifies IPv4 5-tuple keys against
+4 x ``RULES_PER_SLICE`` rules with a bit-vector lookup, at one key per cycle
+of a 1.0 GHz core clock, in the ASAP7 PDK. Rules are inserted and deleted in
+the background and become live together at a commit. The ports, packets,
+answers and registers are given in the Maringa-ACL interface specification.
+
+Figures marked *estimated* are computed from cell and macro data before
+synthesis. Figures marked *planned* are targets that no run has measured
+yet. A measured figure names the run it comes from.
+
+1. Design
+=========
+
+1.1 Levels and names
+--------------------
+
+The design has two levels. The slice is hardened once and placed four
+times, and the top holds the common logic around the four slice instances.
+The names in the table below are used unchanged in the RTL, the
+constraints, the sign-off configurations and the scripts.
+
+=======  ==============  ======================  ==================  ========================
+Level    Module          Instances               Cells (estimated)   SRAMs
+=======  ==============  ======================  ==================  ========================
+Slice    ``acl_slice``   ``u_slice0`` to         27,000 each         13 x 256x128
+                         ``u_slice3``
+Top      ``acl_top``     one                     13,000              1 x 256x256, 1 x 256x64
+=======  ==============  ======================  ==================  ========================
+
+The block has about 121,000 placed instances in all, of which 40,000 are
+unique, and 54 SRAMs.
+
+The package ``acl_pkg`` sets the size through ``RULES_PER_SLICE``, which is
+planned at 64. Any value from 32 to 64 is accepted, and it changes the
+slice's cell count more than any other choice. The slice is instantiated
+with no parameter override and carries no slice index. The top sends
+global rule ``r`` to slice ``r / RULES_PER_SLICE`` at local bit
+``r % RULES_PER_SLICE``. A lower global index has the higher priority.
+
+1.2 Slice units
+---------------
+
+The slice contains the units below.
+
+================  ==========================================================================
+Unit              Function
+================  ==========================================================================
+Port registers    Register each slice port beside the port, on both inputs and outputs.
+Table bank        Thirteen tables, one per key byte, each a 256x128 macro behind a wrapper.
+                  Bits [63:0] are half A and bits [127:64] half B. The slice's epoch bit
+                  selects which half is live, and the other half is the shadow.
+Lookup path       Reads the 13 tables at the key's bytes and keeps the live halves. A
+                  two-level AND tree and a priority encoder turn them into a hit and a
+                  6-bit local index.
+Update engine     Sets or clears one local bit over 13 byte ranges in the shadow halves,
+                  copies the live halves into the shadow halves after a commit, and clears
+                  both halves after reset. It uses update slots only.
+BIST              One controller runs a march over the 13 tables in parallel at speed.
+                  A 128-bit MISR beside each table compacts its read data and is compared
+                  with the expected signature there.
+================  ==========================================================================
+
+1.3 Top units
+-------------
+
+The top contains the units below.
+
+================  ==========================================================================
+Unit              Function
+================  ==========================================================================
+Ingress           Takes the 128-bit valid/ready stream and separates lookups from
+                  configuration packets.
+Translator        Turns an insert's prefixes, port ranges and protocol range into pieces
+                  of 13 byte ranges. Each port range gives up to three pieces, and an
+                  insert takes up to nine consecutive slots.
+Rule manager      Keeps the slot states and the 256x256 descriptor store, queues
+                  configuration packets in order, marks slices busy and sends commands
+                  and commit tokens.
+Slot scheduler    Grants one update slot in four while work is pending.
+Merge and action  Chooses the lowest-index hit over the four slices and reads the
+                  256x64 action table.
+Result            Returns lookups and answers through a result FIFO, which also holds
+                  the results in flight while ``out_ready`` is low.
+Test              The IEEE 1149.1 TAP, the shift-clock divider, the five clock muxes, the
+                  reset synchronizers and the BIST start and status crossings.
+================  ==========================================================================
+
+2. Lookup pipeline
+==================
+
+2.1 Registers by edge
+---------------------
+
+A key accepted at clock edge 0 is registered at the edges below. Its result
+is transferred at edge 12 when ``out_ready`` is high and no update slot
+stands in its way.
+
+======  ==============================================  ==============================================
+Edge    Register                                        Place
+======  ==============================================  ==============================================
+0       Ingress register                                West edge, at the spine
+1       Decode                                          Spine, west end
+2       Broadcast copy, one per slice                   Spine, beside the slice's port window
+3       Slice port register                             Slice port
+4       SRAM address sampled                            Table macros
+5       Live-half read register                         Channel beside each table macro
+6       AND partial                                     Slice logic band
+7       AND final                                       Slice logic band
+8       Slice result (hit, local index)                 Slice port
+9       Top copy of the slice result, one per slice     Spine, beside the slice's port window
+10      Action SRAM address, from the merge             Spine centre
+11      Output register                                 East edge, at the spine
+======  ==============================================  ==============================================
+
+The four-way merge is not registered separately. It runs from the four top
+copies at edge 9 into the action SRAM's address at edge 10.
+
+2.2 Latency budget
+------------------
+
+The 12 cycles are spent as follows: three to reach the slice port register
+(edges 0 to 3), five inside the slice (edges 3 to 8), three back to the output
+register at the east edge (edges 8 to 11) and one for the transfer. No edge is
+spare. The spine cannot take an extra stage, and a path that misses its cycle
+is mended in the RTL before placement.
+
+The longest wire of each stage, taken from the floorplan of section 8, is
+given below.
+
+=========  ==================================================================  ====================
+Edges      Path                                                                Length (estimated)
+=========  ==================================================================  ====================
+1 to 2     Decode to the broadcast copies of ``u_slice2`` and ``u_slice3``     290 um
+2 to 3     Broadcast copy to the slice port register                           60 um
+3 to 4     Slice port register to the farthest table address pin               290 um
+8 to 9     Slice port register to the top copy                                 60 um
+9 to 10    Top copies through the merge to the action SRAM address             150 um
+10 to 11   Action SRAM read data to the output register                        190 um
+=========  ==================================================================  ====================
+
+The broadcast copies and the top copies are duplicated beside each slice's
+port window. A single set at the spine centre would sit more than 120 um
+from the slice ports instead of 60 um (estimated).
+
+2.3 Throughput
+--------------
+
+With no configuration work pending a key is accepted at each edge, which
+is 1.0 key per cycle. While work is pending the slot scheduler takes one
+edge in four as an update slot, and lookups run at 0.75 key per cycle.
+Configuration packets wait in the rule manager's queue and do not hold the
+key stream, because a single wildcard insert occupies a slice for thousands
+of cycles (section 3.2).
+
+3. Update engine and commit
+===========================
+
+3.1 Update slots
+----------------
+
+An update slot is a bubble in the key pipeline. It reaches the 52 tables
+and the action table at the edge where a key would. The slot scheduler
+grants one slot in four while a configuration packet is queued or being
+carried out, or while a slice is busy, and none otherwise. A commit token
+rides in an update slot.
+
+3.2 Commands and their duration
+-------------------------------
+
+A command sets or clears one local bit over 13 byte ranges. For each table
+the engine reads an entry of the range in one update slot and writes it
+back in the next, changing only the shadow half. The 13 tables work in
+parallel, and a command lasts as long as its widest range.
+
+The macros have no write mask, and the write carries the whole word with the
+live half as it was read one slot earlier. This is safe because no other
+writer touches the table while a command runs, and the epoch cannot change
+until all four slices are idle.
+
+The durations below follow from two slots per entry and one slot in four
+cycles.
+
+=========================================  ===================  ============
+Operation                                  Entries per table    Cycles
+=========================================  ===================  ============
+Command with exact bytes only              1                    8
+Command with a wildcard byte               256                  2,048
+Insert of nine wildcard pieces             9 x 256              18,432
+Copy-back after a commit                   256                  2,048
+Clear after reset                          256                  256
+=========================================  ===================  ============
+
+The clear after reset writes both halves of one entry in each table in
+each cycle, because no key is accepted until it ends.
+
+3.3 Busy marks and commit
+-------------------------
+
+The rule manager marks a slice busy in the cycle it sends a command or a
+commit token to that slice, and clears the mark on the slice's ``upd_done``
+pulse. The slice's ``upd_busy`` arrives several registered cycles late, so
+no decision to send rests on it.
+
+A commit waits in the queue until all four marks are clear. It then travels
+down the key pipeline as a token, all four slices flip their epoch between
+the same two keys, and the commit is answered from the token. Each engine
+then copies the new live halves into the shadow halves, and the next command
+to that slice waits for the copy. A commit with no change since the last
+changing commit flips nothing, marks no slice busy and is answered at once.
+
+3.4 Protocol model
+------------------
+
+The update and commit protocol is model-checked in Murphi (``make model``),
+with the port delays between the rule manager and the slices in the model.
+No run of the models is recorded yet.
+
+4. Memories
+===========
+
+4.1 Macros
+----------
+
+Each SRAM is a macro of the ASAP7 platform behind a wrapper module. The
+macros are listed below.
+
+================  ======================  ==============  =======  ==============================================
+Memory            Macro                   Size (um)       Count    Port used by
+================  ======================  ==============  =======  ==============================================
+Table             ``fakeram_256x128``     16.72 x 84.0    52       lookup read, update read or write, clear, BIST
+Descriptor store  ``fakeram7_256x256``    33.25 x 84.0    1        rule manager
+Action table      ``fakeram_256x64``      16.72 x 42.0    1        lookup read, write in an update slot
+================  ======================  ==============  =======  ==============================================
+
+Each macro has one port and its pins on the west edge on M4. Its timing
+view is typical only, with 218 ps clock to output and 50 ps setup and hold.
+Sign-off derates the macros by 10% for want of slow and fast views, and any
+timing figure that rests on them is an estimate.
+
+4.2 Simulation models
+---------------------
+
+The platform's behavioural models OR a write into the old word and start as
+X. With them the clear after reset would leave X, a delete's clear would
+change nothing, and a march writing 0 over 1 would read 1 and fail the
+BIST signatures. The project therefore models each macro itself. A write
+replaces the word, and a read in the same cycle as a write returns the old
+word. These models are used in RTL and netlist simulation and are named in
+the sign-off configuration.
+
+4.3 Early clock at the tables
+-----------------------------
+
+A scan flop a few um from a table input misses the macro's 50 ps hold by 13 to
+26 ps at FF (estimated). Each table has 130 such pins (write data, write
+enable and chip enable), 1,690 per slice. Two ``BUFx2_ASAP7_75t_R`` (0.073 um2
+each) on each of them would take 246 um2 per slice, and with the scan-path
+repair the hold buffers would reach about 9.2% of cell area.
+
+The clock tree instead places the table macros' clock pins about 40 ps
+ahead of the registers in their channels. The effect on each check is
+listed below.
+
+========================================  ==============  ===================================================
+Path                                      Check           Effect of the 40 ps early macro clock
+========================================  ==============  ===================================================
+Channel register to table data input      Hold at FF      Miss of 13 to 26 ps becomes margin of 14 to 27 ps
+Slice port register to table address      Setup at SS     Window falls from 920 ps to 880 ps
+Table read data to live-half register     Setup at SS     40 ps gained on the 218 ps clock to output
+Table read data to live-half register     Hold at FF      40 ps lost, covered by the 218 ps clock to output
+========================================  ==============  ===================================================
+
+The setup window is the 1.0 ns period less 30 ps uncertainty and 50 ps
+macro setup. It must cover the port register's clock to output and about
+290 um of wire.
+
+4.4 Hold-buffer budget
+----------------------
+
+Hold buffers must stay under 8% of cell area. The slice's cell area is
+estimated at 3,780 um2 (section 8.1), and 8% of it is 302 um2. Hold
+buffers are budgeted at 300 um2 per slice. With the early clock the table
+inputs need none, and the budget covers the scan paths, estimated at about
+100 um2, and any functional short path. The ``HB*`` hold cells are allowed
+for the repair.
+
+5. Clocks and modes
+===================
+
+5.1 Clocks
+----------
+
+The clocks below are defined under these names in the constraints of each
+mode.
+
+==========================  ====================  =========================================  ================
+Clock                       Source                Period                                     Setup / hold
+                                                                                             uncertainty
+==========================  ====================  =========================================  ================
+``clk``                     port ``clk``          1.0 ns                                     30 / 8 ps
+``scan_clk``                port ``scan_clk``     2.5 ns                                     75 / 10 ps
+``shift_clk0`` to           divider on            10 ns, rising at 0, 2.5, 5.0 and 7.5 ns    75 / 10 ps
+``shift_clk3``              ``scan_clk``          after the divider starts
+``tck``                     port ``tck``          20 ns, asynchronous to the others          75 / 10 ps
+==========================  ====================  =========================================  ================
+
+The divider is cleared synchronously at each ``scan_clk`` edge while
+``test_mode`` is low. ``shift_clk0`` rises on the first ``scan_clk`` edge
+after ``test_mode`` rises, and the other three follow one ``scan_clk``
+period apart, which gives the tester a known phase order. Each shift clock
+is high for half its period. The divider is not scanned.
+
+5.2 Clock muxes
+---------------
+
+Each of the five clock domains has a clock mux at the spine centre, behind a
+wrapper. It passes ``clk`` while ``test_mode`` is low and the domain's shift
+clock while it is high, as below.
+
+============  ====================  ====================
+Domain        ``test_mode`` low     ``test_mode`` high
+============  ====================  ====================
+Top           ``clk``               ``shift_clk0``
+``u_slice0``  ``clk``               ``shift_clk0``
+``u_slice1``  ``clk``               ``shift_clk1``
+``u_slice2``  ``clk``               ``shift_clk2``
+``u_slice3``  ``clk``               ``shift_clk3``
+============  ====================  ====================
+
+The slice has the single clock port ``clk``, which carries a
+1.0 ns clock in ``func`` and ``mbist`` and a 10 ns clock in ``shift`` and
+``capture``.
+
+5.3 Modes
+---------
+
+The four timing modes are set as below. ``func`` is the main mode.
+
+===========  ===============  ===========  ==============================================  ===============================
+Mode         ``test_mode``    ``scan_en``  Clocks timed                                    Condition
+===========  ===============  ===========  ==============================================  ===============================
+``func``     0                0            ``clk``, ``tck``, ``scan_clk`` at the divider   BIST idle
+``shift``    1                1            ``scan_clk``, shift clocks, ``tck``             SRAM enables held off
+``capture``  1                either       ``scan_clk``, shift clocks, ``tck``             ``scan_en`` and ``rst_n`` on
+                                                                                           ``scan_clk``
+``mbist``    0                0            ``clk``, ``tck``, ``scan_clk`` at the divider   BIST running at speed
+===========  ===============  ===========  ==============================================  ===============================
+
+``scan_clk`` and the shift clocks are defined in every mode to keep the
+divider clocked and reset in ``func``. Case analysis on ``test_mode``
+stops the shift clocks at the muxes in ``func`` and ``mbist``, and holds
+``clk`` at the muxes in ``shift`` and ``capture``.
+
+In ``capture``, ``scan_en`` and ``rst_n`` reach all four phases, so they are
+timed against ``scan_clk`` at 40% of 2.5 ns (1.0 ns). Timed against
+``shift_clk0`` at 40% of 10 ns (4.0 ns) they would arrive after
+``shift_clk1`` has captured at 2.5 ns.
+
+5.4 Crossings
+-------------
+
+The crossings and asynchronous inputs are listed below. Each is bounded by
+a maximum delay of at most 1.0 ns, and each of these exceptions has its
+reason written beside it in the constraints.
+
+========================  =============  =============  ============================================
+Signal                    From           To             Method
+========================  =============  =============  ============================================
+BIST start toggle         ``tck``        ``clk``        synchronizer, change of the toggle starts
+BIST done                 ``clk``        ``tck``        synchronizer, fail bits copied on its rise
+``rst_n``                 port           ``clk``        asynchronous assertion, synchronous release
+``trst_n``                port           ``clk``        asynchronous assertion, synchronous release
+========================  =============  =============  ============================================
+
+6. Resets
+=========
+
+6.1 Core reset
+--------------
+
+``rst_n`` is asynchronous at the port and passes a synchronizer at the top.
+Its assertion gates ``in_ready`` and ``out_valid`` low at once, after their
+registers, to avoid taking a transfer at the edge where the reset arrives.
+The registers of the ``clk`` domain other than the synchronizers use a
+synchronous reset, because no ASAP7 scan flop has an asynchronous one, and
+``clk`` must run while ``rst_n`` is low.
+
+The synchronized reset is held for 16 ``clk`` cycles after ``rst_n`` rises,
+whatever the pulse length, and is pipelined to the ``rst_n`` port of each
+slice. The 16 cycles are more than the reset pipeline to the slices and the
+busy pipeline back together. Because ``in_ready`` is held low throughout,
+even after a one-cycle pulse it cannot rise on a busy value that a slice sent
+before it saw the reset.
+
+Each slice's ``upd_busy`` resets to 1 and falls when its clear ends
+(256 cycles, section 3.2). ``in_ready`` rises when all four have fallen and
+the descriptor store is cleared. The bound on that time is given in the
+Maringa-ACL interface specification, section 9.
+
+With ``test_mode`` high, ``rst_n`` reaches the registers without the
+synchronizer so that scan can control it.
+
+6.2 TAP reset
+-------------
+
+As IEEE 1149.1 requires, ``trst_n`` resets the TAP asynchronously, and the
+TAP uses non-scan flops with an asynchronous clear. It also clears the TAP's
+BIST start toggle from 1 to 0.
+
+``trst_n`` is brought into ``clk`` through a synchronizer with asynchronous
+assertion. While it is active, and until the cleared toggle has crossed, the
+``clk`` side reloads its copy of the toggle without starting BIST. The copy
+is also reloaded while the core reset is active and during its 16-cycle
+stretch. BIST therefore starts only on a new TAP write, and a lone ``rst_n``
+or ``trst_n`` after a BIST run does not restart it.
+
+7. Test
+=======
+
+7.1 Scan chains
+---------------
+
+All functional registers are scan flops, except those of the TAP, the
+synchronizers and the shift-clock divider. The chains are stitched in the
+netlist, each within one clock domain, and the RTL drives ``scan_out`` with
+0. The chain counts come from ``acl_pkg`` and the port order from the
+Maringa-ACL interface specification, section 11.
+
+Chains must lie within 5% of the mean length over all chains. The table
+below gives the current counts against the estimated flop counts.
+
+===============  ========  ===================  ============================  ==================
+Partition        Chains    Flops (estimated)    Chain length (estimated)      Shift clock
+===============  ========  ===================  ============================  ==================
+Each slice       8         5,600                700                           ``shift_clk<k>``
+Top              6         3,850                642                           ``shift_clk0``
+===============  ========  ===================  ============================  ==================
+
+The mean over the 38 chains is 691 flops, and the top's chains are 7.1%
+below it. The counts are therefore settled at first synthesis, before the
+slice ports freeze. At these estimates nine chains per slice and six at the
+top would lie within 2.7% (622 and 642 against a mean of 625).
+
+A chain that crosses from one phase to another gets a lockup latch, with a
+polarity that suits the phase distance. A negative-level latch on the
+launching clock serves a capture 2.5 ns later but races a capture 5.0 ns
+later, where the latch opens at the capturing edge.
+
+Clock gates have a test enable driven by ``scan_en`` or ``test_mode``. The
+SRAM enables are held off while ``scan_en`` is high to avoid writing a
+macro during shift.
+
+7.2 Memory BIST
+---------------
+
+Each slice has one BIST controller, which runs March C- over its 13 tables
+in parallel on the 1.0 GHz clock. The ten operations per word take 2,560
+cycles for the 256 words. The read data of each table is compacted in a
+128-bit MISR beside it, of the form described by Polian and Becker
+(reference 2), with a primitive feedback polynomial taken from the table
+that paper cites. The MISR is compared with the expected signature beside
+the table, and the result is that table's bit of ``bist_fail``.
+
+BIST is started and read through the TAP (Maringa-ACL interface
+specification, section 10). On a start request the top lowers ``in_ready``
+and sends no further command. It sends ``bist_start`` once the accepted
+keys have left the slices and all slices are idle with their clear after
+reset finished. No update slot is granted while BIST runs. The fail bits are
+copied into ``tck`` registers on the rising edge of the synchronized done.
+BIST overwrites the tables, so ``rst_n`` is required after it.
+
+The descriptor store and the action table are not covered by BIST.
+
+8. Floorplan
+============
+
+8.1 Slice outline
+-----------------
+
+Starting utilization is the standard-cell area after synthesis and scan
+insertion, taps included, plus the macro area, over the core area, measured
+at the floorplan. The slice is planned at 56% for die cost, and this fixes
+its outline at RTL freeze. The row of seven table macros and their pin
+channels set the width, and the area sets the height. The floorplan script
+recomputes both from the synthesized netlist with the scan flops swapped in.
+The estimate below uses the planned cell count.
+
+==============================  ==================  ==============================================
+Item                            Value               Basis
+==============================  ==================  ==============================================
+Cells                           27,000              estimated
+Mean cell area                  0.14 um2            estimated
+Cell area                       3,780 um2           27,000 x 0.14
+Taps                            430 um2             one per 25 um of row, end caps at the macros
+Table macros                    18,258 um2          13 x 16.72 x 84.0
+Occupied area                   22,468 um2          sum of the above
+Core area at 56%                40,122 um2          22,468 / 0.56
+Core width                      189.1 um            7 x 16.72 and four 18 um pin channels
+Core height                     212.2 um            40,122 / 189.1
+Logic band                      44.2 um             212.2 less two 84 um macro rows
+Outline                         191.3 x 214.4 um    core and a 1.08 um margin on each side
+==============================  ==================  ==============================================
+
+The macros make up 81% of the occupied area. A 10% error in the cell
+estimate moves the core area by 675 um2 (1.7%) and the height by
+3.6 um.
+
+8.2 Slice arrangement
+---------------------
+
+The 13 tables stand in two rows along the edge away from the spine, seven
+against the far edge and six beside the logic band. Their pins are on the
+west edge. The two macros of a pair face each other across an 18 um pin
+channel, the western one mirrored (MY), and the seventh macro of the far
+row has a channel of its own. The channels of both rows line up, and the
+wiring of the far row runs straight down them to the logic band.
+
+The read register, write data and MISR of each table sit in the channel
+beside it. A 3 um soft keep-out along each pin edge holds other logic back,
+to leave room for hold cells at the SRAM inputs should the early clock of
+section 4.3 fall short. The AND tree, priority encoder, update engine and
+BIST controller sit in the logic band along the spine edge.
+
+The ports lie in the middle third of the spine edge, which is 64 um long.
+At one pin per three M5 tracks (0.144 um) the 369 signal ports take 53 um.
+The pins are planned on M3 and M5. The slice supply ends on M6 with its
+pins there.
+
+8.3 Block
+---------
+
+The slices sit 2x2 around a horizontal spine, which holds the top's logic
+and its two macros. The slices are placed as below.
+
+==============  ==============  ==============
+Instance        Corner          Orientation
+==============  ==============  ==============
+``u_slice0``    north-west      R0
+``u_slice1``    south-west      MX
+``u_slice2``    north-east      R0
+``u_slice3``    south-east      MX
+==============  ==============  ==============
+
+The south slices are mirrored about the x axis so that the ports of all four
+face the spine. The block size then follows from the slice outline as
+below (estimated).
+
+================  ==============  ==================================================================
+Item              Value           Basis
+================  ==============  ==================================================================
+Spine height      92.9 um         84 um descriptor store and 4.32 um clearance above and below
+Width             395.0 um        two slices, an 8 um channel and a 2.16 um margin on each side
+Height            526.0 um        two slices, the spine and the margins
+Aspect ratio      1.33:1          limit 1.5:1
+Area              0.208 mm2
+================  ==============  ==================================================================
+
+The descriptor store sets the spine height, because its pins are on M4 and
+it cannot be turned. The action table sits at the spine centre, where the
+merge of the four slice results gives its address. The descriptor store
+serves only the rule manager. It stands at the east end of the spine, clear
+of the port windows, 20 um from the east edge to leave room for the output
+registers. The top's cells (1,820 um2 estimated) and two macros (3,495 um2)
+fill 15% of the spine's 36,300 um2. About 600 signals cross the spine
+centre (estimated), under a fifth of its M4 and M6 tracks.
+
+The channel between the two slices of a row is planned at 8 um, within the
+10 um limit of section 11. It takes routing only, because rows that short get
+no taps, and it carries no slice port. The south channel carries the 84
+test signals from the south edge to the spine. They fit on M5 alone (166
+tracks in 8 um), and can also pass over the south slices on M7, which the
+slices leave free.
+
+8.4 Pins
+--------
+
+The block's pins are placed as below. The west and east pins lie within
+the spine's height, and the south pins in the middle third of the south
+edge. The layers are planned.
+
+==========================  =========================================================  =======  =========
+Edge                        Ports                                                      Count    Layers
+==========================  =========================================================  =======  =========
+West, at the spine          ``clk``, ``rst_n``, ``in_valid``, ``in_ready``,            132      M4, M6
+                            ``in_data``
+East, at the spine          ``out_*``                                                  96       M4, M6
+South                       ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``,            84       M5, M7
+                            ``scan_clk``, ``test_mode``, ``scan_en``, ``scan_in``,
+                            ``scan_out``
+==========================  =========================================================  =======  =========
+
+The ingress register sits at the west pins and the output register at the
+east pins, because the port budgets of section 10 leave about half a cycle
+on each side.
+
+8.5 Routing layers and supply
+-----------------------------
+
+The layers are used as below.
+
+=======  ================  ====================================================
+Level    Signal layers     Supply
+=======  ================  ====================================================
+Slice    M1 to M6          grid ending on M6, with pins on M6
+Top      M1 to M7          M7 to M9, fed from bumps on M9 at a 50 um pitch
+=======  ================  ====================================================
+
+Each rail's bumps lie on a 50 um pitch, and the two rails are offset by half
+a pitch in both directions.
+
+9. Power and IR drop
+====================
+
+9.1 Budget split
+----------------
+
+The static IR drop limit is 3% per rail at 1.25 times the worse of two
+workloads. Because the drops of the two levels add, the limit is divided
+between them as below. Static drop is linear in current, and sign-off runs at
+the workload's power, so each share is divided by 1.25 for sign-off.
+
+=======  ========================  ===============  ==========================
+Level    Share at 1.25 x load      Sign-off limit   Drop (estimated)
+=======  ========================  ===============  ==========================
+Slice    0.6%                      0.48%            about 0.2%
+Top      2.4%                      1.92%            2.5 to 3.0% at point feeds
+Total    3.0%                      2.4%
+=======  ========================  ===============  ==========================
+
+A slice fed over its M6 pins drops little, and its share leaves three times
+its estimated drop. The top carries the current from the bumps on the thin M9.
+At the estimated 1.15 to 1.45 W/mm2 with point feeds its drop exceeds its
+share. Sign-off therefore feeds the grid at pad-sized groups of source points
+on M9. No run has measured either drop yet.
+
+Over the block's 0.208 mm2 that power density gives 239 to 301 mW
+(estimated).
+
+9.2 Workloads
+-------------
+
+The first workload is full-rate lookups with updates at budget. The
+testbench produces it in its workload run (``+test=workload``), and
+sign-off takes its activity for power. The second is random data shifting
+through all chains, whose power a project script computes from a netlist
+simulation. The larger of the two sets the IR load.
+
+9.3 SRAM power
+--------------
+
+For the IR load each SRAM is counted at a fixed power for one access per
+cycle, scaled by its access rate. The macros' Liberty gives about 2.8 mW
+each at 1 GHz whatever the access rate, most of it clock-pin energy. The two
+are compared below.
+
+=====================  ==================  ===================  ==================  ================
+Macro                  Counted at one      Access rate          Counted at that     Liberty
+                       access per cycle    (estimated)          rate
+=====================  ==================  ===================  ==================  ================
+256x128 table          2.5 mW              1.0                  2.5 mW              about 2.8 mW
+256x256 descriptor     4.0 mW              well under 0.7       under 2.8 mW        about 2.8 mW
+256x64 action          1.5 mW              1.0                  1.5 mW              about 2.8 mW
+=====================  ==================  ===================  ==================  ================
+
+A table is read by a key or an update slot in each cycle. The rule manager
+uses the descriptor store for a few cycles per packet, while a packet takes
+hundreds to thousands of cycles of table work. Liberty's figure is
+at least the counted figure for each macro. The sign-off
+configuration adds only the amount by which the counted figure exceeds
+Liberty's, and a project script prints both. By Liberty the 54 macros draw
+about 151 mW.
+
+10. Port budgets
+================
+
+The budgets at the top's ports are given below. Each input is driven by
+``BUFx4_ASAP7_75t_R`` and each output drives 10 fF.
+
+==========================  =====================  ==============================  ==============================
+Ports                       Modes                  Input delay                     Output delay
+==========================  =====================  ==============================  ==============================
+``in_*``, ``out_*``         ``func``, ``mbist``    450 ps on ``clk``               500 ps on ``clk``
+All other ports and modes   all                    40% of the clock's period       40% of the clock's period
+==========================  =====================  ==============================  ==============================
+
+At 40% the TAP pins get 8.0 ns of ``tck``, ``scan_in`` and ``scan_out`` get
+4.0 ns of their shift clock, and ``scan_en`` and ``rst_n`` get 1.0 ns of
+``scan_clk`` in ``capture``. On ``clk`` the inputs leave 520 ps and the
+outputs 470 ps for the path inside the block, after the 30 ps uncertainty.
+
+Crossings are bounded as given in section 5.4. Slice ports are registered
+on both sides, and the paths between the
+levels are checked in flat timing across the hierarchy.
+
+11. Targets and their checks
+============================
+
+Sign-off checks timing, power and physical rules at both levels. The
+targets below are measured by the project's scripts and the testbench,
+some alongside sign-off. No run has measured any of them yet.
+
+=====================================  =========================================  ==============================  =======
+Target                                 Limit                                      Measured                        Status
+=====================================  =========================================  ==============================  =======
+Slice starting utilization             56%                                        at the floorplan                planned
+Channel between slices                 at most 10 um                              at the floorplan                planned
+Block aspect ratio                     at most 1.5:1                              at the floorplan                planned
+Adjacent shift phases at the flops     2.5 ns apart, within 150 ps                after the clock tree            planned
+Chain balance                          within 5% of the mean                      after scan stitching            planned
+Lockup latches                         one at each phase crossing                 after scan stitching            planned
+Hold-buffer area                       under 8% of cell area                      after routing                   planned
+SLVT cells                             at most 32% of cells                       after routing                   planned
+Hold in ``shift`` and ``func``         met at SS and FF                           after routing, and sign-off     planned
+Key-to-result latency                  at most 12 cycles                          testbench, lookup-only run      planned
+Peak lookup rate                       100 per 100 cycles                         testbench, lookup-only run      planned
+Lookup rate with updates               at least 75 per 100 cycles                 testbench, workload run         planned
+Chain shift simulation                 passes through each chain                  final netlist                   planned
+Memory BIST simulation                 passes                                     final netlist                   planned
+Four-state reset simulation            no control output unknown after reset      netlist                         planned
+Flat timing across the hierarchy       met in each mode                           routed slices in the top        planned
+Shift workload power                   reported for the IR load                   netlist simulation              planned
+SRAM power comparison                  reported                                   Liberty and section 9.3         planned
+=====================================  =========================================  ==============================  =======
+
+The testbench prints ``FIGURE latency_cycles N`` for the largest
+uncontended latency, ``FIGURE peak_lookup_rate_pct P`` for lookups
+accepted per 100 cycles with no updates, and, in the workload run,
+``FIGURE lookup_rate_pct P`` for lookups accepted per 100 cycles with
+updates at budget.
+
+12. References
+==============
+
+1. Maringa-ACL interface specification.
+2. I. Polian and B. Becker, "Configuring MISR-based two-pattern BIST using
+   Boolean satisfiability", section 3.
+3. IEEE Std 1149.1, Standard for Test Access Port and Boundary-Scan
+   Architecture.
