@@ -31,8 +31,8 @@ Name                          Value       Meaning
 ``SLOTS``                     256         rule slots, ``SLICES * RULES_PER_SLICE``
 ``KEY_BYTES``                 13          bytes in a key, one table each
 ``SLICE_CHAINS``              8           scan chains in each slice
-``TOP_CHAINS``                6           scan chains in the top's own logic
-``SCAN_CHAINS``               38          scan ports, ``SLICES * SLICE_CHAINS + TOP_CHAINS``
+``TOP_CHAINS``                9           scan chains in the top's own logic
+``SCAN_CHAINS``               41          scan ports, ``SLICES * SLICE_CHAINS + TOP_CHAINS``
 ============================  ==========  ==============================================
 
 A slot with global index ``s`` lies in slice ``s / RULES_PER_SLICE`` at

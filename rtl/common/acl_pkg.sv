@@ -24,7 +24,7 @@ package acl_pkg;
 
   // Scan chains per slice and at the top
   parameter int SLICE_CHAINS    = 8;
-  parameter int TOP_CHAINS      = 6;
+  parameter int TOP_CHAINS      = 9;
   parameter int SCAN_CHAINS     = SLICES * SLICE_CHAINS + TOP_CHAINS;
 
   // --------------------------------------------------------------------------
