@@ -1,0 +1,63 @@
+# ============================================================================
+# config.mk
+# Physical flow settings of the slice
+# ============================================================================
+
+export PLATFORM                      =  asap7
+export DESIGN_NAME                   =  acl_slice
+export DESIGN_NICKNAME               =  acl_slice
+
+# ----------------------------------------------------------------------------
+# Libraries and corners
+# ----------------------------------------------------------------------------
+export ASAP7_USE_VT                  =  LVT RVT SLVT
+export CORNER                        =  WC
+export CORNERS                       =  slow fast
+export SRAM_LEFS                     =  $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export SRAM_LIBS                     =  $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+export ADDITIONAL_LEFS               += $(SRAM_LEFS)
+export ADDITIONAL_LIBS               += $(SRAM_LIBS)
+export SLOW_LIB_FILES                =  $(WC_NLDM_LIB_FILES) $(SRAM_LIBS)
+export FAST_LIB_FILES                =  $(BC_NLDM_LIB_FILES) $(SRAM_LIBS)
+export LAYER_PARASITICS_FILE         =  $(PROJECT)/flow/parasitics.tcl
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# Starting utilization counts cells after scan insertion, taps and SRAMs.
+export SLICE_UTILIZATION             =  0.56
+export SRAM_CHANNEL                  =  18.0
+export SRAM_HALO                     =  1.0
+export SRAM_HOLD_STRIP               =  3.0
+export LOGIC_BAND_MIN                =  20.0
+export CORE_MARGIN_UM                =  1.08
+export MIN_ROUTING_LAYER             =  M2
+export MAX_ROUTING_LAYER             =  M6
+export MACRO_ROWS_HALO_X             =  1.0
+export MACRO_ROWS_HALO_Y             =  1.0
+export TAPCELL_TCL                   =  $(PROJECT)/flow/tapcell.tcl
+export PDN_TCL                       =  $(PROJECT)/flow/pdn_slice.tcl
+export MACRO_PLACEMENT_TCL           =  $(FLOORPLAN_DIR)/macros.tcl
+export POST_FLOORPLAN_TCL            =  $(PROJECT)/flow/hooks/post_floorplan.tcl
+-include $(FLOORPLAN_DIR)/floorplan.mk
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+# The chain count comes from the package through the Makefile.
+# Synchronizers keep plain flops, and no chain may end on the first stage
+# of one.
+export SCAN_EXCLUDE                  =  *sync*
+export SCAN_NO_CHAIN_END             =  *sync*
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+export PLACE_DENSITY                 =  0.62
+export IO_PLACER_H                   =  M4
+export IO_PLACER_V                   =  M3 M5
+export PLACE_PINS_ARGS               =  -min_distance 1 -min_distance_in_tracks
+export PRE_IO_PLACEMENT_TCL          =  $(FLOORPLAN_DIR)/pins.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL =  $(PROJECT)/flow/hooks/post_global_place_skip_io.tcl
+export HOLD_SLACK_MARGIN             =  0.0
+export TNS_END_PERCENT               =  100

@@ -1,0 +1,64 @@
+# ============================================================================
+# config.mk
+# Physical flow settings of the top
+# ============================================================================
+
+export PLATFORM                      =  asap7
+export DESIGN_NAME                   =  acl_top
+export DESIGN_NICKNAME               =  acl_top
+
+# ----------------------------------------------------------------------------
+# Libraries and corners
+# ----------------------------------------------------------------------------
+# The slices enter as the abstract of the placed slice, one view a corner.
+export ASAP7_USE_VT                  =  LVT RVT SLVT
+export CORNER                        =  WC
+export CORNERS                       =  slow fast
+export SRAM_LEFS                     =  $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef
+export SRAM_LIBS                     =  $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib
+export ADDITIONAL_LEFS               += $(SRAM_LEFS) $(SLICE_ABSTRACT)/acl_slice.lef
+export ADDITIONAL_LIBS               += $(SRAM_LIBS) $(SLICE_ABSTRACT)/acl_slice_slow.lib
+export SLOW_LIB_FILES                =  $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(SLICE_ABSTRACT)/acl_slice_slow.lib
+export FAST_LIB_FILES                =  $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(SLICE_ABSTRACT)/acl_slice_fast.lib
+export LAYER_PARASITICS_FILE         =  $(PROJECT)/flow/parasitics.tcl
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+export SLICE_CHANNEL                 =  8.0
+export SPINE_CLEARANCE               =  4.32
+export DESCRIPTOR_END                =  west
+export END_GAP                       =  20.0
+export SRAM_HALO                     =  1.0
+export CORE_MARGIN_UM                =  2.16
+export MAX_ASPECT                    =  1.5
+export MIN_ROUTING_LAYER             =  M2
+export MAX_ROUTING_LAYER             =  M7
+export MACRO_ROWS_HALO_X             =  1.0
+export MACRO_ROWS_HALO_Y             =  1.0
+export TAPCELL_TCL                   =  $(PROJECT)/flow/tapcell.tcl
+export PDN_TCL                       =  $(PROJECT)/flow/pdn_top.tcl
+export MACRO_PLACEMENT_TCL           =  $(FLOORPLAN_DIR)/macros.tcl
+export POST_FLOORPLAN_TCL            =  $(PROJECT)/flow/hooks/post_floorplan.tcl
+-include $(FLOORPLAN_DIR)/floorplan.mk
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+# The top's own chains use the scan ports after those of the slices. The
+# chain count and the first port come from the package through the Makefile.
+# The shift clock divider, the TAP and the synchronizers stay off the chains.
+export SCAN_EXCLUDE                  =  *divider* *u_tap* *sync*
+export SCAN_NO_CHAIN_END             =  *sync*
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+export PLACE_DENSITY                 =  0.55
+export IO_PLACER_H                   =  M4 M6
+export IO_PLACER_V                   =  M5 M7
+export PLACE_PINS_ARGS               =  -min_distance 1 -min_distance_in_tracks
+export PRE_IO_PLACEMENT_TCL          =  $(FLOORPLAN_DIR)/pins.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL =  $(PROJECT)/flow/hooks/post_global_place_skip_io.tcl
+export HOLD_SLACK_MARGIN             =  0.0
+export TNS_END_PERCENT               =  100

@@ -1,0 +1,148 @@
+# ============================================================================
+# floorplan_slice.py
+# Outline, table SRAMs, keep-outs and ports of the slice
+# ============================================================================
+
+import json
+import math
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import floorplan_common as common
+
+
+# ----------------------------------------------------------------------------
+# Settings
+# ----------------------------------------------------------------------------
+TOP = os.environ["DESIGN_NAME"]
+OUT = os.environ["FLOORPLAN_OUT"]
+config = common.settings(["SLICE_UTILIZATION", "SRAM_CHANNEL", "SRAM_HOLD_STRIP", "SRAM_HALO", "CORE_MARGIN_UM",
+                          "LOGIC_BAND_MIN", "SCAN_EXCLUDE"])
+UTILIZATION = float(config["SLICE_UTILIZATION"])
+CHANNEL = float(config["SRAM_CHANNEL"])
+HOLD_STRIP = float(config["SRAM_HOLD_STRIP"])
+HALO = float(config["SRAM_HALO"])
+MARGIN = float(config["CORE_MARGIN_UM"])
+MIN_BAND = float(config["LOGIC_BAND_MIN"])
+SCAN_EXCLUDE = config["SCAN_EXCLUDE"].split()
+TABLE_MASTER = "fakeram_256x128"
+ROWS = (6, 7)
+
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+design, block = common.load_netlist(TOP)
+tables = common.macros_of(block, TABLE_MASTER)
+if len(tables) != sum(ROWS):
+    sys.exit(f"expected {sum(ROWS)} instances of {TABLE_MASTER}, found {len(tables)}")
+tables.sort(key=common.index_in_name)
+
+sram = tables[0].getMaster()
+sram_width = common.um(block, sram.getWidth())
+sram_height = common.um(block, sram.getHeight())
+
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+# A column is one SRAM and half of a pin channel. Pairs face each
+# other across the channel, so the row of seven ends in a lone SRAM with a
+# channel of its own.
+pair_width = 2 * sram_width + CHANNEL
+columns = ROWS[1]
+macro_span = (columns // 2) * pair_width + (columns % 2) * (sram_width + CHANNEL)
+core_width = common.snap(macro_span, common.SITE_WIDTH * 2)
+
+# Rows are cut into one piece for each pin channel beside the SRAMs, and
+# the lone column of the inner row leaves one more piece there.
+area = common.area_after_scan(block, SCAN_EXCLUDE)
+macro_area = sram_width * sram_height * len(tables)
+channels = columns // 2 + columns % 2
+core_height = 2 * sram_height + MIN_BAND
+for _ in range(4):
+    band = core_height - 2 * sram_height
+    taps = common.tap_estimate(core_width, core_height,
+                               [(sram_height, channels), (sram_height, channels + 1), (band, 1)])
+    core_area = (area["cells"] + taps + macro_area) / UTILIZATION
+    core_height = common.snap(core_area / core_width, 2 * common.ROW_HEIGHT)
+band = core_height - 2 * sram_height
+if band < MIN_BAND:
+    sys.exit(f"logic band of {band:.1f} um is under {MIN_BAND} um: widen the channels")
+
+die_width = core_width + 2 * MARGIN
+die_height = core_height + 2 * MARGIN
+
+
+# ----------------------------------------------------------------------------
+# Table SRAMs
+# ----------------------------------------------------------------------------
+# The row of six stands next to the logic band, the row of seven against
+# the far edge, and the channels of both rows line up.
+placements = []
+queue = list(tables)
+for row, count in enumerate(ROWS):
+    y = MARGIN + core_height - (2 - row) * sram_height
+    for column in range(count):
+        pair, side = divmod(column, 2)
+        x = MARGIN + pair * pair_width
+        if side == 0:
+            orientation = "MY"
+        else:
+            x += sram_width + CHANNEL
+            orientation = "R0"
+        placements.append(common.Macro(queue.pop(0), x, y, orientation, sram_width, sram_height))
+
+# A soft blockage along each pin edge keeps the placer's logic out, so the
+# hold buffers of the SRAM inputs can still go next to the pins later.
+strips = []
+for macro in placements:
+    if macro.orientation == "R0":
+        x0 = macro.x - HOLD_STRIP
+    else:
+        x0 = macro.x + sram_width
+    strips.append((x0, macro.y, x0 + HOLD_STRIP, macro.y + sram_height))
+
+
+# ----------------------------------------------------------------------------
+# Ports
+# ----------------------------------------------------------------------------
+# Every port lies in the middle third of the spine edge, which is the
+# bottom edge here.
+ports = [term.getName() for term in block.getBTerms()]
+third = die_width / 3
+port_region = f"bottom:{third:.3f}-{2 * third:.3f}"
+
+
+# ----------------------------------------------------------------------------
+# Output
+# ----------------------------------------------------------------------------
+os.makedirs(OUT, exist_ok=True)
+common.write_outline(OUT, die_width, die_height, MARGIN)
+with open(os.path.join(OUT, "macros.tcl"), "w") as tcl:
+    common.write_macros(tcl, placements, HALO)
+    for x0, y0, x1, y1 in strips:
+        tcl.write(f"create_blockage -region {{{x0:.3f} {y0:.3f} {x1:.3f} {y1:.3f}}} -soft\n")
+with open(os.path.join(OUT, "pins.tcl"), "w") as tcl:
+    tcl.write(f"set_io_pin_constraint -region {port_region} -pin_names {{{' '.join(ports)}}}\n")
+
+summary = {
+    "design": TOP,
+    "die_um": [die_width, die_height],
+    "core_um": [MARGIN, MARGIN, MARGIN + core_width, MARGIN + core_height],
+    "utilization_target": UTILIZATION,
+    "cell_area_um2": area["cells"],
+    "scan_added_um2": area["scan_added"],
+    "tap_area_um2": taps,
+    "macro_area_um2": macro_area,
+    "logic_band_um": band,
+    "port_region": port_region,
+    "port_edge": "bottom",
+    "macros": [m.as_dict() for m in placements],
+    "hold_strips": strips,
+}
+with open(os.path.join(OUT, "floorplan.json"), "w") as handle:
+    json.dump(summary, handle, indent=2)
+print(f"slice core {core_width:.2f} x {core_height:.2f} um, band {band:.1f} um, "
+      f"cells {area['cells']:.0f} um2, macros {macro_area:.0f} um2")

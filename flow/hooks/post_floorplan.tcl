@@ -1,0 +1,6 @@
+# ============================================================================
+# post_floorplan.tcl
+# Scan flops in place of functional flops
+# ============================================================================
+
+source $::env(PROJECT)/flow/scan_swap.tcl

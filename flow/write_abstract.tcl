@@ -1,0 +1,29 @@
+# ============================================================================
+# write_abstract.tcl
+# Slice LEF and one corner's timing view
+# ============================================================================
+
+# One corner per session: with both loaded, the fast view takes the slow
+# clock-to-output and hides hold misses at the top.
+set corner $::env(ABSTRACT_CORNER)
+foreach lib $::env(ABSTRACT_LIBS) {
+  read_liberty $lib
+}
+read_db $::env(RESULTS)/$::env(STAGE).odb
+
+# The view is written from constraints without set_driving_cell, which
+# would count the clock port's driver into every arc. Derates are left to
+# the level that reads the view, so they are not counted twice.
+rename set_driving_cell ""
+proc set_driving_cell {args} {}
+read_sdc $::env(ABSTRACT_SDC)
+source $::env(PROJECT)/flow/parasitics.tcl
+unset_timing_derate
+estimate_parasitics -placement
+set_clock_latency -source 0 [all_clocks]
+
+file mkdir $::env(OUT)
+write_timing_model -library_name $::env(DESIGN)_$corner $::env(OUT)/$::env(DESIGN)_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $::env(OUT)/$::env(DESIGN).lef
+}

@@ -1,0 +1,424 @@
+# ============================================================================
+# check_floorplan.py
+# Holds a placed level to its floorplan and scan targets
+# ============================================================================
+
+import argparse
+import fnmatch
+import json
+import os
+import re
+import sys
+
+from openroad import Design, Tech
+
+SRAM_MASTERS = ("fakeram_256x128", "fakeram_256x64", "fakeram7_256x256")
+SUPPLY_LAYER = {"acl_slice": "M6", "acl_top": "M9"}
+SIGNAL_LAYER = {"acl_slice": "M6", "acl_top": "M7"}
+UTILIZATION_TOLERANCE = 0.01
+CHAIN_TOLERANCE = 0.05
+
+failures = []
+passes = []
+_keep = []
+
+
+def check(condition, text):
+    (passes if condition else failures).append(text)
+    print(f"{'PASS' if condition else 'FAIL'}  {text}")
+
+
+def settings(path):
+    values = {}
+    for line in open(path):
+        match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
+        if match:
+            values[match.group(1)] = match.group(2)
+    return values
+
+
+def load(lefs, def_file):
+    tech = Tech()
+    _keep.append(tech)
+    for lef in lefs:
+        tech.readLef(lef)
+    design = Design(tech)
+    _keep.append(design)
+    design.readDef(def_file)
+    block = design.getBlock()
+    if block is None:
+        sys.exit(f"FAIL cannot read {def_file}")
+    return block
+
+
+def um(block, value):
+    return value / block.getDbUnitsPerMicron()
+
+
+def core_box(block):
+    rows = block.getRows()
+    boxes = [row.getBBox() for row in rows]
+    return (min(b.xMin() for b in boxes), min(b.yMin() for b in boxes),
+            max(b.xMax() for b in boxes), max(b.yMax() for b in boxes))
+
+
+def macros(block):
+    return [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
+
+
+# ----------------------------------------------------------------------------
+# Utilization at the floorplan
+# ----------------------------------------------------------------------------
+def check_utilization(block, config):
+    x0, y0, x1, y1 = core_box(block)
+    core = (x1 - x0) * (y1 - y0)
+    area = 0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.getName().startswith(("FILLER", "DECAP")):
+            continue
+        area += master.getWidth() * master.getHeight()
+    utilization = area / core
+    target = float(config["SLICE_UTILIZATION"])
+    check(abs(utilization - target) <= UTILIZATION_TOLERANCE,
+          f"utilization {100 * utilization:.1f}% against {100 * target:.0f}% "
+          f"(cells after scan, taps and macros over the core)")
+
+
+def check_scan_swap(block, config):
+    unswapped = [inst.getName() for inst in block.getInsts()
+                 if inst.getMaster().getName().startswith("DFFHQN")
+                 and not excluded(inst.getName(), config)]
+    check(not unswapped, f"every functional flop is a scan flop at the floorplan "
+                         f"({len(unswapped)} left{', first ' + unswapped[0] if unswapped else ''})")
+
+
+def excluded(name, config):
+    return any(fnmatch.fnmatchcase(name, pattern) for pattern in config.get("SCAN_EXCLUDE", "").split())
+
+
+# ----------------------------------------------------------------------------
+# Slice SRAMs
+# ----------------------------------------------------------------------------
+def pin_edge(block, inst):
+    """x of the edge that carries the SRAM pins, and the side the pins face."""
+    box = inst.getBBox()
+    orientation = inst.getOrient()
+    if orientation in ("R0", "MX"):
+        return box.xMin(), -1
+    return box.xMax(), +1
+
+
+def check_slice_srams(block, config):
+    tables = [inst for inst in macros(block) if inst.getMaster().getName() == "fakeram_256x128"]
+    check(len(tables) == 13, f"13 table SRAMs placed ({len(tables)} found)")
+    if not tables:
+        return
+    x0, y0, x1, y1 = core_box(block)
+    height = tables[0].getMaster().getHeight()
+    channel = float(config["SRAM_CHANNEL"]) * block.getDbUnitsPerMicron()
+    halo = float(config["SRAM_HALO"]) * block.getDbUnitsPerMicron()
+
+    rows = {}
+    for inst in tables:
+        rows.setdefault(inst.getBBox().yMin(), []).append(inst)
+    levels = sorted(rows)
+    far_row = rows[levels[-1]]
+    near_row = rows[levels[0]] if len(levels) > 1 else []
+    top = block.getDieArea().yMax() - float(config["CORE_MARGIN_UM"]) * block.getDbUnitsPerMicron()
+    check(len(rows) == 2 and len(far_row) == 7 and len(near_row) == 6
+          and abs(levels[-1] + height - top) < block.getDbUnitsPerMicron()
+          and abs(levels[-1] - levels[0] - height) < block.getDbUnitsPerMicron(),
+          "SRAMs in two rows along the far edge, seven outside and six inside "
+          f"({sorted(len(r) for r in rows.values())})")
+
+    for inst in tables:
+        status = inst.getPlacementStatus()
+        check(status in ("FIRM", "LOCKED", "COVER"),
+              f"{inst.getName()} is fixed in place ({status})")
+        check(inst.getOrient() in ("R0", "MY"),
+              f"{inst.getName()} is upright, pins on a side edge ({inst.getOrient()})")
+        inst_halo = inst.getHalo()
+        check(inst_halo is not None and min(inst_halo.xMin(), inst_halo.yMin(),
+                                            inst_halo.xMax(), inst_halo.yMax()) >= halo - 1,
+              f"{inst.getName()} has a halo of at least {config['SRAM_HALO']} um")
+
+        # The pin channel must be free of other SRAMs and hold a soft blockage.
+        edge, side = pin_edge(block, inst)
+        box = inst.getBBox()
+        lo, hi = sorted((edge, edge + side * channel))
+        crowded = [other.getName() for other in tables if other is not inst
+                   and other.getBBox().xMin() < hi and other.getBBox().xMax() > lo
+                   and other.getBBox().yMin() < box.yMax() and other.getBBox().yMax() > box.yMin()]
+        check(not crowded and x0 <= lo and hi <= x1,
+              f"{inst.getName()} faces a pin channel of {config['SRAM_CHANNEL']} um"
+              f"{' (blocked by ' + ', '.join(crowded) + ')' if crowded else ''}")
+        near = block.getDbUnitsPerMicron()
+        strips = [b for b in block.getBlockages() if b.isSoft()
+                  and b.getBBox().yMin() <= box.yMin() + near and b.getBBox().yMax() >= box.yMax() - near
+                  and min(abs(b.getBBox().xMin() - edge), abs(b.getBBox().xMax() - edge)) <= near]
+        check(bool(strips), f"{inst.getName()} keeps a hold-buffer strip along its pins")
+
+    channels_far = sorted(pin_edge(block, inst)[0] for inst in far_row)
+    channels_near = sorted(pin_edge(block, inst)[0] for inst in near_row)
+    check(all(edge in channels_far for edge in channels_near),
+          "pin channels of the inner row line up with those of the outer row")
+
+
+# ----------------------------------------------------------------------------
+# Top outline, slices and spine
+# ----------------------------------------------------------------------------
+TOP_QUADRANTS = {0: ("west", "north", "R0"), 1: ("west", "south", "MX"),
+                 2: ("east", "north", "R0"), 3: ("east", "south", "MX")}
+
+
+def check_top_floorplan(block, config):
+    dbu = block.getDbUnitsPerMicron()
+    die = block.getDieArea()
+    width, height = die.xMax() - die.xMin(), die.yMax() - die.yMin()
+    aspect = max(width, height) / min(width, height)
+    check(aspect <= float(config["MAX_ASPECT"]),
+          f"outline {width / dbu:.1f} x {height / dbu:.1f} um is {aspect:.2f}:1, "
+          f"at most {config['MAX_ASPECT']}:1")
+
+    slices = sorted((m for m in macros(block) if m.getMaster().getName() == "acl_slice"),
+                    key=lambda m: int(re.findall(r"\d+", m.getName())[0]))
+    check(len(slices) == 4, f"four slices placed ({len(slices)})")
+    if len(slices) != 4:
+        return
+    middle_x = (die.xMin() + die.xMax()) / 2
+    boxes = [inst.getBBox() for inst in slices]
+    spine_bottom = max(box.yMax() for box, inst in zip(boxes, slices) if inst.getOrient() == "MX")
+    spine_top = min(box.yMin() for box, inst in zip(boxes, slices) if inst.getOrient() == "R0")
+    for index, inst in enumerate(slices):
+        side, row, orientation = TOP_QUADRANTS[index]
+        box = inst.getBBox()
+        at_side = (box.xMax() <= middle_x) if side == "west" else (box.xMin() >= middle_x)
+        at_row = (box.yMin() >= spine_top) if row == "north" else (box.yMax() <= spine_bottom)
+        check(at_side and at_row and inst.getOrient() == orientation,
+              f"{inst.getName()} is the {row}-{side} slice, {orientation}, ports toward the spine "
+              f"({inst.getOrient()})")
+        check(inst.getPlacementStatus() in ("FIRM", "LOCKED", "COVER"),
+              f"{inst.getName()} is fixed in place ({inst.getPlacementStatus()})")
+    for west, east in ((0, 2), (1, 3)):
+        gap = (boxes[east].xMin() - boxes[west].xMax()) / dbu
+        check(0 <= gap <= 10.0, f"channel between {slices[west].getName()} and "
+                                f"{slices[east].getName()} is {gap:.1f} um, at most 10 um")
+
+    for master in ("fakeram7_256x256", "fakeram_256x64"):
+        found = [m for m in macros(block) if m.getMaster().getName() == master]
+        inside = [m for m in found if m.getBBox().yMin() >= spine_bottom and m.getBBox().yMax() <= spine_top]
+        check(len(found) == 1 and inside and found[0].getOrient() in ("R0", "MY"),
+              f"{master} stands upright in the spine")
+
+
+def check_top_ports(block, config):
+    die = block.getDieArea()
+    misplaced = []
+    layers = set()
+    spine = [m.getBBox() for m in macros(block) if m.getMaster().getName() == "acl_slice"]
+    spine_bottom = max(box.yMax() for box in spine if box.yMax() < (die.yMin() + die.yMax()) / 2)
+    spine_top = min(box.yMin() for box in spine if box.yMin() > (die.yMin() + die.yMax()) / 2)
+    for term in block.getBTerms():
+        if term.getSigType() in ("POWER", "GROUND"):
+            continue
+        name = term.getName()
+        if name.startswith("in_") or name in ("clk", "rst_n"):
+            wanted = "west"
+        elif name.startswith("out_"):
+            wanted = "east"
+        else:
+            wanted = "south"
+        for pin in term.getBPins():
+            for box in pin.getBoxes():
+                layers.add(box.getTechLayer().getName())
+                centre_y = (box.yMin() + box.yMax()) / 2
+                in_spine = spine_bottom <= centre_y <= spine_top
+                placed = {"west": box.xMin() == die.xMin() and in_spine,
+                          "east": box.xMax() == die.xMax() and in_spine,
+                          "south": box.yMin() == die.yMin()}[wanted]
+                if not placed:
+                    misplaced.append(name)
+    check(not misplaced, "keys, clock and reset on the west edge at the spine, results on the east "
+                         "edge at the spine, test pins on the south edge "
+                         f"({len(misplaced)} elsewhere{', first ' + misplaced[0] if misplaced else ''})")
+    check_layers(block, config, layers, "acl_top")
+
+
+# ----------------------------------------------------------------------------
+# Ports and layers
+# ----------------------------------------------------------------------------
+def check_slice_ports(block, config):
+    die = block.getDieArea()
+    third = (die.xMax() - die.xMin()) / 3
+    stray = []
+    layers = set()
+    for term in block.getBTerms():
+        if term.getSigType() in ("POWER", "GROUND"):
+            continue
+        for pin in term.getBPins():
+            for box in pin.getBoxes():
+                layers.add(box.getTechLayer().getName())
+                centre = (box.xMin() + box.xMax()) / 2
+                if box.yMin() != die.yMin() or centre < die.xMin() + third \
+                        or centre > die.xMin() + 2 * third:
+                    stray.append(term.getName())
+    check(not stray, f"every port in the middle third of the spine edge "
+                     f"({len(stray)} outside{', first ' + stray[0] if stray else ''})")
+    check_layers(block, config, layers, "acl_slice")
+
+
+def check_layers(block, config, pin_layers, level):
+    tech = block.getTech()
+    top_signal = SIGNAL_LAYER[level]
+    check(config.get("MAX_ROUTING_LAYER") == top_signal,
+          f"the flow routes signals up to {top_signal} ({config.get('MAX_ROUTING_LAYER')})")
+    limit = tech.findLayer(top_signal).getRoutingLevel()
+    high = [layer for layer in pin_layers if tech.findLayer(layer).getRoutingLevel() > limit]
+    check(not high, f"no signal pin above {top_signal} ({' '.join(sorted(high)) or 'none'})")
+    supply_layers = set()
+    for net in block.getNets():
+        if net.getSigType() in ("POWER", "GROUND"):
+            for term in net.getBTerms():
+                for pin in term.getBPins():
+                    for box in pin.getBoxes():
+                        supply_layers.add(box.getTechLayer().getName())
+    wanted = SUPPLY_LAYER[level]
+    check(supply_layers == {wanted},
+          f"supply pins on {wanted} ({' '.join(sorted(supply_layers)) or 'none'})")
+
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+def single_input(master):
+    """Buffers and inverters of every kind: one signal input, one output."""
+    directions = [mterm.getIoType() for mterm in master.getMTerms()
+                  if mterm.getSigType() not in ("POWER", "GROUND")]
+    return not master.isBlock() and sorted(directions) == ["INPUT", "OUTPUT"]
+
+
+def buffer_tree(net):
+    """Nets reached from this one through buffers and inverters."""
+    nets = [net]
+    for current in nets:
+        for iterm in current.getITerms():
+            if iterm.isInputSignal() and single_input(iterm.getInst().getMaster()):
+                for output in iterm.getInst().getITerms():
+                    if output.isOutputSignal() and output.getNet() is not None \
+                            and output.getNet() not in nets:
+                        nets.append(output.getNet())
+        if len(nets) > 5000:
+            break
+    return nets
+
+
+def next_scan_input(net):
+    loads = [iterm for tree_net in buffer_tree(net) for iterm in tree_net.getITerms()
+             if iterm.getMTerm().getName() == "SI"
+             and iterm.getInst().getMaster().getName().startswith("SDFH")]
+    return loads[0] if len(loads) == 1 else None
+
+
+def drives_port(net, port):
+    return any(term.getName() == port for tree_net in buffer_tree(net) for term in tree_net.getBTerms())
+
+
+def trace_chains(block, count, first):
+    scan_flops = {inst.getName() for inst in block.getInsts()
+                  if inst.getMaster().getName().startswith("SDFH")}
+    lengths = []
+    seen = set()
+    ends = []
+    for chain in range(first, first + count):
+        term = block.findBTerm(f"scan_in[{chain}]")
+        net = term.getNet() if term else None
+        length = 0
+        last = None
+        while net is not None:
+            load = next_scan_input(net)
+            if load is None:
+                break
+            inst = load.getInst()
+            if inst.getName() in seen:
+                break
+            seen.add(inst.getName())
+            length += 1
+            last = inst
+            net = inst.findITerm("QN").getNet()
+        check(net is not None and drives_port(net, f"scan_out[{chain}]"),
+              f"chain {chain} runs from scan_in[{chain}] to scan_out[{chain}] ({length} flops)")
+        lengths.append(length)
+        ends.append(last.getName() if last else "")
+    return lengths, seen, scan_flops, ends
+
+
+def check_chains(block, config, count, first):
+    lengths, seen, scan_flops, ends = trace_chains(block, count, first)
+    check(seen == scan_flops, f"every scan flop is on exactly one chain "
+                              f"({len(seen)} of {len(scan_flops)})")
+    mean = sum(lengths) / len(lengths) if lengths else 0
+    spread = max(abs(length - mean) / mean for length in lengths) if mean else 1
+    check(spread <= CHAIN_TOLERANCE,
+          f"chains within 5% of their mean of {mean:.1f} (worst {100 * spread:.1f}%)")
+    pattern = config.get("SCAN_NO_CHAIN_END", "")
+    bad = [end for end in ends if pattern and fnmatch.fnmatchcase(end, pattern)]
+    check(not bad, f"no chain ends on a synchronizer's first stage ({len(bad)})")
+    print(f"chain lengths: {' '.join(str(length) for length in lengths)}")
+
+
+# ----------------------------------------------------------------------------
+# Main
+# ----------------------------------------------------------------------------
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--level", required=True)
+    parser.add_argument("--config", required=True)
+    parser.add_argument("--floorplan", required=True, help="folder of the floorplan script's output")
+    parser.add_argument("--def", dest="placed", required=True, help="DEF after global placement")
+    parser.add_argument("--floorplan-def", required=True, help="DEF of the floorplan stage")
+    parser.add_argument("--chain-count", type=int, required=True)
+    parser.add_argument("--chain-first", type=int, default=0, help="scan port of the first chain")
+    parser.add_argument("--lefs", nargs="+", required=True)
+    parser.add_argument("--move-macro", nargs=2, metavar=("INDEX", "DY"),
+                        help="moves one macro up by DY um before the checks, to see them fail")
+    arguments = parser.parse_args(sys.argv[sys.argv.index("--") + 1:] if "--" in sys.argv
+                                  else sys.argv[1:])
+
+    config = settings(arguments.config)
+    for path in (arguments.placed, arguments.floorplan_def):
+        if not os.path.exists(path):
+            print(f"FAIL missing {path}")
+            return 1
+
+    floorplan = load(arguments.lefs, arguments.floorplan_def)
+    if arguments.level == "acl_slice":
+        check_utilization(floorplan, config)
+    check_scan_swap(floorplan, config)
+
+    placed = load(arguments.lefs, arguments.placed)
+    if arguments.move_macro:
+        index, shift = int(arguments.move_macro[0]), float(arguments.move_macro[1])
+        inst = sorted(macros(placed), key=lambda m: m.getName())[index]
+        x, y = inst.getLocation()
+        inst.setPlacementStatus("PLACED")
+        inst.setLocation(x, y + int(shift * placed.getDbUnitsPerMicron()))
+        inst.setPlacementStatus("FIRM")
+        print(f"moved {inst.getName()} up by {shift} um")
+
+    if arguments.level == "acl_slice":
+        check_slice_srams(placed, config)
+        check_slice_ports(placed, config)
+    else:
+        check_top_floorplan(placed, config)
+        check_top_ports(placed, config)
+    check_chains(placed, config, arguments.chain_count, arguments.chain_first)
+
+    print(f"{len(passes)} passed, {len(failures)} failed")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    status = main()
+    sys.stdout.flush()
+    os._exit(status)
