@@ -71,8 +71,8 @@ Port                Dir    Width   Clock       Function
 ``scan_clk``        in     1                   scan clock, 400 MHz
 ``test_mode``       in     1       static      selects the shift clocks (section 11)
 ``scan_en``         in     1       scan_clk    shift enable
-``scan_in``         in     38      shift_clk   scan chain inputs
-``scan_out``        out    38      shift_clk   scan chain outputs
+``scan_in``         in     41      shift_clk   scan chain inputs
+``scan_out``        out    41      shift_clk   scan chain outputs
 ==================  =====  ======  ==========  ================================================
 
 A transfer happens on a rising edge of ``clk`` at which valid and ready are
