@@ -99,8 +99,9 @@ Bits           Field
 [103:0]        arguments, by opcode
 =============  ============================================
 
-The opcodes are listed below. Any other opcode is a one-beat packet that is
-answered with kind ``UNKNOWN`` and status ``FORMAT``.
+The opcodes are listed below. Any other opcode is a one-beat configuration
+packet, which is queued and answered in order with kind ``UNKNOWN`` and status
+``FORMAT``.
 
 ======  ==========  ======  ============================================
 Code    Name        Beats   Arguments in beat 0
@@ -152,7 +153,7 @@ Beat    Bits         Field
 ======  ===========  ==================================
 
 Bits not named are ignored. Prefix bits beyond the prefix length are
-ignored. An insert whose prefix length exceeds 32, or whose low port or
+ignored in matching, and are kept in the descriptor as received. An insert whose prefix length exceeds 32, or whose low port or
 protocol exceeds its high one, is refused with status ``FORMAT``.
 
 3.4 Translation into pieces
@@ -247,11 +248,11 @@ rule is live. The live rules are those that the last commit made live
 (section 6). A lookup returns the lowest matching slot and that slot's
 action. Lookups leave in the order they were accepted.
 
-With ``out_ready`` held high and no reset or BIST, the result of a lookup
-accepted at a clock edge is transferred at most 12 edges later. Lookups are
-accepted at every edge while no configuration work is pending. While work is
-pending, one edge in four is an update slot, at which ``in_ready`` is low,
-so at least three lookups in four are accepted.
+With no reset or BIST, a lookup accepted after the result buffer has
+emptied, with ``out_ready`` held high from then on, is transferred at most 12
+edges later. Beats are accepted at every edge while no configuration work is
+pending. While work is pending, one edge in four is an update slot, at which
+``in_ready`` is low, so at least three beats in four are accepted.
 
 6. Configuration
 ================
@@ -422,14 +423,16 @@ Reset                      Effect
 ``rst_n`` high             The reset is held inside the block for 16 more ``clk`` cycles after ``rst_n`` rises,
                            whatever the length of the pulse. Each slice then clears its tables, which takes 256
                            cycles, and the block clears the descriptor store. ``in_ready`` rises when all of this
-                           is done, within 400 cycles of ``rst_n`` rising. The first beat offered then is taken.
+                           is done, no earlier than 272 and within 400 cycles of ``rst_n`` rising. The first
+                           beat offered then is taken.
 ``trst_n`` low             The TAP goes to Test-Logic-Reset with IDCODE in its instruction register. Nothing in the
                            ``clk`` domain changes, and BIST is not started.
 ``test_mode`` low          The shift-clock divider is cleared on each ``scan_clk`` edge (section 11).
 =========================  ========================================================================================
 
-A TAP write that starts BIST while ``rst_n`` is low, or during the 16
-cycles after, is ignored.
+A TAP write that starts BIST is ignored when the falling ``tck`` edge in
+Update-DR comes while ``rst_n`` is low or within 16 ``clk`` cycles after it
+rises.
 
 10. TAP and BIST
 ================
