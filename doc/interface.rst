@@ -287,12 +287,12 @@ PENDING_DELETE         commit                    FREE
 6.2 Queue and order
 -------------------
 
-Configuration packets enter a queue that holds at least three of them, and
+Configuration packets enter a queue of four entries, and
 are carried out one at a time in the order they were accepted. Each is
 answered once, and answers leave in that same order. Lookups never wait for
 the queue: they are accepted while it holds packets, and their results
-leave between the answers. ``in_ready`` falls for every beat while the queue
-is nearly full.
+leave between the answers. ``in_ready`` is low for every beat while three or
+more packets, counted from their first beat, are in the queue.
 
 An answer leaves in an update slot when the packet is carried out. An
 insert or delete is answered when it has been checked and its slots' states
@@ -328,7 +328,7 @@ A read-back returns one 64-bit word of a slot's descriptor, chosen by the
 word field. It is refused with ``SLOT`` when the slot does not exist. Each
 slot of a rule holds its own descriptor, which gives the rule's fields as
 inserted. A slot's descriptor is all zeros after a reset, and is kept when
-its rule is deleted. The state field is read at the moment the read-back is
+its rule is deleted. Bits not named read 0. The state field is read at the moment the read-back is
 carried out.
 
 ======  ===========  ========================================
@@ -356,14 +356,16 @@ Word    Bits         Field
 
 A commit makes the pending changes live. A commit with no accepted insert
 or delete since the last commit that changed the rules changes nothing and
-is answered at once with ``out_action[0] = 0``. Any other commit waits until
+is answered with ``out_action[0] = 0`` in the next update slot after it
+reaches the head of the queue. Any other commit waits until
 every slice has finished the work of earlier packets, then switches every
 slice to its new tables between two lookups and answers with
 ``out_action[0] = 1``. Lookups whose results leave before the commit's
 answer used the old rules, and those whose results leave after it use the
 new ones. At the same moment PENDING_ADD slots become LIVE and
 PENDING_DELETE slots become FREE. Each slice then copies the new tables into
-its shadow tables, and the next packet waits for that copy.
+its shadow tables, and every later packet, read-backs included, waits for
+that copy.
 
 6.7 Requests that meet
 ----------------------
@@ -395,8 +397,9 @@ Each reset alone                            Section 9.
 ``in_ready`` is low while any of these holds: reset or the clearing after
 it (section 9), a BIST start request or BIST (section 10), a nearly full
 configuration queue, a nearly full result buffer, or an update slot. The
-result buffer holds every result of the keys and answers in flight, so a
-result is never dropped while ``out_ready`` is low.
+result buffer holds 17 results, and ``in_ready`` is low while 16 or more
+results are in flight or buffered, so a result is never dropped while
+``out_ready`` is low.
 
 8. Update slots
 ===============
@@ -420,8 +423,8 @@ Reset                      Effect
                            domain is reset: results not yet transferred, queued packets and their answers are
                            lost, every slot becomes FREE, and each slice clears both halves of every table entry.
                            The TAP and BIST status fail bits are kept, but the status done bit reads 0.
-``rst_n`` high             The reset is held inside the block for 16 more ``clk`` cycles after ``rst_n`` rises,
-                           whatever the length of the pulse. Each slice then clears its tables, which takes 256
+``rst_n`` high             The reset is held inside the block for 18 ``clk`` cycles after ``rst_n`` rises (two
+                           in the synchronizer and 16 more), whatever the length of the pulse. Each slice then clears its tables, which takes 256
                            cycles, and the block clears the descriptor store. ``in_ready`` rises when all of this
                            is done, no earlier than 272 and within 400 cycles of ``rst_n`` rising. The first
                            beat offered then is taken.
@@ -431,7 +434,7 @@ Reset                      Effect
 =========================  ========================================================================================
 
 A TAP write that starts BIST is ignored when the falling ``tck`` edge in
-Update-DR comes while ``rst_n`` is low or within 16 ``clk`` cycles after it
+Update-DR comes while ``rst_n`` is low or within 18 ``clk`` cycles after it
 rises.
 
 10. TAP and BIST
@@ -478,7 +481,8 @@ accepted lookup has left the slices and every slice has finished its current
 work, including the clearing after reset, then starts the memory test in all
 52 tables together. Every lookup accepted before ``in_ready`` fell gets its
 correct result. Configuration packets that have not been answered get no
-answer. The test writes and reads every word of every table with a march
+answer, and an insert whose later beats are not taken because ``in_ready``
+fell is discarded at ``rst_n``. The test writes and reads every word of every table with a march
 and compacts the words read in a signature register beside each table. It
 finishes within 4,000 cycles. The tables then hold no rules, and
 ``in_ready`` stays low until ``rst_n`` is asserted.
@@ -550,6 +554,8 @@ The top keeps to these rules at the slice ports, and the slice relies on
 them:
 
 * ``key_valid`` and ``key_slot`` are never high in the same cycle.
+* ``upd_valid`` may arrive in any cycle, and need not coincide with an update
+  slot.
 * ``upd_valid`` and ``key_commit`` are asserted only while the slice is idle,
   after its last ``upd_done``. A command that arrives while the slice is busy
   is ignored, and a commit that arrives then flips the epoch but starts no
