@@ -29,6 +29,7 @@
     "top": "acl_tb",
     "files": [
       "rtl/common/acl_clock_mux.sv",
+      "rtl/common/acl_reset_mux.sv",
       "rtl/common/acl_reset_sync.sv",
       "rtl/common/acl_sync.sv",
       "rtl/top/acl_shift_divider.sv",

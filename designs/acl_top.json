@@ -4,6 +4,7 @@
     "rtl/common/acl_pkg.sv",
     "rtl/slice/acl_bist_pkg.sv",
     "rtl/common/acl_clock_mux.sv",
+    "rtl/common/acl_reset_mux.sv",
     "rtl/common/acl_reset_sync.sv",
     "rtl/common/acl_sync.sv",
     "rtl/slice/acl_and_tree.sv",
