@@ -100,8 +100,8 @@ Bits           Field
 =============  ============================================
 
 The opcodes are listed below. Any other opcode is a one-beat configuration
-packet, which is queued and answered in order with kind ``UNKNOWN`` and status
-``FORMAT``.
+packet, which goes through the queue, changes nothing, and is answered in
+order with kind ``UNKNOWN`` and status ``FORMAT``.
 
 ======  ==========  ======  ============================================
 Code    Name        Beats   Arguments in beat 0
@@ -232,7 +232,8 @@ INSERT      ``out_index`` is the first slot. ``out_action[3:0]`` is the number o
             when the status is OK.
 DELETE      ``out_index`` is the slot. ``out_action[3:0]`` is the number of pieces removed
             when the status is OK.
-COMMIT      ``out_action[0]`` is 1 when the commit changed the live rules.
+COMMIT      ``out_action[0]`` is 1 when the commit switched the tables, which it does when an
+            insert or delete has been accepted since the last such commit or since reset.
 READ        ``out_index`` is the slot. ``out_action`` is the descriptor word asked for
             (section 6.5) when the status is OK.
 UNKNOWN     ``out_status`` is FORMAT.
@@ -291,7 +292,9 @@ Configuration packets enter a queue of four entries, and
 are carried out one at a time in the order they were accepted. Each is
 answered once, and answers leave in that same order. Lookups never wait for
 the queue: they are accepted while it holds packets, and their results
-leave between the answers. ``in_ready`` is low for every beat while three or
+leave between the answers. A lookup accepted before a configuration packet
+leaves before that packet's answer, and one accepted after it may leave
+before or after. ``in_ready`` is low for every beat while three or
 more packets, counted from their first beat, are in the queue.
 
 An answer leaves in an update slot when the packet is carried out. An
@@ -355,7 +358,8 @@ Word    Bits         Field
 ----------
 
 A commit makes the pending changes live. A commit with no accepted insert
-or delete since the last commit that changed the rules changes nothing and
+or delete since the last commit answered with ``out_action[0] = 1``, or
+since reset, changes nothing and
 is answered with ``out_action[0] = 0`` in the next update slot after it
 reaches the head of the queue. Any other commit waits until
 every slice has finished the work of earlier packets, then switches every
@@ -405,7 +409,8 @@ results are in flight or buffered, so a result is never dropped while
 ===============
 
 While any configuration packet is queued or being carried out, or any
-slice is busy, one clock edge in four is an update slot. No beat is accepted
+slice has a command or commit switch whose ``upd_done`` has not been
+received, one clock edge in four is an update slot. No beat is accepted
 at an update slot. The slot travels down the lookup pipeline in place of a
 key. The slices use it to read or write their tables, the top uses it to
 write the action table and to send an answer, and a commit's switch rides
@@ -475,11 +480,13 @@ it rises, or until ``trst_n``.
 10.3 Running BIST
 -----------------
 
-A BIST_CTRL write with 1 asks for BIST. The block then lowers ``in_ready``
-and carries out no further configuration packet. It waits until every
-accepted lookup has left the slices and every slice has finished its current
-work, including the clearing after reset, then starts the memory test in all
-52 tables together. Every lookup accepted before ``in_ready`` fell gets its
+A BIST_CTRL write with 1 asks for BIST. The block then lowers ``in_ready``,
+carries out no further configuration packet and sends no further slice
+command. Commands of an answered insert or delete that have not yet been
+sent are dropped. It waits until every accepted lookup has left the slices
+and every command and commit switch already sent has finished, including the
+clearing after reset, then starts the memory test in all 52 tables
+together. Every lookup accepted before ``in_ready`` fell gets its
 correct result. Configuration packets that have not been answered get no
 answer, and an insert whose later beats are not taken because ``in_ready``
 fell is discarded at ``rst_n``. The test writes and reads every word of every table with a march
@@ -556,6 +563,14 @@ them:
 * ``key_valid`` and ``key_slot`` are never high in the same cycle.
 * ``upd_valid`` may arrive in any cycle, and need not coincide with an update
   slot.
+* ``upd_valid`` and ``key_commit`` are sent to a slice only after its
+  ``upd_done`` for everything sent before, including the clearing, has been
+  received. ``key_commit`` is sent only for a commit that changes the rules.
+* ``upd_done`` pulses once per command, per ``key_commit`` and per clearing.
+  The copy starts in the first update slot after the one carrying
+  ``key_commit``.
+* The reset path to a slice plus the ``upd_done`` path back is shorter than
+  the top's 16-cycle reset hold, during which ``upd_done`` is ignored.
 * ``upd_valid`` and ``key_commit`` are asserted only while the slice is idle,
   after its last ``upd_done``. A command that arrives while the slice is busy
   is ignored, and a commit that arrives then flips the epoch but starts no
