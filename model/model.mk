@@ -11,7 +11,7 @@ MODEL_LIMIT   := 300
 PYTHON        ?= python3
 FAULT         ?= 0
 
-.PHONY: model model-faults model-test model-tools
+.PHONY: model model-faults model-test model-tools bench-log-check
 
 # ----------------------------------------------------------------------------
 # Murphi models, outside CI
@@ -36,3 +36,14 @@ model-faults: model-tools
 # ----------------------------------------------------------------------------
 model-test:
 	cd $(MODEL_ROOT) && $(PYTHON) -m pytest -q tests/model
+
+# ----------------------------------------------------------------------------
+# Bench logs against the reference model, in CI
+# ----------------------------------------------------------------------------
+# Only the transaction lines are kept, so the checker fails on anything else
+# that it cannot read in them.
+bench-log-check: bench-log
+	set -e; for log in $(MODEL_ROOT)/build/bench/txn/*.log; do \
+	    grep '^TXN ' "$$log" > "$${log%.log}.txn" || true; \
+	    $(PYTHON) $(MODEL_ROOT)/tests/model/check_log.py "$${log%.log}.txn"; \
+	done
