@@ -43,7 +43,7 @@ model-test:
 # Only the transaction lines are kept, so the checker fails on anything else
 # that it cannot read in them.
 bench-log-check: bench-log
-	set -e; for log in $(MODEL_ROOT)/build/bench/txn/*.log; do \
+	status=0; for log in $(MODEL_ROOT)/build/bench/txn/*.log; do \
 	    grep '^TXN ' "$$log" > "$${log%.log}.txn" || true; \
-	    $(PYTHON) $(MODEL_ROOT)/tests/model/check_log.py "$${log%.log}.txn"; \
-	done
+	    $(PYTHON) $(MODEL_ROOT)/tests/model/check_log.py "$${log%.log}.txn" || status=1; \
+	done; exit $$status

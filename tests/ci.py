@@ -28,6 +28,19 @@ STEPS = [
 ]
 
 
+def listed_misses():
+    """Project keys of signoff/pending: rows whose key has no colon name a CI step."""
+    pending = ROOT / "signoff" / "pending"
+    rows = {}
+    if pending.exists():
+        for line in pending.read_text().splitlines():
+            if line.strip() and not line.lstrip().startswith("#"):
+                key, _, reason = line.strip().partition(" ")
+                if ":" not in key:
+                    rows[key] = reason.strip()
+    return rows
+
+
 def run_step(name, command, minutes):
     log = LOGS / f"{name}.log"
     started = time.time()
@@ -64,9 +77,25 @@ def main():
         print(f"unknown or no steps: {sorted(unknown)}")
         return 2
 
-    results = [run_step(name, command, arguments.minutes) for name, command in chosen]
-    passed = sum(results)
-    failed = len(results) - passed
+    # A listed miss may fail without failing the run, but a listed step that
+    # passes fails it, so that its row is removed.
+    misses = listed_misses()
+    unknown_rows = set(misses) - {name for name, _ in STEPS}
+    passed = failed = 0
+    for name, command in chosen:
+        result = run_step(name, command, arguments.minutes)
+        if name in misses and not result:
+            print(f"      listed miss: {misses[name]}")
+            passed += 1
+        elif name in misses:
+            print(f"      FAIL: {name} passes but stands in signoff/pending; remove the row")
+            failed += 1
+        else:
+            passed += result
+            failed += not result
+    for name in sorted(unknown_rows):
+        print(f"FAIL  signoff/pending names {name}, which is no step")
+        failed += 1
     print(f"{passed} passed, {failed} failed")
     return 0 if failed == 0 else 1
 
