@@ -1,0 +1,22 @@
+..
+   ===========================================================================
+   index.rst
+   Table of implementation runs
+   ===========================================================================
+
+####
+Runs
+####
+
+Each run that decided something has a record in this folder. The table
+gives its main figures at the slow corner in function mode. Slack is in ps,
+area is standard-cell area in um2.
+
+=====  ========  ==================  ==========  =========  ==========  ===========  ==========  =========  ===========
+Run    Level     Stage reached       WNS         TNS        Hold        Overflow     DRC         Area       Record
+=====  ========  ==================  ==========  =========  ==========  ===========  ==========  =========  ===========
+R01    slice     synthesis           +63 (est.)  0          n/a         n/a          n/a         3,181      r01
+R02    slice     detailed placement  +133.9      0          +19.0       n/a          n/a         n/a        r02
+R02    top       detailed placement  -173.1      -605       +50.3       n/a          n/a         n/a        r02
+R03    top       detailed placement  -5.1        -7.3        +30.6      n/a          n/a         3,549      r03
+=====  ========  ==================  ==========  =========  ==========  ===========  ==========  =========  ===========
