@@ -9,9 +9,9 @@ R03: top placement after the reset fixes
 ############################################
 
 The top was placed again after two changes that followed R02: the
-test-mode reset bypasses became kit gates of their own, and the function
-mode stopped timing the slices' scan outputs against ``clk`` through the
-top's scan ports at full speed. The slice abstract was that of the placed
+test-mode reset bypasses became kit gates of their own, and the
+constraints gave the scan ports in function mode 40% of the ``clk`` period,
+as for every test pin. The slice abstract was that of the placed
 slice.
 
 =================  ==============  ==============
