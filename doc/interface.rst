@@ -297,7 +297,9 @@ leaves before that packet's answer, and one accepted after it may leave
 before or after. ``in_ready`` is low for every beat while three or
 more packets, counted from their first beat, are in the queue.
 
-An answer leaves in an update slot when the packet is carried out. An
+An answer is sent in the first update slot that enters the lookup pipeline
+after the packet is carried out, so it leaves behind every lookup accepted
+before the packet. An
 insert or delete is answered when it has been checked and its slots' states
 have changed, which can be long before the tables have been rewritten. That
 work is finished before any later commit acts.
@@ -360,8 +362,8 @@ Word    Bits         Field
 A commit makes the pending changes live. A commit with no accepted insert
 or delete since the last commit answered with ``out_action[0] = 1``, or
 since reset, changes nothing and
-is answered with ``out_action[0] = 0`` in the next update slot after it
-reaches the head of the queue. Any other commit waits until
+is answered with ``out_action[0] = 0`` in the first update slot that
+enters the lookup pipeline after it is taken from the queue. Any other commit waits until
 every slice has finished the work of earlier packets, then switches every
 slice to its new tables between two lookups and answers with
 ``out_action[0] = 1``. Lookups whose results leave before the commit's

@@ -50,7 +50,10 @@ module acl_ingress
   logic                  credit_ok;
   logic                  queue_ok;
   logic [4:0]            credits_used;
+  logic [4:0]            credits_kept;
   logic [2:0]            queue_used;
+  logic [2:0]            queue_kept;
+  logic                  opcode_lookup;
   logic                  take_credit;
   logic                  take_entry;
   logic [1:0]            return_credits;
@@ -99,23 +102,23 @@ module acl_ingress
   // --------------------------------------------------------------------------
   // Credits and queue space
   // --------------------------------------------------------------------------
-  assign take_credit    = (accept & packet_start & (opcode == OP_LOOKUP)) | slot_credit_now;
+  // The counts without this edge's beat are formed from registers alone, so
+  // the input port only picks between a count and its successor. A slot's
+  // credit never meets an accepted beat, because in_ready is low in a slot.
+  assign opcode_lookup  = (opcode == OP_LOOKUP);
+  assign take_credit    = accept & packet_start & opcode_lookup;
+  assign take_entry     = accept & packet_start & ~opcode_lookup;
   assign return_credits = 2'(credit_release) + 2'(result_delivered);
-  assign take_entry     = accept & packet_start & (opcode != OP_LOOKUP);
+  assign credits_kept   = credits_used + 5'(slot_credit_now) - 5'(return_credits);
+  assign queue_kept     = queue_used - 3'(queue_pop);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       credits_used <= '0;
+      queue_used   <= '0;
     end else begin
-      credits_used <= credits_used + 5'(take_credit) - 5'(return_credits);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      queue_used <= '0;
-    end else begin
-      queue_used <= queue_used + 3'(take_entry) - 3'(queue_pop);
+      credits_used <= take_credit ? credits_kept + 5'd1 : credits_kept;
+      queue_used   <= take_entry ? queue_kept + 3'd1 : queue_kept;
     end
   end
 
@@ -154,8 +157,10 @@ module acl_ingress
     end
   end
 
+  // Loaded whenever ready, so that in_valid stays off the 128 enables. A beat
+  // loaded without in_valid is never used, because beat_valid is low.
   always_ff @(posedge clk) begin
-    if (accept) begin
+    if (ready) begin
       beat <= in_data;
     end
   end

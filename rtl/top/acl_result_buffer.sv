@@ -36,25 +36,21 @@ module acl_result_buffer
   logic [WIDTH-1:0] incoming;
   logic [WIDTH-1:0] entries [DEPTH];
   logic [WIDTH-1:0] outgoing;
+  logic [WIDTH-1:0] current;
+  logic [WIDTH-1:0] loaded;
+  logic [WIDTH-1:0] next_free;
+  logic [WIDTH-1:0] next_held;
   logic [3:0]       write_pointer;
   logic [3:0]       read_pointer;
   logic [4:0]       count;
   logic             empty;
+  logic             fill;
   logic             output_valid;
-  logic             transfer;
-  logic             output_free;
-  logic             push;
-  logic             pop;
-  logic             load_direct;
   logic             port_enable;
 
   assign incoming = {result_kind, result_status, result_tag, result_hit, result_index, result_action};
+  assign current  = {out_kind, out_status, out_tag, out_hit, out_index, out_action};
 
-  // --------------------------------------------------------------------------
-  // Control
-  // --------------------------------------------------------------------------
-  // A result goes straight to the output register when nothing waits ahead
-  // of it, otherwise into the FIFO
   // As at the ingress, a synchronizer beside the port gates only the port
   acl_reset_sync u_port_reset_sync (
     .clk         (clk),
@@ -63,61 +59,80 @@ module acl_result_buffer
     .reset_out_n (port_enable)
   );
 
-  assign out_valid   = output_valid & port_enable;
-  assign transfer    = output_valid & out_ready;
-  assign output_free = ~output_valid | transfer;
-  assign empty       = (count == 5'd0);
-  assign pop         = output_free & ~empty;
-  assign load_direct = output_free & empty & result_valid;
-  assign push        = result_valid & ~load_direct;
+  assign out_valid = output_valid & port_enable;
 
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      write_pointer <= '0;
-      read_pointer  <= '0;
-      count         <= '0;
-    end else begin
-      if (push) begin
-        write_pointer <= write_pointer + 4'd1;
-      end
-      if (pop) begin
-        read_pointer <= read_pointer + 4'd1;
-      end
-      count <= count + 5'(push) - 5'(pop);
-    end
-  end
-
+  // --------------------------------------------------------------------------
+  // FIFO
+  // --------------------------------------------------------------------------
+  // Every result is written at the tail, also one that goes straight to the
+  // output register, so the write does not wait for out_ready. The tail
+  // only moves for a result that stays. The credits keep a result from
+  // arriving while all 16 entries are full.
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin
-      if (push && write_pointer == 4'(i)) begin
+      if (result_valid && write_pointer == 4'(i)) begin
         entries[i] <= incoming;
       end
     end
   end
 
   assign outgoing = entries[read_pointer];
+  assign empty    = (count == 5'd0);
+  assign fill     = ~empty | result_valid;
 
   // --------------------------------------------------------------------------
-  // Output register (edge 11)
+  // Next state for a free and a held output
+  // --------------------------------------------------------------------------
+  // Both outcomes are ready before out_ready arrives, which only picks one
+  // at each register's input. The output is free when it is empty or taken.
+  logic [3:0] write_free;
+  logic [3:0] write_held;
+  logic [3:0] read_free;
+  logic [4:0] count_free;
+  logic [4:0] count_held;
+  logic       pop_free;
+  logic       push_free;
+  logic       push_held;
+
+  assign pop_free  = ~empty;
+  assign push_free = result_valid & ~empty;
+  assign push_held = result_valid;
+
+  assign write_free = write_pointer + 4'(push_free);
+  assign write_held = write_pointer + 4'(push_held);
+  assign read_free  = read_pointer + 4'(pop_free);
+  assign count_free = count + 5'(push_free) - 5'(pop_free);
+  assign count_held = count + 5'(push_held);
+
+  assign loaded    = empty ? incoming : outgoing;
+  assign next_free = fill ? loaded : current;
+  assign next_held = output_valid ? current : next_free;
+
+  // --------------------------------------------------------------------------
+  // Pointers and output register (edge 11)
   // --------------------------------------------------------------------------
   always_ff @(posedge clk) begin
     if (!reset_n) begin
+      write_pointer    <= '0;
+      read_pointer     <= '0;
+      count            <= '0;
       output_valid     <= 1'b0;
       result_delivered <= 1'b0;
+    end else if (out_ready || !output_valid) begin
+      write_pointer    <= write_free;
+      read_pointer     <= read_free;
+      count            <= count_free;
+      output_valid     <= fill;
+      result_delivered <= output_valid;
     end else begin
-      result_delivered <= transfer;
-      if (output_free) begin
-        output_valid <= ~empty | result_valid;
-      end
+      write_pointer    <= write_held;
+      count            <= count_held;
+      result_delivered <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (pop) begin
-      {out_kind, out_status, out_tag, out_hit, out_index, out_action} <= outgoing;
-    end else if (load_direct) begin
-      {out_kind, out_status, out_tag, out_hit, out_index, out_action} <= incoming;
-    end
+    {out_kind, out_status, out_tag, out_hit, out_index, out_action} <= out_ready ? next_free : next_held;
   end
 
 endmodule

@@ -14,23 +14,23 @@ module acl_result_merge
   input  logic [TAG_WIDTH-1:0]               lookup_tag,
   input  logic                               lookup_slot,
   input  logic                               lookup_credit,
-  input  logic                               commit_token,
 
   input  logic [SLICES-1:0]                  slice_hit,
   input  logic [SLICES-1:0][LOCAL_BITS-1:0]  slice_index,
 
   output logic                               merge_slot,
-  output logic                               merge_credit,
-  output logic                               merge_commit,
   input  logic                               action_write,
   input  logic [7:0]                         action_address,
   input  logic [ACTION_WIDTH-1:0]            action_data,
-  input  logic                               answer_take,
+
+  input  logic                               answer_write,
   input  logic [2:0]                         answer_kind,
   input  logic [1:0]                         answer_status,
   input  logic [TAG_WIDTH-1:0]               answer_tag,
   input  logic [7:0]                         answer_index,
   input  logic [ACTION_WIDTH-1:0]            answer_data,
+  output logic                               answer_space,
+  output logic                               answer_waiting,
   output logic                               credit_release,
 
   output logic                               result_valid,
@@ -45,10 +45,11 @@ module acl_result_merge
   // Edges 2 to 9 of the top's own pipeline
   localparam int STAGES = 8;
 
+  logic                 answer_mark;
   logic [STAGES-1:0]    stage_valid;
   logic [STAGES-1:0]    stage_slot;
   logic [STAGES-1:0]    stage_credit;
-  logic [STAGES-1:0]    stage_commit;
+  logic [STAGES-1:0]    stage_answer;
   logic [TAG_WIDTH-1:0] stage_tag [STAGES];
 
   // --------------------------------------------------------------------------
@@ -59,12 +60,12 @@ module acl_result_merge
       stage_valid  <= '0;
       stage_slot   <= '0;
       stage_credit <= '0;
-      stage_commit <= '0;
+      stage_answer <= '0;
     end else begin
       stage_valid  <= {stage_valid[STAGES-2:0], lookup_valid};
       stage_slot   <= {stage_slot[STAGES-2:0], lookup_slot};
       stage_credit <= {stage_credit[STAGES-2:0], lookup_credit};
-      stage_commit <= {stage_commit[STAGES-2:0], commit_token};
+      stage_answer <= {stage_answer[STAGES-2:0], answer_mark};
     end
   end
 
@@ -75,9 +76,67 @@ module acl_result_merge
     end
   end
 
-  assign merge_slot   = stage_slot[STAGES-1];
-  assign merge_credit = stage_credit[STAGES-1];
-  assign merge_commit = stage_commit[STAGES-1];
+  assign merge_slot = stage_slot[STAGES-1];
+
+  // --------------------------------------------------------------------------
+  // Answer buffer
+  // --------------------------------------------------------------------------
+  // An answer is written here when its packet is carried out, and is marked
+  // to the first update slot with a credit that leaves the decode register
+  // after that. Every lookup accepted before the packet is ahead of that slot
+  // in the pipeline, so the answer follows them out. A commit is marked to
+  // the slot that carries its token. Two entries hold one answer on its way
+  // down the pipeline and the next one waiting for its slot.
+  localparam int ANSWERS      = 2;
+  localparam int ANSWER_WIDTH = 3 + 2 + TAG_WIDTH + 8 + ACTION_WIDTH;
+
+  logic [ANSWER_WIDTH-1:0] answers [ANSWERS];
+  logic [ANSWER_WIDTH-1:0] answer_head;
+  logic                    answer_tail;
+  logic                    answer_first;
+  logic [1:0]              answers_held;
+  logic [1:0]              answers_unmarked;
+  logic [1:0]              held_kept;
+  logic [1:0]              unmarked_kept;
+  logic [1:0]              unmarked_added;
+  logic                    slot_free;
+  logic                    answer_valid;
+
+  assign slot_free      = lookup_slot & lookup_credit;
+  assign answer_mark    = slot_free & (answer_waiting | answer_write);
+  assign answer_space   = (answers_held != 2'(ANSWERS));
+  assign answer_waiting = (answers_unmarked != 2'd0);
+
+  // The free entry at the tail follows the answer fields until a write
+  // moves the tail on, which keeps answer_write off the entry enables
+  always_ff @(posedge clk) begin
+    if (answer_space) begin
+      answers[answer_tail] <= {answer_kind, answer_status, answer_tag, answer_index, answer_data};
+    end
+  end
+
+  // The counts without a write are formed first, and answer_write, which
+  // comes late from the rule manager, only picks one. The head is released
+  // at the edge after its result is presented.
+  assign held_kept      = answers_held - 2'(answer_valid);
+  assign unmarked_kept  = answers_unmarked - 2'(slot_free & answer_waiting);
+  assign unmarked_added = (slot_free & ~answer_waiting) ? unmarked_kept : unmarked_kept + 2'd1;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      answer_tail      <= 1'b0;
+      answer_first     <= 1'b0;
+      answers_held     <= '0;
+      answers_unmarked <= '0;
+    end else begin
+      answer_tail      <= answer_tail ^ answer_write;
+      answer_first     <= answer_first ^ answer_valid;
+      answers_held     <= answer_write ? held_kept + 2'd1 : held_kept;
+      answers_unmarked <= answer_write ? unmarked_added : unmarked_kept;
+    end
+  end
+
+  assign answer_head = answers[answer_first];
 
   // --------------------------------------------------------------------------
   // Merge
@@ -120,12 +179,11 @@ module acl_result_merge
     .read_data  (table_data)
   );
 
-  assign credit_release = merge_slot & merge_credit & ~answer_take;
+  assign credit_release = merge_slot & stage_credit[STAGES-1] & ~stage_answer[STAGES-1];
 
   // --------------------------------------------------------------------------
   // Merge register (edge 10)
   // --------------------------------------------------------------------------
-  logic                 answer_valid;
   logic                 lookup_valid_late;
   logic                 lookup_hit;
   logic [7:0]           lookup_index;
@@ -138,7 +196,7 @@ module acl_result_merge
       lookup_hit        <= 1'b0;
     end else begin
       lookup_valid_late <= lookup_merge;
-      answer_valid      <= answer_take;
+      answer_valid      <= stage_answer[STAGES-1];
       lookup_hit        <= lookup_merge & hit_any;
     end
   end
@@ -151,14 +209,21 @@ module acl_result_merge
   // --------------------------------------------------------------------------
   // Result
   // --------------------------------------------------------------------------
-  // The answer register holds its fields until the edge after the take, and
-  // a miss returns index and action 0
+  // A miss returns index and action 0
+  logic [2:0]              head_kind;
+  logic [1:0]              head_status;
+  logic [TAG_WIDTH-1:0]    head_tag;
+  logic [7:0]              head_index;
+  logic [ACTION_WIDTH-1:0] head_data;
+
+  assign {head_kind, head_status, head_tag, head_index, head_data} = answer_head;
+
   assign result_valid  = lookup_valid_late | answer_valid;
-  assign result_kind   = answer_valid ? answer_kind : KIND_LOOKUP;
-  assign result_status = answer_valid ? answer_status : STATUS_OK;
-  assign result_tag    = answer_valid ? answer_tag : lookup_tag_late;
+  assign result_kind   = answer_valid ? head_kind : KIND_LOOKUP;
+  assign result_status = answer_valid ? head_status : STATUS_OK;
+  assign result_tag    = answer_valid ? head_tag : lookup_tag_late;
   assign result_hit    = lookup_hit;
-  assign result_index  = answer_valid ? answer_index : (lookup_hit ? lookup_index : 8'd0);
-  assign result_action = answer_valid ? answer_data : (lookup_hit ? table_data : '0);
+  assign result_index  = answer_valid ? head_index : (lookup_hit ? lookup_index : 8'd0);
+  assign result_action = answer_valid ? head_data : (lookup_hit ? table_data : '0);
 
 endmodule

@@ -22,17 +22,17 @@ module acl_rule_manager
   output logic                    commit_token,
 
   input  logic                    merge_slot,
-  input  logic                    merge_credit,
-  input  logic                    merge_commit,
   output logic                    action_write,
   output logic [7:0]              action_address,
   output logic [ACTION_WIDTH-1:0] action_data,
-  output logic                    answer_take,
+  output logic                    answer_write,
   output logic [2:0]              answer_kind,
   output logic [1:0]              answer_status,
   output logic [TAG_WIDTH-1:0]    answer_tag,
   output logic [7:0]              answer_index,
   output logic [ACTION_WIDTH-1:0] answer_data,
+  input  logic                    answer_space,
+  input  logic                    answer_waiting,
 
   input  logic [SLICES-1:0]       slice_done,
   output logic [SLICES-1:0]       command_valid,
@@ -138,6 +138,7 @@ module acl_rule_manager
   logic [7:0]              first_slot;
   logic [TAG_WIDTH-1:0]    tag;
   logic [1:0]              read_word;
+  logic [1:0]              read_state;
   logic [1:0]              operation;
   logic [3:0]              pieces;
   logic [3:0]              piece;
@@ -155,8 +156,6 @@ module acl_rule_manager
   logic [7:0]              protocol_high;
   logic [ACTION_WIDTH-1:0] action;
   logic                    action_pending;
-  logic                    answer_pending;
-  logic                    answer_commit;
   logic [1:0]              slot_state [SLOTS];
 
   // --------------------------------------------------------------------------
@@ -289,7 +288,6 @@ module acl_rule_manager
   logic [1:0]              next_answer_status;
   logic [7:0]              next_answer_index;
   logic [ACTION_WIDTH-1:0] next_answer_data;
-  logic                    next_answer_commit;
   logic                    load_insert;
   logic                    load_delete;
   logic                    write_piece;
@@ -300,10 +298,13 @@ module acl_rule_manager
   logic                    mark_changed;
   logic [ACTION_WIDTH-1:0] read_answer;
 
+  // The state is the one seen when the read-back left the queue. Nothing
+  // changes a slot's state between then and the answer, and the register
+  // keeps the slot-state decode off the answer path.
   always_comb begin
     read_answer = store_read_data[64*read_word +: 64];
     if (read_word == 2'd3) begin
-      read_answer[1:0] = indexed_state;
+      read_answer[1:0] = read_state;
     end
   end
 
@@ -315,7 +316,6 @@ module acl_rule_manager
     next_answer_status = STATUS_OK;
     next_answer_index  = 8'd0;
     next_answer_data   = '0;
-    next_answer_commit = 1'b0;
     load_insert        = 1'b0;
     load_delete        = 1'b0;
     write_piece        = 1'b0;
@@ -341,7 +341,7 @@ module acl_rule_manager
 
       IDLE: begin
         store_address = head_slot;
-        if (head_valid && !halt && !answer_pending && !action_pending) begin
+        if (head_valid && !halt && answer_space && !action_pending) begin
           queue_pop         = 1'b1;
           restart_piece     = 1'b1;
           next_answer_index = head_slot;
@@ -486,13 +486,12 @@ module acl_rule_manager
       end
 
       COMMIT_WAIT: begin
-        if (!halt && marks == '0 && decode_slot && decode_credit && !answer_pending && !action_pending) begin
-          commit_token       = 1'b1;
-          load_answer        = 1'b1;
-          next_answer_kind   = KIND_COMMIT;
-          next_answer_data   = 64'd1;
-          next_answer_commit = 1'b1;
-          next_state         = COPY_WAIT;
+        if (!halt && marks == '0 && decode_slot && decode_credit && !answer_waiting && !action_pending) begin
+          commit_token     = 1'b1;
+          load_answer      = 1'b1;
+          next_answer_kind = KIND_COMMIT;
+          next_answer_data = 64'd1;
+          next_state       = COPY_WAIT;
         end
       end
 
@@ -559,6 +558,7 @@ module acl_rule_manager
       first_slot <= head_slot;
       tag        <= head_tag;
       read_word  <= head_word;
+      read_state <= indexed_state;
     end
     if (load_insert) begin
       operation             <= UPDATE_SET;
@@ -682,36 +682,21 @@ module acl_rule_manager
   // --------------------------------------------------------------------------
   // Answer
   // --------------------------------------------------------------------------
-  // A commit answer waits for the slot that carries its token, any other
-  // answer takes the next update slot that holds a result credit
-  assign answer_take = merge_slot & merge_credit & answer_pending & (answer_commit == merge_commit);
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      answer_pending <= 1'b0;
-      answer_commit  <= 1'b0;
-    end else if (load_answer) begin
-      answer_pending <= 1'b1;
-      answer_commit  <= next_answer_commit;
-    end else if (answer_take) begin
-      answer_pending <= 1'b0;
-      answer_commit  <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (load_answer) begin
-      answer_kind   <= next_answer_kind;
-      answer_status <= next_answer_status;
-      answer_tag    <= (state == IDLE) ? head_tag : tag;
-      answer_index  <= next_answer_index;
-      answer_data   <= next_answer_data;
-    end
-  end
+  // The answer goes straight into the answer buffer at the merge stage. A
+  // packet leaves the queue only while the buffer has a free entry, so its
+  // answer always finds room. A commit's answer is written with its token,
+  // when no earlier answer is still waiting for a slot, so both ride the
+  // same slot.
+  assign answer_write  = load_answer;
+  assign answer_kind   = next_answer_kind;
+  assign answer_status = next_answer_status;
+  assign answer_tag    = (state == IDLE) ? head_tag : tag;
+  assign answer_index  = next_answer_index;
+  assign answer_data   = next_answer_data;
 
   // --------------------------------------------------------------------------
   // Slot demand
   // --------------------------------------------------------------------------
-  assign update_work = head_valid | (state != IDLE) | answer_pending | action_pending | (|marks);
+  assign update_work = head_valid | (state != IDLE) | answer_waiting | action_pending | (|marks);
 
 endmodule

@@ -134,17 +134,17 @@ module acl_top
   logic                              initialized;
   logic                              commit_token;
   logic                              merge_slot;
-  logic                              merge_credit;
-  logic                              merge_commit;
   logic                              action_write;
   logic [7:0]                        action_address;
   logic [ACTION_WIDTH-1:0]           action_data;
-  logic                              answer_take;
+  logic                              answer_write;
   logic [2:0]                        answer_kind;
   logic [1:0]                        answer_status;
   logic [TAG_WIDTH-1:0]              answer_tag;
   logic [7:0]                        answer_index;
   logic [ACTION_WIDTH-1:0]           answer_data;
+  logic                              answer_space;
+  logic                              answer_waiting;
   logic                              credit_release;
   logic                              result_delivered;
   logic                              result_valid;
@@ -243,17 +243,17 @@ module acl_top
     .decode_credit  (lookup_credit),
     .commit_token   (commit_token),
     .merge_slot     (merge_slot),
-    .merge_credit   (merge_credit),
-    .merge_commit   (merge_commit),
     .action_write   (action_write),
     .action_address (action_address),
     .action_data    (action_data),
-    .answer_take    (answer_take),
+    .answer_write   (answer_write),
     .answer_kind    (answer_kind),
     .answer_status  (answer_status),
     .answer_tag     (answer_tag),
     .answer_index   (answer_index),
     .answer_data    (answer_data),
+    .answer_space   (answer_space),
+    .answer_waiting (answer_waiting),
     .slice_done     (slice_done),
     .command_valid  (command_valid),
     .command_op     (command_op),
@@ -549,21 +549,20 @@ module acl_top
     .lookup_tag     (lookup_tag),
     .lookup_slot    (lookup_slot),
     .lookup_credit  (lookup_credit),
-    .commit_token   (commit_token),
     .slice_hit      (slice_hit),
     .slice_index    (slice_index),
     .merge_slot     (merge_slot),
-    .merge_credit   (merge_credit),
-    .merge_commit   (merge_commit),
     .action_write   (action_write),
     .action_address (action_address),
     .action_data    (action_data),
-    .answer_take    (answer_take),
+    .answer_write   (answer_write),
     .answer_kind    (answer_kind),
     .answer_status  (answer_status),
     .answer_tag     (answer_tag),
     .answer_index   (answer_index),
     .answer_data    (answer_data),
+    .answer_space   (answer_space),
+    .answer_waiting (answer_waiting),
     .credit_release (credit_release),
     .result_valid   (result_valid),
     .result_kind    (result_kind),
