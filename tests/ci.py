@@ -29,7 +29,7 @@ STEPS = [
 
 
 def listed_misses():
-    """Project keys of signoff/pending: rows whose key has no colon name a CI step."""
+    """Project keys of signoff/pending: rows whose key has no colon name one of the project's checks."""
     pending = ROOT / "signoff" / "pending"
     rows = {}
     if pending.exists():
@@ -80,7 +80,6 @@ def main():
     # A listed miss may fail without failing the run, but a listed step that
     # passes fails it, so that its row is removed.
     misses = listed_misses()
-    unknown_rows = set(misses) - {name for name, _ in STEPS}
     passed = failed = 0
     for name, command in chosen:
         result = run_step(name, command, arguments.minutes)
@@ -93,9 +92,6 @@ def main():
         else:
             passed += result
             failed += not result
-    for name in sorted(unknown_rows):
-        print(f"FAIL  signoff/pending names {name}, which is no step")
-        failed += 1
     print(f"{passed} passed, {failed} failed")
     return 0 if failed == 0 else 1
 
