@@ -138,21 +138,41 @@ if {!$core_timed} {
 # Resets
 # ============================================================================
 # With test_mode low rst_n is asynchronous and enters through the reset
-# synchronizer. Its wire is bounded and hold is dropped, because the
-# synchronizer resolves the release.
-if {$core_timed} {
-  # Asynchronous reset into the synchronizer
+# synchronizers. Its wire is bounded and hold is dropped, because the
+# synchronizers resolve the release.
+if {$sdc_mode in {func mbist}} {
+  # Asynchronous reset into the synchronizers
   set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
-  # The synchronizer takes the release, so hold is not timed
+  # The synchronizers take the release, so hold is not timed
   set_false_path -hold -from [get_ports rst_n]
 }
 
-# With test_mode high rst_n bypasses the synchronizer and reaches all four
-# phases, so it is timed against scan_clk.
-if {!$core_timed} {
+# With test_mode high rst_n bypasses the synchronizers and reaches every
+# register of all four phases, so it is timed against scan_clk. The flow
+# times it the same way, so that hold repair sees the paths into the
+# registers and the slices' rst_n pins. A set_max_delay would count this
+# input delay as well, so the flow leaves the bound of func and mbist to
+# those modes.
+if {$shift_timed} {
   set outside [at_mean_arrival scan_clk]
   set_input_delay {*}$outside -max 1000 [get_ports rst_n]
   set_input_delay {*}$outside -min 0    [get_ports rst_n]
+
+  # With test_mode high the bypass passes rst_n and blocks the stages, and
+  # the stages are not scanned, so nothing reads them. Removal at their
+  # clear pins is not timed.
+  set_false_path -hold -from [get_ports rst_n] \
+    -to [get_pins {u_reset_sync/stages*/RESETN u_*/u_port_reset_sync/stages*/RESETN}]
+}
+
+# rst_n reaches in_ready and out_valid through the reset gating alone. The
+# tester strobes them 4.0 ns ahead of each shift_clk0 edge and reads an
+# rst_n change made after one strobe at the next, one shift_clk0 period on.
+if {!$core_timed} {
+  # Reset gating to the stream handshake, one shift_clk0 period
+  set_multicycle_path -setup -end 2 -from [get_ports rst_n] -to [get_ports {in_ready out_valid}]
+  # The tester moves rst_n itself and never strobes across its own change
+  set_false_path -hold -from [get_ports rst_n] -to [get_ports {in_ready out_valid}]
 }
 
 # trst_n clears the TAP at once and reaches the core through its own
@@ -179,10 +199,15 @@ if {$sdc_mode eq "flow"} {
 # ============================================================================
 # Scan chains
 # ============================================================================
-# Ports 0 to 31 are the slices' chains, eight a slice, and 32 to 37 the
-# top's own chains on shift_clk0.
+# The slices' chains come first, eight a slice, and the top's own nine
+# chains on shift_clk0 follow. The count must match the ports, or the last
+# chains would keep only the delays of an earlier reading of this file.
 set slice_chains 8
-set chain_count 38
+set top_chains   9
+set chain_count  [expr {4 * $slice_chains + $top_chains}]
+if {[llength [get_ports scan_in*]] != $chain_count} {
+  error "acl_top.sdc: $chain_count scan chains expected, [llength [get_ports scan_in*]] scan_in ports found"
+}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set phase [expr {$chain < 4 * $slice_chains ? $chain / $slice_chains : 0}]
   lappend chain_inputs($phase)  [get_ports "scan_in\[$chain\]"]
@@ -200,7 +225,10 @@ if {$shift_timed} {
   }
 }
 
-# With test_mode low the chains' registers run on clk.
+# With test_mode low the chains' registers run on clk and the shift phases
+# stop at the muxes, so the scan ports are timed against clk at 40% of its
+# period. A stopped phase reaches no register to count from, and its paths
+# into clk would need an exception.
 if {$core_timed} {
   set add [expr {$sdc_mode eq "flow" ? "-add_delay" : ""}]
   set outside [at_mean_arrival clk]

@@ -76,6 +76,8 @@ load_ff   = 10.0
 # ============================================================================
 # Macros
 # ============================================================================
+# The tables' specified power at the workload's access rate stays under
+# their Liberty power, so no [power] macro_mw is set (make sram-power).
 [[macro]]
 name  = "fakeram_256x128"
 model = ["models/fakeram_256x128.sv"]

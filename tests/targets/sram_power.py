@@ -16,6 +16,8 @@ SPECIFIED_MW = {"fakeram_256x128": 2.5, "fakeram7_256x256": 4.0, "fakeram_256x64
 LEVEL = {"fakeram_256x128": "acl_slice", "fakeram7_256x256": "acl_top", "fakeram_256x64": "acl_top"}
 COUNT = {"fakeram_256x128": 52, "fakeram7_256x256": 1, "fakeram_256x64": 1}
 LINE = re.compile(r"^SRAM\s+(\S+)\s+([\d.]+) mW\s+(\S+)$")
+ACCESS_LINE = re.compile(r"^ACCESSES\s+(\S+)\s+(\d+)\s+(\d+)\s+(\S+)$")
+CYCLES_LINE = re.compile(r"^CYCLES\s+(\d+)$")
 
 
 def added_mw(config, master):
@@ -28,16 +30,53 @@ def added_mw(config, master):
     return float(settings.get("power", {}).get("macro_mw", {}).get(master, 0.0))
 
 
+def read_rates(log):
+    """{macro: (accesses per cycle, clock edges per cycle)}, each the mean over the macro's instances."""
+    try:
+        lines = open(log).read().splitlines()
+    except OSError as error:
+        print(f"TARGET ERROR cannot read {log}: {error}")
+        sys.exit(1)
+    counts = defaultdict(list)
+    cycles = None
+    for line in lines:
+        if line.startswith("ACCESSES"):
+            match = ACCESS_LINE.match(line)
+            if not match:
+                print(f"TARGET ERROR cannot read '{line}'")
+                sys.exit(1)
+            counts[match.group(1)].append((int(match.group(2)), int(match.group(3))))
+        elif line.startswith("CYCLES"):
+            match = CYCLES_LINE.match(line)
+            if not match:
+                print(f"TARGET ERROR cannot read '{line}'")
+                sys.exit(1)
+            cycles = int(match.group(1))
+    if not cycles:
+        print(f"TARGET ERROR no cycle count in {log}")
+        sys.exit(1)
+    rates = {}
+    for master, count in COUNT.items():
+        if len(counts[master]) != count:
+            print(f"TARGET ERROR {len(counts[master])} {master} counted in {log}, {count} expected")
+            sys.exit(1)
+        accesses = sum(access for access, _ in counts[master]) / count / cycles
+        edges = sum(edge for _, edge in counts[master]) / count / cycles
+        rates[master] = (accesses, edges)
+        print(f"FIGURE sram_access_rate_{master} {accesses:.4f}")
+        print(f"FIGURE sram_clock_rate_{master} {edges:.4f}")
+    return rates
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--log", required=True, help="log of the SRAM power session")
     parser.add_argument("--config", nargs=2, action="append", required=True, metavar=("LEVEL", "TOML"))
-    parser.add_argument("--rate", nargs=2, action="append", default=[], metavar=("MACRO", "RATE"),
-                        help="accesses per cycle, 1 if not given")
+    parser.add_argument("--accesses", required=True,
+                        help="log of the workload run with an ACCESSES line for each SRAM and a CYCLES line")
     arguments = parser.parse_args()
     configs = dict(arguments.config)
-    rates = {master: 1.0 for master in SPECIFIED_MW}
-    rates.update({master: float(rate) for master, rate in arguments.rate})
+    rates = read_rates(arguments.accesses)
 
     liberty = defaultdict(list)
     try:
@@ -60,19 +99,23 @@ def main():
     # ------------------------------------------------------------------------
     # Both figures, and what sign-off must add
     # ------------------------------------------------------------------------
-    print(f"{'macro':18} {'count':>5} {'rate':>5} {'specified':>10} {'Liberty':>8} {'added':>6} {'needed':>7}")
+    # Liberty's figure is for a clock edge every cycle, and sign-off scales it
+    # by the edges that reach the macro.
+    print(f"{'macro':18} {'count':>5} {'access':>6} {'clock':>6} {'specified':>10} {'Liberty':>8} {'added':>6} "
+          f"{'needed':>7}")
     failed = False
     for master, specified in SPECIFIED_MW.items():
         level = LEVEL[master]
         if level not in configs:
             print(f"TARGET ERROR no sign-off configuration given for {level}")
             return 1
-        scaled = specified * rates[master]
-        from_liberty = sum(liberty[master]) / len(liberty[master])
+        access_rate, clock_rate = rates[master]
+        scaled = specified * access_rate
+        from_liberty = sum(liberty[master]) / len(liberty[master]) * clock_rate
         needed = max(0.0, scaled - from_liberty)
         added = added_mw(configs[level], master)
-        print(f"{master:18} {COUNT[master]:5d} {rates[master]:5.2f} {scaled:8.2f}mW {from_liberty:6.2f}mW "
-              f"{added:6.2f} {needed:7.2f}")
+        print(f"{master:18} {COUNT[master]:5d} {access_rate:6.3f} {clock_rate:6.3f} {scaled:8.2f}mW "
+              f"{from_liberty:6.2f}mW {added:6.2f} {needed:7.2f}")
         passed = added + 0.005 >= needed
         failed |= not passed
         print(f"TARGET sram_power_{master} specified {scaled:.2f} mW, Liberty {from_liberty:.2f} mW, "
