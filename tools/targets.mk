@@ -37,7 +37,7 @@ targets_router = env PROJECT=$(PROJECT) PLATFORM_DIR=$(PLATFORM_DIR) \
   $(ROUTER_EXE) -exit -no_init -threads $(TARGETS_THREADS) $(TARGETS_SCRIPTS)/$(1)
 
 .PHONY: targets targets-bad floorplan-targets shift-phases scan-chains cell-mix flat-timing \
-        shift-activity shift-power sram-power
+        shift-activity shift-power sram-accesses sram-power
 
 # Every script runs, and the summary counts those that missed or failed.
 TARGETS_ALL := floorplan-targets shift-phases scan-chains cell-mix flat-timing shift-power sram-power
@@ -147,11 +147,24 @@ shift-power: shift-activity
 # ----------------------------------------------------------------------------
 # SRAM power
 # ----------------------------------------------------------------------------
-sram-power:
+# The simulator runs the bench's workload on the RTL, with a counter bound
+# into every SRAM model, for each kind's enable and clock rates.
+SRAM_ACCESSES     := $(TARGETS_OUT)/sram/accesses
+SRAM_ACCESSES_LOG ?= $(SRAM_ACCESSES)/sim.log
+sram-accesses:
+	@mkdir -p $(SRAM_ACCESSES)
+	printf '%s\n' $(addprefix -v ,$(BENCH_CELLS)) $(abspath $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB)) \
+	  $(TARGETS_SCRIPTS)/sram_access_monitor.sv > $(SRAM_ACCESSES)/files.f
+	cd $(SRAM_ACCESSES) && timeout $(TARGETS_TIMEOUT) poppy sim -f files.f --top $(BENCH_TOP) --top sram_access_monitor \
+	  --seed 1 --timescale 1ns/1ps --threads 1 --build-threads $(TARGETS_THREADS) \
+	  +test=workload +period_ns=$(BENCH_PERIOD) > sim.log 2>&1
+	grep -q '^BENCH PASS' $(SRAM_ACCESSES)/sim.log
+
+sram-power: sram-accesses
 	@($(call targets_run,sram/sram_power,$(call targets_router,sram_power.tcl,\
 	  FLAT_LIBS="$(TYPICAL_LIBS)" MODE_SDC=$(PROJECT)/sdc/acl_top_func.sdc))) && \
 	$(call targets_run,sram/compare,$(PYTHON) $(TARGETS_SCRIPTS)/sram_power.py \
-	  --log $(TARGETS_OUT)/sram/sram_power.log \
+	  --log $(TARGETS_OUT)/sram/sram_power.log --accesses $(SRAM_ACCESSES_LOG) \
 	  --config acl_slice $(PROJECT)/signoff/acl_slice.toml --config acl_top $(TARGETS_SIGNOFF_CONFIG))
 
 # ----------------------------------------------------------------------------
