@@ -61,7 +61,12 @@
       "+test=bist",
       "+test=backpressure",
       "+test=config",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=slots",
+      "+test=drain",
+      "+test=trst",
+      "+test=testmode"
     ]
   },
   "spec": "doc/interface.rst",

@@ -492,8 +492,9 @@ together. Every lookup accepted before ``in_ready`` fell gets its
 correct result. Configuration packets that have not been answered get no
 answer, and an insert whose later beats are not taken because ``in_ready``
 fell is discarded at ``rst_n``. The test writes and reads every word of every table with a march
-and compacts the words read in a signature register beside each table. It
-finishes within 4,000 cycles. The tables then hold no rules, and
+and compacts the words read in a signature register beside each table. When no
+table work is pending, the status done bit reads 1 at any Capture-DR from
+4,100 cycles after ``in_ready`` falls. The tables then hold no rules, and
 ``in_ready`` stays low until ``rst_n`` is asserted.
 
 11. Test mode
@@ -507,7 +508,10 @@ low the divider is cleared at each ``scan_clk`` edge, and ``shift_clk0``
 rises first, on the first ``scan_clk`` edge after ``test_mode`` rises. With
 ``test_mode`` high ``rst_n`` reaches the registers without the synchronizer,
 and ``scan_en`` shifts the chains. The SRAMs are disabled while ``scan_en``
-is high.
+is high. With ``test_mode`` high and ``scan_en`` low, the block carries out
+the clearing after reset and configuration packets on the shift clocks,
+counted in ``shift_clk0`` cycles, and lookup results are undefined, because
+the slices' phases follow the top's within one period.
 
 Scan port ``k * SLICE_CHAINS + c`` is chain ``c`` of slice ``k``, and port
 ``SLICES * SLICE_CHAINS + j`` is the top's chain ``j``. The chains are

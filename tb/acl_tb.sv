@@ -15,6 +15,7 @@ module acl_tb;
   localparam int READY_MIN_EDGES   = 16 + 256;
   localparam int READY_MAX_EDGES   = 400;
   localparam int BIST_CYCLES       = 4000;
+  localparam int BIST_ALLOWANCE    = 100;
   localparam int RATE_BUDGET_PCT   = 75;
 
   // out_ready patterns
@@ -82,6 +83,7 @@ module acl_tb;
   real clk_rise_time;
   real reset_fall_time;
   bit  tck_running;
+  real tck_skew_ns = 0.0;
 
   // The rise time is stored before the edge, so that a change of in_ready in
   // the same time step is always seen as following the edge.
@@ -111,7 +113,8 @@ module acl_tb;
     tck_running = 1'b1;
     #3.3;
     forever begin
-      #10.0;
+      #(10.0 + tck_skew_ns);
+      tck_skew_ns = 0.0;
       if (tck_running) tck = ~tck;
       else tck = 1'b0;
     end
@@ -173,8 +176,9 @@ module acl_tb;
   int                  stall_length;
 
   // Checks and bookkeeping
-  bit                  checks_armed     = 1'b0;
-  bit                  test_mode_active = 1'b0;
+  bit                  checks_armed      = 1'b0;
+  bit                  test_mode_active  = 1'b0;
+  bit                  test_mode_driving = 1'b0;
   bit                  waiting_for_ready;
   longint              reset_rise_cycle;
   int                  ready_edges;
@@ -198,6 +202,9 @@ module acl_tb;
   longint              answers_checked;
   longint              ready_low_run;
   longint              ready_high_run;
+  longint              last_ready_cycle;
+  longint              last_lookup_cycle;
+  bit [KEY_WIDTH-1:0]  key_pool         [$];
 
   // ==========================================================================
   // Monitor
@@ -211,6 +218,7 @@ module acl_tb;
             lookup_queue.push_back('{beat: beat, cycle: 64'(cycle),
                                      timed: latency_enabled && last_empty_cycle > last_stall_cycle});
             lookups_accepted++;
+            last_lookup_cycle = cycle;
           end
           OP_INSERT: begin
             insert_beat0 = beat;
@@ -334,6 +342,7 @@ module acl_tb;
     end
     if (in_ready === 1'b1) begin
       ready_high_run++;
+      last_ready_cycle = cycle;
       ready_low_run = 0;
     end else begin
       ready_low_run++;
@@ -347,6 +356,7 @@ module acl_tb;
   // Driver
   // ==========================================================================
   function automatic void choose_next();
+    if (test_mode_driving) return;
     if (in_valid && in_ready === 1'b1 && rst_n === 1'b1) begin
       if (present_from_queue && beat_queue.size() != 0) void'(beat_queue.pop_front());
       present_valid = 1'b0;
@@ -360,7 +370,8 @@ module acl_tb;
     end else if (!present_valid && traffic_enabled && insert_stage == 0 && model.chance(lookup_percent)) begin
       present_valid      = 1'b1;
       present_tag        = 16'(model.random32());
-      present_key        = model.generate_key();
+      if (key_pool.size() != 0) present_key = key_pool[model.random_below(key_pool.size())];
+      else present_key = model.generate_key();
       present_data       = beat_lookup(present_tag, present_key, model.random_beat());
       present_from_queue = 1'b0;
     end else if (!present_valid) begin
@@ -400,9 +411,11 @@ module acl_tb;
   end
 
   always @(negedge clk) begin
-    in_valid  = present_valid;
-    in_data   = present_data;
-    out_ready = next_out_ready;
+    if (!test_mode_driving) begin
+      in_valid  = present_valid;
+      in_data   = present_data;
+      out_ready = next_out_ready;
+    end
   end
 
   // in_ready and out_valid come from registers, gated only by the reset
@@ -662,6 +675,30 @@ module acl_tb;
     if (data[16:0] !== {pattern[15:0], 1'b0})
       fail($sformatf("bypass with IR %b shifted %05x for %05x, expected %05x", code, data[16:0], pattern[16:0],
                      {pattern[15:0], 1'b0}));
+  endtask
+
+  // The status is captured every six tck cycles, and done alone is shifted
+  // out. The allowance covers the drain of at most 12 edges before the march
+  // starts and the crossing of done into tck.
+  task automatic time_bist();
+    longint fall_cycle;
+    longint capture_cycle;
+    bit     done;
+    while (ready_high_run != 0) @(negedge clk);
+    fall_cycle = last_ready_cycle + 1;
+    tap_instruction(IR_BIST_STATUS);
+    done          = 1'b0;
+    capture_cycle = fall_cycle;
+    while (done !== 1'b1 && capture_cycle - fall_cycle < BIST_CYCLES + BIST_ALLOWANCE) begin
+      tap_raw("100110", "");
+      capture_cycle = cycle - longint'(60.0 / period_ns);
+      done          = tap_shifted[0];
+    end
+    if (done === 1'b1)
+      $display("BENCH NOTE BIST done captured %0d cycles after in_ready fell", capture_cycle - fall_cycle);
+    else
+      fail($sformatf("BIST done still 0 when captured %0d cycles after in_ready fell, limit %0d",
+                     capture_cycle - fall_cycle, BIST_CYCLES + BIST_ALLOWANCE));
   endtask
 
   // ==========================================================================
@@ -1113,7 +1150,7 @@ module acl_tb;
     latency_enabled = 1'b0;
     write_bist_ctrl(1'b1);
     request_cycle = cycle;
-    cycles(BIST_CYCLES + 200);
+    time_bist();
     read_bist_status(done, fail_bits);
     if (done !== 1'b1 || fail_bits !== '0)
       fail($sformatf("BIST status %0d cycles after the request: done %b fail %013x, expected done 1 and no fail",
@@ -1513,6 +1550,373 @@ module acl_tb;
   endtask
 
   // ==========================================================================
+  // Test: every slot on its own
+  // ==========================================================================
+  // Every byte of slot s's rule and key is s, so each key matches one slot
+  function automatic rule_t walk_rule(int slot);
+    bit [7:0] value;
+    value = 8'(slot);
+    return model.make_rule(slot, {4{value}}, 32, {4{value}}, 32, int'({value, value}), int'({value, value}),
+                           int'({value, value}), int'({value, value}), int'(value), int'(value));
+  endfunction
+
+  function automatic bit [KEY_WIDTH-1:0] walk_key(int slot, int table_index, int offset);
+    bit [KEY_WIDTH-1:0] key;
+    key = {KEY_BYTES{8'(slot)}};
+    if (table_index >= 0) key[8 * table_index +: 8] = 8'(slot + offset);
+    return key;
+  endfunction
+
+  // A key one off in a single byte falls in the neighbouring slot's entry of
+  // that table, which catches a stray bit in any partial AND
+  task automatic walk_slot(int slot);
+    send_lookup(walk_key(slot, -1, 0));
+    for (int t = 0; t < KEY_BYTES; t++) begin
+      send_lookup(walk_key(slot, t, 1));
+      send_lookup(walk_key(slot, t, -1));
+    end
+  endtask
+
+  task automatic walk_all_slots();
+    for (int s = 0; s < SLOTS; s++) walk_slot(s);
+    wait_drain(200000);
+  endtask
+
+  task automatic test_slots();
+    int free_slots    [4];
+    int deleted_slots [4];
+    bit skipped;
+    free_slots    = '{5, RPS + 6, 2 * RPS + 7, 3 * RPS + 8};
+    deleted_slots = '{0, RPS + 2, 2 * RPS + 1, SLOTS - 1};
+    begin_run();
+    lookup_percent = 0;
+
+    // One rule per slot, a few left free
+    for (int s = 0; s < SLOTS; s++) begin
+      skipped = 1'b0;
+      foreach (free_slots[i]) if (free_slots[i] == s) skipped = 1'b1;
+      if (!skipped) send_insert(walk_rule(s));
+    end
+    foreach (free_slots[i]) send_read(free_slots[i], 3);
+    send_commit();
+    wait_answers(200000);
+
+    // Free slots stay free at a commit
+    foreach (free_slots[i]) send_read(free_slots[i], 3);
+    wait_answers(200000);
+    walk_all_slots();
+
+    // Deleted rules are freed by the next commit and can be inserted again
+    foreach (deleted_slots[i]) send_delete(deleted_slots[i]);
+    foreach (deleted_slots[i]) send_read(deleted_slots[i], 3);
+    foreach (deleted_slots[i]) walk_slot(deleted_slots[i]);
+    send_commit();
+    foreach (deleted_slots[i]) send_read(deleted_slots[i], 3);
+    foreach (free_slots[i]) send_read(free_slots[i], 3);
+    wait_answers(200000);
+    walk_all_slots();
+    foreach (deleted_slots[i]) send_insert(walk_rule(deleted_slots[i]));
+    foreach (free_slots[i]) send_insert(walk_rule(free_slots[i]));
+    send_commit();
+    wait_answers(200000);
+    foreach (deleted_slots[i]) walk_slot(deleted_slots[i]);
+    foreach (free_slots[i]) walk_slot(free_slots[i]);
+    wait_drain(200000);
+
+    // State of every slot, then a commit with nothing to change
+    for (int s = 0; s < SLOTS; s++) send_read(s, 3);
+    send_commit();
+    send_read(0, 3);
+    send_read(SLOTS - 1, 3);
+    wait_answers(200000);
+
+    // Every descriptor word reads 0 after a reset, starting with the first beat
+    pulse_reset(period_ns * 3);
+    for (int w = 0; w < 4; w++) for (int s = 0; s < SLOTS; s++) send_read(s, w);
+    wait_ready_after_reset();
+    wait_answers(200000);
+    for (int s = 0; s < SLOTS; s += 5) send_lookup(walk_key(s, -1, 0));
+    end_run();
+  endtask
+
+  // ==========================================================================
+  // Test: BIST drain against lookups
+  // ==========================================================================
+  // Slice k holds a rule at local bit 3 whose key has byte 12 at 0 and byte 8
+  // at 255, and decoys at bits 1 and 2 that differ only there. A key read at
+  // another address, or an entry 0 or 255 rewritten by the march, changes the
+  // result of every key in the pool.
+  task automatic load_drain_rules();
+    bit [31:0] source;
+    bit [31:0] destination;
+    int        base;
+    key_pool.delete();
+    for (int k = 0; k < SLICES; k++) begin
+      base        = k * RPS;
+      source      = {8'h00, 8'(k + 1), 8'h20, 8'h30};
+      destination = {8'hFF, 8'h40, 8'(k + 1), 8'h50};
+      send_insert(model.make_rule(base + 1, {8'h01, source[23:0]}, 32, destination, 32, 16'h0102 + k,
+                                  16'h0102 + k, 16'h0304, 16'h0304, 6, 6));
+      send_insert(model.make_rule(base + 2, source, 32, {8'hFE, destination[23:0]}, 32, 16'h0102 + k,
+                                  16'h0102 + k, 16'h0304, 16'h0304, 6, 6));
+      send_insert(model.make_rule(base + 3, source, 32, destination, 32, 16'h0102 + k, 16'h0102 + k, 16'h0304,
+                                  16'h0304, 6, 6));
+      key_pool.push_back(make_key(source, destination, 16'h0102 + 16'(k), 16'h0304, 8'd6));
+      key_pool.push_back(make_key({8'h01, source[23:0]}, destination, 16'h0102 + 16'(k), 16'h0304, 8'd6));
+      key_pool.push_back(make_key(source, {8'hFE, destination[23:0]}, 16'h0102 + 16'(k), 16'h0304, 8'd6));
+    end
+    send_commit();
+    wait_answers(200000);
+  endtask
+
+  task automatic test_drain();
+    bit        done;
+    bit [51:0] fail_bits;
+    bit [63:0] data;
+    longint    request_cycle;
+    begin_run();
+    for (int round = 0; round < 6; round++) begin
+      if (round != 0) begin
+        pulse_reset(period_ns * (2 + round));
+        wait_ready_after_reset();
+      end
+      load_drain_rules();
+      wait_idle(50000);
+
+      // Lookups at every edge until in_ready falls for the request
+      tck_skew_ns     = 0.17 * round;
+      lookup_percent  = 100;
+      latency_enabled = 1'b0;
+      cycles(30 + 7 * round);
+      write_bist_ctrl(1'b1);
+      request_cycle = cycle;
+      done          = 1'b0;
+      while (done !== 1'b1 && cycle - request_cycle < 20000) read_bist_status(done, fail_bits);
+      if (done !== 1'b1 || fail_bits !== '0)
+        fail($sformatf("BIST in round %0d: done %b fail %013x %0d cycles after the request", round, done,
+                       fail_bits, cycle - request_cycle));
+      if (done === 1'b1) bist_finished = 1'b1;
+      lookup_percent = 0;
+      cycles(50);
+      $display("BENCH NOTE drain round %0d: in_ready last high at cycle %0d, last lookup accepted at cycle %0d",
+               round, last_ready_cycle, last_lookup_cycle);
+      if (last_lookup_cycle != last_ready_cycle)
+        fail($sformatf("drain round %0d: no lookup accepted at the last edge with in_ready high (cycle %0d)", round,
+                       last_ready_cycle));
+      if (lookup_queue.size() != 0)
+        fail($sformatf("drain round %0d: %0d lookups without a result after BIST", round, lookup_queue.size()));
+      key_pool.delete();
+    end
+
+    // A request while the slices clear their tables after rst_n. The
+    // instruction is loaded first, so that Update-DR lands inside the clear.
+    tap_instruction(IR_BIST_CTRL);
+    @(negedge clk);
+    #(period_ns * 0.3);
+    assert_reset();
+    #(5.3);
+    release_reset();
+    waiting_for_ready = 1'b0;
+    tap_data(1, 64'h1, data);
+    $display("BENCH NOTE BIST requested %0d cycles after rst_n rose", cycle - reset_rise_cycle);
+    if (cycle - reset_rise_cycle < 20 || cycle - reset_rise_cycle > 250)
+      fail($sformatf("the request came %0d cycles after rst_n rose, outside the clear", cycle - reset_rise_cycle));
+    done = 1'b0;
+    while (done !== 1'b1 && cycle - reset_rise_cycle < 20000) read_bist_status(done, fail_bits);
+    if (done !== 1'b1 || fail_bits !== '0)
+      fail($sformatf("BIST requested during the clear: done %b fail %013x %0d cycles after rst_n rose", done,
+                     fail_bits, cycle - reset_rise_cycle));
+    if (ready_high_run != 0 || last_ready_cycle > reset_rise_cycle)
+      fail($sformatf("in_ready rose at cycle %0d, after rst_n rose at cycle %0d and before BIST and the next rst_n",
+                     last_ready_cycle, reset_rise_cycle));
+
+    pulse_reset(period_ns * 4);
+    latency_enabled = 1'b1;
+    wait_ready_after_reset();
+    load_small_rules();
+    cycles(200);
+    end_run();
+  endtask
+
+  // ==========================================================================
+  // Test: lone trst_n at every phase of clk
+  // ==========================================================================
+  // tck is held still while trst_n is low, and trst_n rises at the given
+  // fraction of the clk period after a rising edge
+  task automatic lone_trst(real release_phase, real width_ns);
+    real offset;
+    tck_running = 1'b0;
+    #25.0;
+    @(posedge clk);
+    offset = release_phase * period_ns - width_ns;
+    while (offset < 0.0) offset = offset + period_ns;
+    #(offset);
+    tms       = 1'b1;
+    trst_n    = 1'b0;
+    tap_state = TAP_RESET;
+    #(width_ns);
+    trst_n = 1'b1;
+    #15.0;
+    tck_running = 1'b1;
+  endtask
+
+  task automatic test_trst();
+    real    widths [4] = '{0.2, 0.7, 1.4, 2.3};
+    real    phase;
+    bit     done;
+    longint pulse_cycle;
+    begin_run();
+    lookup_percent = 50;
+    load_small_rules();
+
+    // One BIST run, then rst_n
+    wait_idle(50000);
+    latency_enabled = 1'b0;
+    write_bist_ctrl(1'b1);
+    time_bist();
+    check_bist_status(1'b1, "before the trst_n phase walk");
+    bist_finished = 1'b1;
+    pulse_reset(period_ns * 2);
+    latency_enabled = 1'b1;
+    wait_ready_after_reset();
+
+    for (int round = 0; round < 12; round++) begin
+      // From the second round on, a start written during rst_n sets the TAP's
+      // side again without starting BIST
+      if (round != 0) begin
+        wait_drain(2000);
+        @(negedge clk);
+        #(period_ns * 0.3);
+        assert_reset();
+        write_bist_ctrl(1'b1);
+        #(2.1);
+        release_reset();
+        wait_ready_after_reset();
+      end
+      load_small_rules();
+      wait_idle(50000);
+
+      phase = (round % 10) / 10.0 + (round >= 10 ? 0.05 : 0.0);
+      lone_trst(phase, widths[round % 4]);
+      pulse_cycle = cycle;
+      cycles(400);
+      if (ready_high_run < cycle - pulse_cycle)
+        fail($sformatf("in_ready fell %0d cycles after a lone trst_n released at %0.2f of the clk period (%0.1f ns wide)",
+                       cycle - pulse_cycle - ready_high_run, phase, widths[round % 4]));
+      check_bist_status(1'b0, $sformatf("after a lone trst_n released at %0.2f of the clk period", phase));
+    end
+    end_run();
+  endtask
+
+  // ==========================================================================
+  // Test: function on the shift clocks
+  // ==========================================================================
+  // shift_clk0 rises on the first scan_clk edge after test_mode rises and on
+  // every fourth edge after it, so the count below finds its edges
+  int scan_edge_count = 0;
+
+  always @(posedge scan_clk) begin
+    if (test_mode !== 1'b1) scan_edge_count = 0;
+    else scan_edge_count++;
+  end
+
+  // Waits for the scan_clk falling edge after a shift_clk0 rising edge. The
+  // ports are sampled and driven there, half a scan_clk period from the edges.
+  task automatic shift_cycle();
+    do @(negedge scan_clk); while (scan_edge_count == 0 || (scan_edge_count - 1) % 4 != 0);
+  endtask
+
+  // Beats from beat_queue, one shift_clk0 cycle each, with out_ready high
+  task automatic shift_traffic(int count);
+    for (int i = 0; i < count; i++) begin
+      shift_cycle();
+      if (out_valid === 1'b1) take_result();
+      if (in_valid && in_ready === 1'b1) begin
+        accept_beat(in_data);
+        void'(beat_queue.pop_front());
+      end
+      in_valid  = beat_queue.size() != 0;
+      in_data   = beat_queue.size() != 0 ? beat_queue[0] : model.random_beat();
+      out_ready = 1'b1;
+    end
+  endtask
+
+  task automatic test_testmode();
+    int waited;
+    int slot;
+    begin_run();
+    lookup_percent = 0;
+
+    // Rules in every slice, on clk
+    for (int k = 0; k < SLICES; k++) send_insert(walk_rule(k * RPS + 9));
+    send_commit();
+    wait_drain(200000);
+    traffic_enabled = 1'b0;
+    cycles(20);
+
+    // test_mode high with scan_en low, then rst_n without the synchronizer
+    test_mode_active  = 1'b1;
+    test_mode_driving = 1'b1;
+    in_valid          = 1'b0;
+    @(negedge scan_clk);
+    #0.2;
+    test_mode = 1'b1;
+    shift_cycle();
+    rst_n = 1'b0;
+    model.reset();
+    beat_queue.delete();
+    lookup_queue.delete();
+    packet_queue.delete();
+    packets_sent     = 0;
+    packets_answered = 0;
+    insert_stage     = 0;
+    repeat (4) shift_cycle();
+    rst_n  = 1'b1;
+    waited = 0;
+    while (in_ready !== 1'b1 && waited < READY_MAX_EDGES + 20) begin
+      shift_cycle();
+      waited++;
+    end
+    $display("BENCH NOTE test mode: in_ready rose %0d shift_clk0 cycles after rst_n rose", waited);
+    if (in_ready !== 1'b1)
+      fail($sformatf("test mode: in_ready still low %0d shift_clk0 cycles after rst_n rose", waited));
+
+    // A rule in every slice and a commit, which waits for every slice's table work
+    for (int k = 0; k < SLICES; k++) begin
+      slot = k * RPS + 11;
+      send_insert(walk_rule(slot));
+      send_read(slot, 3);
+    end
+    send_commit();
+    for (int k = 0; k < SLICES; k++) send_read(k * RPS + 11, 3);
+    waited = 0;
+    while ((beat_queue.size() != 0 || packet_queue.size() != 0) && waited < 20000) begin
+      shift_traffic(1);
+      waited++;
+    end
+    if (waited >= 20000)
+      fail($sformatf("test mode: %0d beats and %0d packets unanswered after %0d shift_clk0 cycles",
+                     beat_queue.size(), packet_queue.size(), waited));
+    $display("BENCH NOTE test mode: packets answered within %0d shift_clk0 cycles", waited);
+    shift_traffic(20);
+
+    // Back to clk through a reset, because test_mode is static in use
+    in_valid = 1'b0;
+    @(negedge clk);
+    #(period_ns * 0.3);
+    assert_reset();
+    test_mode         = 1'b0;
+    test_mode_driving = 1'b0;
+    #(12.0);
+    traffic_enabled = 1'b1;
+    release_reset();
+    wait_ready_after_reset();
+    load_small_rules();
+    cycles(200);
+    end_run();
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
   initial begin
@@ -1568,6 +1972,8 @@ module acl_tb;
     answers_checked    = 0;
     ready_low_run      = 0;
     ready_high_run     = 0;
+    last_ready_cycle   = 0;
+    last_lookup_cycle  = 0;
     watchdog_cycles    = 300000;
     tap_state          = TAP_RESET;
 
@@ -1587,6 +1993,10 @@ module acl_tb;
       "backpressure": test_backpressure();
       "config":       test_config();
       "random":       test_random();
+      "slots":        test_slots();
+      "drain":        test_drain();
+      "trst":         test_trst();
+      "testmode":     test_testmode();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         $display("BENCH FAIL %0d errors", error_count);
