@@ -19,8 +19,8 @@ LOGS = ROOT / "build" / "ci"
 STEPS = [
     ("model_unit",    "make model-test"),
     ("bench_rps32",   "make bench-rps32"),
-    ("signoff_top",   "signoff run signoff/acl_top.toml --only lock,design,bench --out build/ci/signoff_top"),
-    ("signoff_slice", "signoff run signoff/acl_slice.toml --only lock,design,bench --out build/ci/signoff_slice"),
+    ("signoff_top",   "signoff run signoff/acl_top.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_top"),
+    ("signoff_slice", "signoff run signoff/acl_slice.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_slice"),
     ("bench_log",     "make bench-log-check"),
     ("flow_slice",    "make ci-flow"),
     ("early_slice",   "make early-slice"),
