@@ -10,8 +10,14 @@ SYNTH_SCRIPT    := $(PROJECT)/tools/synth.tcl
 EQUIVALENCE_WALL_S := 900
 
 # The stock flow runs every stage on the router. Its synthesis stage only
-# copies the netlist in.
-ROUTER_FLOW_ARGS := OPENROAD_EXE=$(ROUTER_EXE) YOSYS_EXE=$(shell command -v yosys)
+# copies the netlist in. The router's tree builder bounds skew itself
+# (-max_skew), and builds the negative latency that the pre-tree hook sets
+# on the SRAM clock pins as skew on purpose (-latency_as_skew), which gives
+# the SRAMs their lead.
+# $(1) level's config.mk
+YOSYS_PATH := $(shell command -v yosys)
+router_flow_args = OPENROAD_EXE=$(ROUTER_EXE) YOSYS_EXE=$(YOSYS_PATH) \
+  ROUTER_CTS_ARGS="-max_skew $(call setting,$(1),CTS_MAX_SKEW) -latency_as_skew"
 
 # ----------------------------------------------------------------------------
 # Synthesis
