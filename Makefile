@@ -19,11 +19,13 @@ export TMPDIR := /tmp
 include $(PROJECT)/tools/flow.mk
 -include $(PROJECT)/tools/sim.mk
 -include $(PROJECT)/model/model.mk
+-include $(PROJECT)/tools/gates.mk
+-include $(PROJECT)/tools/targets.mk
 
-.PHONY: all slice top images ci-flow chain-counts early-slice early-top test clean-flow FORCE
+.PHONY: all slice top images handoff ci-flow chain-counts early-slice early-top test clean-flow FORCE
 FORCE:
 
-all: slice top images
+all: slice top images handoff
 
 test:
 	$(PYTHON) tests/ci.py
@@ -45,6 +47,8 @@ FAST_LIBS  := $(call corner_libs,FF) $(SRAM_LIBS)
 TYPICAL_LIBS := $(call corner_libs,TT) $(SRAM_LIBS)
 acl_slice_SLOW_LIBS := $(SLOW_LIBS)
 acl_top_SLOW_LIBS   := $(SLOW_LIBS) $(BUILD)/acl_slice/abstract/acl_slice_slow.lib
+acl_slice_FAST_LIBS := $(FAST_LIBS)
+acl_top_FAST_LIBS   := $(FAST_LIBS) $(BUILD)/acl_slice/abstract/acl_slice_fast.lib
 CELL_LEFS  := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
               $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 acl_slice_LEFS := $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x128.lef
@@ -55,6 +59,12 @@ acl_top_LEFS   := $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
 # built, as in the platform.
 DONT_USE   := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4*
 CLOCK_GATE := ICGx1_ASAP7_75t_R
+
+# From the tree on, the HB delay cells are free for hold repair. The
+# platform's *xp* pattern would bar them, so the other xp cells are named.
+XP_CELLS      := $(shell sed -n 's/^MACRO \([A-Za-z0-9]*xp[0-9]*\)_ASAP7_75t_[A-Z]*$$/\1/p' $(CELL_LEFS) \
+                   | grep -v '^HB' | sort -u)
+TREE_DONT_USE := *x1p*_ASAP7* $(addsuffix _ASAP7*,$(XP_CELLS)) SDF* DFFHQx4*
 
 # ============================================================================
 # Sources
@@ -101,14 +111,17 @@ $(1)_FLOW      := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                   WORK_HOME=$(BUILD)/$(1)/orfs \
                   FLOORPLAN_DIR=$(BUILD)/$(1)/floorplan \
                   SYNTH_NETLIST_FILES=$(BUILD)/$(1)/synth/$(1).v \
-                  SDC_FILE=$(abspath $(2)) \
+                  SDC_FILE=$(abspath $(2)) FLOW_SDC=$(abspath $(2)) \
                   DONT_USE_CELLS="$(DONT_USE)" \
                   NUM_CORES=$(THREADS) OR_SEED=$(SEED) \
                   SKIP_REPORT_METRICS=1 \
                   SLICE_ABSTRACT=$(BUILD)/acl_slice/abstract \
+                  SLICE_GDS=$(BUILD)/acl_slice/orfs/results/asap7/acl_slice/base/6_final.gds \
                   $$($(1)_CHAINS) \
-                  $(ROUTER_FLOW_ARGS)
+                  $(call router_flow_args,$(PROJECT)/flow/$(1)/config.mk)
 $(1)_SETTINGS  := $(PROJECT)/flow/$(1)/config.mk $(PROJECT)/flow/parasitics.tcl
+$(1)_GDS       := $(BUILD)/$(1)/orfs/results/asap7/$(1)/base/6_final.gds
+$(1)_REPORTS   := $(BUILD)/$(1)/orfs/reports/asap7/$(1)/base
 endef
 
 # Floorplan scripts run in OpenROAD's Python, which the router lacks.
@@ -128,12 +141,76 @@ $(eval $(call level,acl_slice,$(SLICE_SDC)))
 $(eval $(call level,acl_top,$(TOP_SDC)))
 
 # ----------------------------------------------------------------------------
+# Clock tree, routing and finish
+# ----------------------------------------------------------------------------
+# Both levels share these stages. The HB delay cells are free from the tree
+# on. The stream writer puts port shapes on the pin datatype (251), which
+# the ASAP7 deck and sign-off read as metal, so the GDS is used as written.
+# $(1) level, $(2) flow constraints, $(3) functional constraints
+define backend
+$$($(1)_STAMPS)/cts: $$($(1)_STAMPS)/detail_place FORCE
+	@$$(STAMP) $$@ --log $(BUILD)/$(1)/logs/cts.log \
+	  --inputs $$($(1)_RESULTS)/3_place.odb $$($(1)_RESULTS)/3_place.sdc $(2) $$($(1)_SETTINGS) \
+	  flow/hooks/pre_cts.tcl flow/hooks/post_cts.tcl flow/sram_clocks.tcl \
+	  -- $$($(1)_FLOW) DONT_USE_CELLS="$$(TREE_DONT_USE)" do-cts
+
+$$($(1)_STAMPS)/global_route: $$($(1)_STAMPS)/cts FORCE
+	@$$(STAMP) $$@ --log $(BUILD)/$(1)/logs/global_route.log \
+	  --inputs $$($(1)_RESULTS)/4_cts.odb $$($(1)_RESULTS)/4_cts.sdc $$($(1)_SETTINGS) \
+	  flow/hooks/pre_global_route.tcl \
+	  -- $$($(1)_FLOW) DONT_USE_CELLS="$$(TREE_DONT_USE)" do-5_1_grt
+
+# The stock flow goes on past violations that the router leaves, so the
+# stage fails unless its violation report is empty.
+$$($(1)_STAMPS)/detail_route: $$($(1)_STAMPS)/global_route FORCE
+	@$$(STAMP) $$@ --log $(BUILD)/$(1)/logs/detail_route.log \
+	  --inputs $$($(1)_RESULTS)/5_1_grt.odb $$($(1)_RESULTS)/5_1_grt.sdc $$($(1)_SETTINGS) \
+	  -- sh -c '$$($(1)_FLOW) DONT_USE_CELLS="$$(TREE_DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route \
+	            do-5_route.sdc && test ! -s $$($(1)_REPORTS)/5_route_drc.rpt'
+
+$$($(1)_STAMPS)/finish: $$($(1)_STAMPS)/detail_route FORCE
+	@$$(STAMP) $$@ --log $(BUILD)/$(1)/logs/finish.log \
+	  --inputs $$($(1)_RESULTS)/5_route.odb $$($(1)_RESULTS)/5_route.sdc $$($(1)_SETTINGS) \
+	  -- $$($(1)_FLOW) DONT_USE_CELLS="$$(TREE_DONT_USE)" do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$$($(1)_STAMPS)/gds: $$($(1)_STAMPS)/finish $$($(1)_GDS_INPUTS) FORCE
+	@$$(STAMP) $$@ --log $(BUILD)/$(1)/logs/gds.log \
+	  --inputs $$($(1)_RESULTS)/6_final.def $$($(1)_SETTINGS) $$($(1)_GDS_INPUTS) \
+	  -- $$($(1)_FLOW) do-gds
+
+# Timing of the routed level at both corners, from extracted wires
+$$($(1)_STAMPS)/routed_timing: $$($(1)_STAMPS)/finish FORCE
+	@$$(STAMP) $$@ --log $(BUILD)/$(1)/reports/6_final.log \
+	  --inputs $$($(1)_RESULTS)/6_final.odb $(2) $(3) flow/report_timing.tcl flow/stage_parasitics.tcl \
+	  flow/load_stage.tcl $$($(1)_SETTINGS) \
+	  -- sh -c '$$(call router_session,$(1),6_final,reports,$(PROJECT)/flow/report_timing.tcl,$(3),\
+	     CLOCK_TREE=1 PARASITICS=extraction REPORT_CORNER=slow) > $(BUILD)/$(1)/reports/6_final_slow.log 2>&1 && \
+	     $$(call router_session,$(1),6_final,reports,$(PROJECT)/flow/report_timing.tcl,$(3),\
+	     CLOCK_TREE=1 PARASITICS=extraction REPORT_CORNER=fast TIMING_LIBS="$$($(1)_FAST_LIBS)") \
+	     > $(BUILD)/$(1)/reports/6_final_fast.log 2>&1'
+
+# Hold buffers, Vt mix and slack of the routed level
+.PHONY: check-routed-$(1)
+check-routed-$(1): $$($(1)_STAMPS)/routed_timing
+	$$(PYTHON) tests/flow/check_routed.py --slow $(BUILD)/$(1)/reports/6_final_slow.log \
+	  --fast $(BUILD)/$(1)/reports/6_final_fast.log $$($(1)_HOLD_BUDGET)
+endef
+
+# Hold buffers are budgeted at 300 um2 in each slice.
+acl_slice_HOLD_BUDGET := --hold-budget 300
+
+acl_top_GDS_INPUTS := $(acl_slice_STAMPS)/gds
+$(eval $(call backend,acl_slice,$(SLICE_SDC),$(SLICE_FUNC_SDC)))
+$(eval $(call backend,acl_top,$(TOP_SDC),$(TOP_FUNC_SDC)))
+
+# ----------------------------------------------------------------------------
 # Slice
 # ----------------------------------------------------------------------------
 SLICE := $(BUILD)/acl_slice
 
 SLICE_CORNERS := slow fast typical
-slice: $(acl_slice_STAMPS)/timing $(addprefix $(acl_slice_STAMPS)/abstract_,$(SLICE_CORNERS))
+slice: $(acl_slice_STAMPS)/timing $(acl_slice_STAMPS)/gds $(acl_slice_STAMPS)/routed_timing \
+       $(addprefix $(acl_slice_STAMPS)/abstract_,$(SLICE_CORNERS))
 
 $(acl_slice_STAMPS)/synth: FORCE
 	@$(STAMP) $@ --log $(SLICE)/synth/synth.log \
@@ -173,15 +250,16 @@ $(acl_slice_STAMPS)/timing: $(acl_slice_STAMPS)/detail_place FORCE
 	  flow/load_stage.tcl $(acl_slice_SETTINGS) \
 	  -- $(call router_session,acl_slice,3_place,reports,$(PROJECT)/flow/report_timing.tcl,$(SLICE_FUNC_SDC))
 
-# One session for each corner of the abstract
+# The abstract is written from the routed slice with extracted wires, one
+# session for each corner.
 uppercase = $(shell echo $(1) | tr a-z A-Z)
 SLICE_ABSTRACT := $(SLICE)/abstract
-$(acl_slice_STAMPS)/abstract_%: $(acl_slice_STAMPS)/detail_place FORCE
+$(acl_slice_STAMPS)/abstract_%: $(acl_slice_STAMPS)/finish FORCE
 	@$(STAMP) $@ --log $(SLICE_ABSTRACT)/$*.log \
-	  --inputs $(acl_slice_RESULTS)/3_place.odb $(acl_slice_RESULTS)/3_place.sdc flow/write_abstract.tcl \
-	  $(acl_slice_SETTINGS) \
-	  -- $(call router_session,acl_slice,3_place,abstract,$(PROJECT)/flow/write_abstract.tcl,$(SLICE_SDC),\
-	     ABSTRACT_CORNER=$* ABSTRACT_SDC=$(acl_slice_RESULTS)/3_place.sdc \
+	  --inputs $(acl_slice_RESULTS)/6_final.odb $(acl_slice_RESULTS)/6_final.sdc flow/write_abstract.tcl \
+	  flow/stage_parasitics.tcl $(acl_slice_SETTINGS) \
+	  -- $(call router_session,acl_slice,6_final,abstract,$(PROJECT)/flow/write_abstract.tcl,$(SLICE_SDC),\
+	     ABSTRACT_CORNER=$* ABSTRACT_SDC=$(acl_slice_RESULTS)/6_final.sdc PARASITICS=extraction \
 	     ABSTRACT_LIBS="$($(call uppercase,$*)_LIBS)")
 
 # ----------------------------------------------------------------------------
@@ -192,7 +270,7 @@ $(acl_slice_STAMPS)/abstract_%: $(acl_slice_STAMPS)/detail_place FORCE
 TOP := $(BUILD)/acl_top
 SLICE_VIEWS := $(SLICE_ABSTRACT)/acl_slice.lef $(foreach corner,$(SLICE_CORNERS),$(SLICE_ABSTRACT)/acl_slice_$(corner).lib)
 
-top: $(acl_top_STAMPS)/timing
+top: $(acl_top_STAMPS)/timing $(acl_top_STAMPS)/gds $(acl_top_STAMPS)/routed_timing
 
 $(acl_top_STAMPS)/synth: FORCE
 	@$(STAMP) $@ --log $(TOP)/synth/synth.log \
@@ -285,17 +363,73 @@ early-top: $(acl_top_STAMPS)/synth $(addprefix $(acl_slice_STAMPS)/abstract_,$(S
 # ----------------------------------------------------------------------------
 # Pictures
 # ----------------------------------------------------------------------------
-# The router draws no pictures, so OpenROAD renders the placed DEF.
-images: $(BUILD)/acl_slice/images/acl_slice.png $(BUILD)/acl_top/images/acl_top.png
+# The router draws no pictures, so OpenROAD renders the routed DEF, large
+# enough that every cell is drawn, and KLayout scales it down.
+IMAGES := $(PROJECT)/doc/images
+IMAGE_WIDTH := 480
+acl_slice_RENDER_WIDTH := 1200
+acl_top_RENDER_WIDTH   := 2400
+images: $(IMAGES)/acl_slice.png $(IMAGES)/acl_top.png
 
 define picture
-$(BUILD)/$(1)/images/$(1).png: $(BUILD)/$(1)/stamps/detail_place flow/save_image.tcl
-	mkdir -p $$(@D)
-	$$(call router_session,$(1),3_place,images,$(PROJECT)/flow/write_def.tcl,) > $$(@D)/write_def.log 2>&1
-	env QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$$($(1)_LEFS)" IMAGE_DEF=$$(@D)/3_place.def \
-	  IMAGE_WIDTH=480 IMAGE_FILE=$$@ $(OPENROAD) -exit $(PROJECT)/flow/save_image.tcl > $$(@D)/image.log 2>&1
+$(IMAGES)/$(1).png: $(BUILD)/$(1)/stamps/finish flow/save_image.tcl flow/scale_image.py
+	mkdir -p $$(@D) $(BUILD)/$(1)/images
+	env QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$$($(1)_LEFS)" IMAGE_DEF=$$($(1)_RESULTS)/6_final.def \
+	  IMAGE_WIDTH=$$($(1)_RENDER_WIDTH) IMAGE_FILE=$(BUILD)/$(1)/images/$(1)_large.png \
+	  $(OPENROAD) -exit $(PROJECT)/flow/save_image.tcl > $(BUILD)/$(1)/images/image.log 2>&1
+	env QT_QPA_PLATFORM=offscreen klayout -zz -rd source=$(BUILD)/$(1)/images/$(1)_large.png -rd target=$$@ \
+	  -rd width=$(IMAGE_WIDTH) -r $(PROJECT)/flow/scale_image.py
 endef
 $(foreach level,acl_slice acl_top,$(eval $(call picture,$(level))))
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# GDS, abstract, netlist, parasitics and constraints of each routed level.
+# The constraints are the committed ones and the routed database's own,
+# whose port budgets name the reference pins of the built tree.
+# The top's abstract is written like the slice's, one corner a session.
+HANDOFF := $(BUILD)/handoff
+TOP_ABSTRACT := $(TOP)/abstract
+$(acl_top_STAMPS)/abstract_%: $(acl_top_STAMPS)/finish FORCE
+	@$(STAMP) $@ --log $(TOP_ABSTRACT)/$*.log \
+	  --inputs $(acl_top_RESULTS)/6_final.odb $(acl_top_RESULTS)/6_final.sdc flow/write_abstract.tcl \
+	  flow/stage_parasitics.tcl $(acl_top_SETTINGS) $(SLICE_ABSTRACT)/acl_slice_$*.lib \
+	  -- $(call router_session,acl_top,6_final,abstract,$(PROJECT)/flow/write_abstract.tcl,$(TOP_SDC),\
+	     ABSTRACT_CORNER=$* ABSTRACT_SDC=$(acl_top_RESULTS)/6_final.sdc PARASITICS=extraction \
+	     ABSTRACT_LIBS="$($(call uppercase,$*)_LIBS) $(SLICE_ABSTRACT)/acl_slice_$*.lib")
+
+.PHONY: handoff handoff-acl_slice handoff-acl_top
+handoff: handoff-acl_slice handoff-acl_top
+
+define handoff_level
+handoff-$(1): $$($(1)_STAMPS)/gds $$(addprefix $$($(1)_STAMPS)/abstract_,$$(SLICE_CORNERS))
+	mkdir -p $(HANDOFF)/$(1)
+	cp $$($(1)_GDS) $(HANDOFF)/$(1)/$(1).gds
+	cp $(BUILD)/$(1)/abstract/$(1).lef $(HANDOFF)/$(1)/
+	cp $$(foreach corner,$$(SLICE_CORNERS),$(BUILD)/$(1)/abstract/$(1)_$$(corner).lib) $(HANDOFF)/$(1)/
+	cp $$($(1)_RESULTS)/6_final.v $(HANDOFF)/$(1)/$(1).v
+	cp $$($(1)_RESULTS)/6_final.spef $(HANDOFF)/$(1)/$(1).spef
+	cp $$($(1)_RESULTS)/6_final.sdc $(HANDOFF)/$(1)/$(1)_routed.sdc
+	cp $(2) $(HANDOFF)/$(1)/
+endef
+$(eval $(call handoff_level,acl_slice,$(wildcard sdc/acl_slice*.sdc)))
+$(eval $(call handoff_level,acl_top,$(wildcard sdc/acl_top*.sdc)))
+
+# ----------------------------------------------------------------------------
+# Sign-off timing of the routed levels
+# ----------------------------------------------------------------------------
+.PHONY: signoff-timing-slice signoff-timing-top
+signoff-timing-slice: $(acl_slice_STAMPS)/finish
+	signoff run signoff/acl_slice.toml --only slack,electrical --out $(BUILD)/backend/slice_timing
+
+signoff-timing-top: $(acl_top_STAMPS)/finish
+	signoff run signoff/acl_top.toml --only slack,electrical --out $(BUILD)/backend/top_timing
+
+# Feed points of the top's bumps for the sign-off power sources
+.PHONY: bumps
+bumps: $(acl_top_STAMPS)/finish
+	$(PYTHON) flow/bumps.py $(acl_top_RESULTS)/6_final.def
 
 clean-flow:
 	rm -rf $(acl_slice_DIR) $(acl_top_DIR)

@@ -18,13 +18,14 @@ import floorplan_common as common
 TOP = os.environ["DESIGN_NAME"]
 OUT = os.environ["FLOORPLAN_OUT"]
 config = common.settings(["SLICE_UTILIZATION", "SRAM_CHANNEL", "SRAM_HOLD_STRIP", "SRAM_HALO", "CORE_MARGIN_UM",
-                          "LOGIC_BAND_MIN", "SCAN_EXCLUDE"])
+                          "LOGIC_BAND_MIN", "SRAM_ROW_GAP", "SCAN_EXCLUDE"])
 UTILIZATION = float(config["SLICE_UTILIZATION"])
 CHANNEL = float(config["SRAM_CHANNEL"])
 HOLD_STRIP = float(config["SRAM_HOLD_STRIP"])
 HALO = float(config["SRAM_HALO"])
 MARGIN = float(config["CORE_MARGIN_UM"])
 MIN_BAND = float(config["LOGIC_BAND_MIN"])
+ROW_GAP = float(config["SRAM_ROW_GAP"])
 SCAN_EXCLUDE = config["SCAN_EXCLUDE"].split()
 TABLE_MASTER = "fakeram_256x128"
 ROWS = (6, 7)
@@ -60,14 +61,14 @@ core_width = common.snap(macro_span, common.SITE_WIDTH * 2)
 area = common.area_after_scan(block, SCAN_EXCLUDE)
 macro_area = sram_width * sram_height * len(tables)
 channels = columns // 2 + columns % 2
-core_height = 2 * sram_height + MIN_BAND
+core_height = 2 * sram_height + ROW_GAP + MIN_BAND
 for _ in range(4):
-    band = core_height - 2 * sram_height
+    band = core_height - 2 * sram_height - ROW_GAP
     taps = common.tap_estimate(core_width, core_height,
                                [(sram_height, channels), (sram_height, channels + 1), (band, 1)])
     core_area = (area["cells"] + taps + macro_area) / UTILIZATION
     core_height = common.snap(core_area / core_width, 2 * common.ROW_HEIGHT)
-band = core_height - 2 * sram_height
+band = core_height - 2 * sram_height - ROW_GAP
 if band < MIN_BAND:
     sys.exit(f"logic band of {band:.1f} um is under {MIN_BAND} um: widen the channels")
 
@@ -79,11 +80,14 @@ die_height = core_height + 2 * MARGIN
 # Table SRAMs
 # ----------------------------------------------------------------------------
 # The row of six stands next to the logic band, the row of seven against
-# the far edge, and the channels of both rows line up.
+# the far edge, and the channels of both rows line up. The rows stand
+# ROW_GAP apart, because the clock pin at the top of an inner SRAM and the
+# first read pin at the bottom of the outer one cannot both be reached on
+# M4 where the macros abut.
 placements = []
 queue = list(tables)
 for row, count in enumerate(ROWS):
-    y = MARGIN + core_height - (2 - row) * sram_height
+    y = MARGIN + core_height - (2 - row) * sram_height - (1 - row) * ROW_GAP
     for column in range(count):
         pair, side = divmod(column, 2)
         x = MARGIN + pair * pair_width

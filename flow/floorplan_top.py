@@ -17,7 +17,7 @@ import floorplan_common as common
 TOP = os.environ["DESIGN_NAME"]
 OUT = os.environ["FLOORPLAN_OUT"]
 config = common.settings(["SLICE_CHANNEL", "SPINE_CLEARANCE", "END_GAP", "DESCRIPTOR_END",
-                          "SRAM_HALO", "CORE_MARGIN_UM", "MAX_ASPECT"])
+                          "SRAM_HALO", "CORE_MARGIN_UM", "MAX_ASPECT", "TEST_STRIP"])
 CHANNEL = float(config["SLICE_CHANNEL"])
 CLEARANCE = float(config["SPINE_CLEARANCE"])
 END_GAP = float(config["END_GAP"])
@@ -25,6 +25,7 @@ DESCRIPTOR_END = config["DESCRIPTOR_END"]
 HALO = float(config["SRAM_HALO"])
 MARGIN = float(config["CORE_MARGIN_UM"])
 MAX_ASPECT = float(config["MAX_ASPECT"])
+TEST_STRIP = float(config["TEST_STRIP"])
 SLICE_MASTER = "acl_slice"
 DESCRIPTOR_MASTER = "fakeram7_256x256"
 ACTION_MASTER = "fakeram_256x64"
@@ -61,16 +62,19 @@ action_width, action_height = size(action[0])
 # Outline
 # ----------------------------------------------------------------------------
 # The spine is as tall as the descriptor store and its clearance above and
-# below, and as wide as the two slices of a row and their channel.
+# below, and as wide as the two slices of a row and their channel. A strip
+# of rows along the south edge holds the buffers of the test pins, whose
+# wires cross the south slices to the spine.
 spine_height = common.snap(descriptor_height + 2 * CLEARANCE, 2 * common.ROW_HEIGHT)
+strip_height = common.snap(TEST_STRIP, 2 * common.ROW_HEIGHT)
 core_width = common.snap(2 * slice_width + CHANNEL, common.SITE_WIDTH * 2)
-core_height = common.snap(2 * slice_height + spine_height, 2 * common.ROW_HEIGHT)
+core_height = common.snap(2 * slice_height + spine_height + strip_height, 2 * common.ROW_HEIGHT)
 die_width = core_width + 2 * MARGIN
 die_height = core_height + 2 * MARGIN
 aspect = max(die_width, die_height) / min(die_width, die_height)
 if aspect > MAX_ASPECT:
     sys.exit(f"outline {die_width:.1f} x {die_height:.1f} um is {aspect:.2f}:1, over {MAX_ASPECT}:1")
-spine_bottom = MARGIN + slice_height
+spine_bottom = MARGIN + strip_height + slice_height
 spine_top = spine_bottom + spine_height
 
 
@@ -81,7 +85,7 @@ placements = []
 for index, inst in enumerate(slices):
     side, row, orientation = QUADRANTS[index]
     x = MARGIN if side == "west" else MARGIN + slice_width + CHANNEL
-    y = spine_top if row == "north" else MARGIN
+    y = spine_top if row == "north" else MARGIN + strip_height
     placements.append(common.Macro(inst, x, y, orientation, slice_width, slice_height))
 
 

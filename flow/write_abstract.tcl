@@ -17,9 +17,10 @@ read_db $::env(RESULTS)/$::env(STAGE).odb
 rename set_driving_cell ""
 proc set_driving_cell {args} {}
 read_sdc $::env(ABSTRACT_SDC)
+set_propagated_clock [all_clocks]
 source $::env(PROJECT)/flow/parasitics.tcl
 unset_timing_derate
-estimate_parasitics -placement
+source $::env(PROJECT)/flow/stage_parasitics.tcl
 set_clock_latency -source 0 [all_clocks]
 
 file mkdir $::env(OUT)

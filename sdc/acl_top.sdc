@@ -104,6 +104,23 @@ set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 
+# After the tree the flow's registers take the generated clocks of their
+# domain's mux, so the budgets count from those. The helper is wrapped again
+# at each reading, since the file is read once per stage.
+if {$sdc_mode eq "flow" && $tree_built} {
+  if {[info commands at_mean_arrival_of_source] ne ""} {
+    rename at_mean_arrival_of_source ""
+  }
+  rename at_mean_arrival at_mean_arrival_of_source
+  proc at_mean_arrival {clock} {
+    set domain [string map {clk clk_top shift_clk0 shift_top} $clock]
+    if {$clock ni {clk shift_clk0}} {
+      set domain $clock
+    }
+    return [at_mean_arrival_of_source $domain]
+  }
+}
+
 # ============================================================================
 # Ingress and result streams
 # ============================================================================

@@ -29,6 +29,7 @@ export SLICE_UTILIZATION             =  0.56
 export SRAM_CHANNEL                  =  18.0
 export SRAM_HALO                     =  1.0
 export SRAM_HOLD_STRIP               =  3.0
+export SRAM_ROW_GAP                  =  1.08
 export LOGIC_BAND_MIN                =  20.0
 export CORE_MARGIN_UM                =  1.08
 export MIN_ROUTING_LAYER             =  M2
@@ -59,5 +60,33 @@ export IO_PLACER_V                   =  M3 M5
 export PLACE_PINS_ARGS               =  -min_distance 1 -min_distance_in_tracks
 export PRE_IO_PLACEMENT_TCL          =  $(FLOORPLAN_DIR)/pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL =  $(PROJECT)/flow/hooks/post_global_place_skip_io.tcl
-export HOLD_SLACK_MARGIN             =  0.0
 export TNS_END_PERCENT               =  100
+
+# Slews read about 5% worse in sign-off's extraction than in the router's
+# estimates, so repair keeps 10% of each limit in hand.
+export SLEW_MARGIN                   =  10
+export CAP_MARGIN                    =  10
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# Timing is repaired in the post-tree hook, after the constraints are read
+# again against the built tree. The table SRAMs are clocked SRAM_CLOCK_LEAD
+# ps ahead of their channel registers, which saves most of the hold buffers
+# on their 50 ps pins.
+export CTS_MAX_SKEW                  =  25
+export CTS_ARGS                      =  -root_buf BUFx12f_ASAP7_75t_L -buf_list BUFx12f_ASAP7_75t_L \
+                                        -sink_clustering_size 24 -sink_clustering_max_diameter 40 \
+                                        $(ROUTER_CTS_ARGS)
+export SKIP_CTS_REPAIR_TIMING        =  1
+export PRE_CTS_TCL                   =  $(PROJECT)/flow/hooks/pre_cts.tcl
+export POST_CTS_TCL                  =  $(PROJECT)/flow/hooks/post_cts.tcl
+export SRAM_CLOCK_LEAD               =  40
+export HOLD_SLACK_MARGIN             =  10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+export MIN_CLK_ROUTING_LAYER         =  M4
+export SKIP_INCREMENTAL_REPAIR       =  0
+export MAX_REPAIR_ANTENNAS_ITER_DRT  =  0

@@ -29,6 +29,7 @@ export SLICE_CHANNEL                 =  8.0
 export SPINE_CLEARANCE               =  4.32
 export DESCRIPTOR_END                =  west
 export END_GAP                       =  20.0
+export TEST_STRIP                    =  4.32
 export SRAM_HALO                     =  1.0
 export CORE_MARGIN_UM                =  2.16
 export MAX_ASPECT                    =  1.5
@@ -60,5 +61,40 @@ export IO_PLACER_V                   =  M5 M7
 export PLACE_PINS_ARGS               =  -min_distance 1 -min_distance_in_tracks
 export PRE_IO_PLACEMENT_TCL          =  $(FLOORPLAN_DIR)/pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL =  $(PROJECT)/flow/hooks/post_global_place_skip_io.tcl
-export HOLD_SLACK_MARGIN             =  0.0
 export TNS_END_PERCENT               =  100
+
+# Slews read about 5% worse in sign-off's extraction than in the router's
+# estimates, so repair keeps 10% of each limit in hand.
+export SLEW_MARGIN                   =  10
+export CAP_MARGIN                    =  10
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# The slices enter the tree with the latency of their own trees, which
+# their timing views give. The spine SRAMs get no lead, because the action
+# table's address comes from the merge with little setup to spare.
+export CTS_MAX_SKEW                  =  25
+export CTS_ARGS                      =  -root_buf BUFx12f_ASAP7_75t_L -buf_list BUFx12f_ASAP7_75t_L \
+                                        -sink_clustering_size 24 -sink_clustering_max_diameter 40 \
+                                        $(ROUTER_CTS_ARGS)
+export SKIP_CTS_REPAIR_TIMING        =  1
+export PRE_CTS_TCL                   =  $(PROJECT)/flow/hooks/pre_cts.tcl
+export POST_CTS_TCL                  =  $(PROJECT)/flow/hooks/post_cts.tcl
+export SRAM_CLOCK_LEAD               =  0
+export HOLD_SLACK_MARGIN             =  10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+export MIN_CLK_ROUTING_LAYER         =  M4
+export SKIP_INCREMENTAL_REPAIR       =  0
+export MAX_REPAIR_ANTENNAS_ITER_DRT  =  0
+export PRE_GLOBAL_ROUTE_TCL          =  $(PROJECT)/flow/hooks/pre_global_route.tcl
+export LONG_NET_UM                   =  150
+
+# ----------------------------------------------------------------------------
+# Finish
+# ----------------------------------------------------------------------------
+# The slices' layout is merged into the top's GDS.
+export ADDITIONAL_GDS                =  $(SLICE_GDS)

@@ -118,6 +118,7 @@ def check_slice_srams(block, config):
     height = tables[0].getMaster().getHeight()
     channel = float(config["SRAM_CHANNEL"]) * block.getDbUnitsPerMicron()
     halo = float(config["SRAM_HALO"]) * block.getDbUnitsPerMicron()
+    gap = float(config["SRAM_ROW_GAP"]) * block.getDbUnitsPerMicron()
 
     rows = {}
     for inst in tables:
@@ -128,7 +129,7 @@ def check_slice_srams(block, config):
     top = block.getDieArea().yMax() - float(config["CORE_MARGIN_UM"]) * block.getDbUnitsPerMicron()
     check(len(rows) == 2 and len(far_row) == 7 and len(near_row) == 6
           and abs(levels[-1] + height - top) < block.getDbUnitsPerMicron()
-          and abs(levels[-1] - levels[0] - height) < block.getDbUnitsPerMicron(),
+          and abs(levels[-1] - levels[0] - height - gap) < block.getDbUnitsPerMicron() / 10,
           "SRAMs in two rows along the far edge, seven outside and six inside "
           f"({sorted(len(r) for r in rows.values())})")
 

@@ -1,0 +1,73 @@
+# ============================================================================
+# sram_clocks.tcl
+# Clock lead of each SRAM over its registers
+# ============================================================================
+
+# The lead is the mean clock arrival at the registers that feed the SRAM's
+# inputs, less the arrival at its clock pin, both at the slow corner.
+set block [ord::get_db_block]
+
+# Clock pins of the registers in the fan-in cone of an instance's inputs
+proc feeding_registers {inst} {
+  set seen [dict create]
+  set clocks {}
+  set pending {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && ![$iterm isClocked]} {
+      lappend pending $iterm
+    }
+  }
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending iterm]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} {
+        continue
+      }
+      set source [$driver getInst]
+      if {[[$source getMaster] isBlock]} {
+        continue
+      }
+      set clock ""
+      foreach pin [$source getITerms] {
+        if {[$pin isClocked]} {
+          set clock $pin
+        }
+      }
+      if {$clock ne ""} {
+        lappend clocks $clock
+        continue
+      }
+      foreach pin [$source getITerms] {
+        if {[$pin isInputSignal]} {
+          lappend pending $pin
+        }
+      }
+    }
+  }
+  return [lsort -unique $clocks]
+}
+
+set report [open $sram_clock_report w]
+puts $report [format "%-30s %9s %9s %9s %9s" sram registers mean sram lead]
+foreach inst [$block getInsts] {
+  if {![string match fakeram* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set name [$inst getName]
+  set count 0
+  set total 0.0
+  foreach iterm [feeding_registers $inst] {
+    incr count
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  set sram [get_property [get_pins $name/clk] arrival_max_rise]
+  set mean [expr {$count ? $total / $count : $sram}]
+  puts $report [format "%-30s %9d %9.1f %9.1f %9.1f" $name $count $mean $sram [expr {$mean - $sram}]]
+}
+close $report
