@@ -12,10 +12,12 @@ Maringa-ACL is a four-slice bit-vector packet classifier with incremental
 rule update, in ASAP7 at 1.0 GHz. It is one ACL stage of a firewall and
 switch chip. The documents below describe it.
 
-.. toctree::
-   :maxdepth: 2
-
-   specification
-   interface
-   integration
-   design_review
+=====================================  =============================================================
+Document                               Contents
+=====================================  =============================================================
+`Specification <specification.rst>`_   the plan: units, pipeline, memories, clocks, floorplan, budgets
+`Interface <interface.rst>`_           ports, packets, answers and registers
+`Integration <integration.rst>`_       views, pins, supplies, clocks and test for the chip team
+`Design review <design_review.rst>`_   review findings, fixes and the tests that cover them
+`Protocol models <protocol.rst>`_      the update protocol's models and what they found
+=====================================  =============================================================

@@ -19,4 +19,6 @@ R01    slice     synthesis           +63 (est.)  0          n/a         n/a     
 R02    slice     detailed placement  +133.9      0          +19.0       n/a          n/a         n/a        r02
 R02    top       detailed placement  -173.1      -605       +50.3       n/a          n/a         n/a        r02
 R03    top       detailed placement  -5.1        -7.3        +30.6      n/a          n/a         3,549      r03
+R04    slice     routed, GDS         +126.0      0          +9.5 (FF)   3 edges      0           3,800      r04
+R05    top       routed, GDS         +9.5        0          +10.7 (FF)  none         0           3,568      r05
 =====  ========  ==================  ==========  =========  ==========  ===========  ==========  =========  ===========
