@@ -1919,9 +1919,13 @@ module acl_tb;
   // ==========================================================================
   // Main
   // ==========================================================================
+  // Both resets start high and fall 0.1 ns later, as at power-on. From a
+  // two-state random start, a pin that starts low has no falling edge, so
+  // the asynchronous clears of the TAP and the reset synchronizers would
+  // never act and their flops would keep their random start values.
   initial begin
-    rst_n              = 1'b0;
-    trst_n             = 1'b0;
+    rst_n              = 1'b1;
+    trst_n             = 1'b1;
     in_valid           = 1'b0;
     in_data            = '0;
     out_ready          = 1'b1;
@@ -1984,6 +1988,9 @@ module acl_tb;
     void'($value$plusargs("seed=%d", seed));
     model = new(seed);
     $display("BENCH NOTE test %s seed %0d, %0d rules per slice", test_name, seed, RPS);
+    #0.1;
+    rst_n  = 1'b0;
+    trst_n = 1'b0;
 
     case (test_name)
       "lookup":       test_lookup();
