@@ -21,4 +21,5 @@ R02    top       detailed placement  -173.1      -605       +50.3       n/a     
 R03    top       detailed placement  -5.1        -7.3        +30.6      n/a          n/a         3,549      r03
 R04    slice     routed, GDS         +126.0      0          +9.5 (FF)   3 edges      0           3,800      r04
 R05    top       routed, GDS         +9.5        0          +10.7 (FF)  none         0           3,568      r05
+R06    slice     whole sign-off      +123.4      0          +8.2 (FF)   none         pass        3,800      r06
 =====  ========  ==================  ==========  =========  ==========  ===========  ==========  =========  ===========
