@@ -17,13 +17,18 @@ in the plan or in the interface specification.
 1. Findings
 ===========
 
-The findings, their fixes and the test or run that covers each are listed
-below. Bench runs are named by their ``+test=`` argument, and the directed
-cases behind them are in ``tests/model/cases.txt``.
+The findings, their fixes and what covers each of them today are listed
+below. A bench run is named by its ``+test=`` argument, followed by the task
+of the testbench and the step in it (the label above the step) whose checks
+see the case. A protocol model is named with the ``FAULT`` setting whose
+counterexample shows the case, as listed in the Maringa-ACL update and
+commit protocol, section 4.2. Sign-off checks are named as in the sign-off
+report. The directed cases in ``tests/model/cases.txt`` are replayed through
+the reference model only, and are not bench runs.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 34 9 30 22
+   :widths: 5 25 8 27 35
 
    * - ID
      - Failing case
@@ -36,12 +41,15 @@ cases behind them are in ``tests/model/cases.txt``.
        that held ``in_ready`` low until the engines were idle stopped lookups
        for that long, against 0.75 per cycle.
      - serious
-     - Configuration packets wait in the rule manager's queue and never hold
-       lookups. A commit waits in the queue, goes down the pipeline as a
-       switch when every slice is idle, and is answered from it. A commit
-       with no change starts no copy.
-     - ``+test=workload`` (``lookup_rate_pct`` at least 75), ``acl_messages``
-       and ``acl_pipeline`` models
+     - Configuration packets wait in the rule manager's queue, which holds
+       lookups only while three or more packets are queued. A commit waits in
+       the queue, goes down the pipeline as a switch when every slice is
+       idle, and is answered from it. A commit with no change starts no copy.
+     - In ``+test=workload``, ``test_workload`` fails when fewer than 75% of
+       the offered beats are taken, with a lookup offered at every edge and
+       each packet sent as soon as the last one is answered. A fifth of the
+       packets are commits, and subnet inserts rewrite whole tables. No model
+       variant shows this case.
    * - R2
      - ``upd_busy`` reaches the top several cycles late. A commit one cycle
        after another saw idle slices and flipped the epoch back, and an
@@ -51,9 +59,14 @@ cases behind them are in ``tests/model/cases.txt``.
      - The rule manager marks a slice busy in the cycle it sends a command
        or switch, and clears the mark only on that slice's ``upd_done``. The
        pipeline model has the port delays.
-     - ``+test=commit_commit_insert``, ``+test=commit_insert``,
-       ``+test=commit_delete_across_slices``, ``+test=pieces_in_one_slice``,
-       ``acl_pipeline`` FAULT=1 and FAULT=3
+     - In ``+test=config``, ``test_config`` checks the lookups after each
+       commit of the steps "A rule of nine pieces, read back before and after
+       its commit" (nine commands in a row to slice 0) and "Boundary slots and
+       wrap past the last slot" (a nine-piece insert into slice 3 while the
+       copy of the previous commit runs). ``acl_pipeline`` and ``acl_messages``
+       with FAULT=1 and FAULT=3 show the counterexamples. The top leaves
+       ``upd_busy`` open, so the late busy of FAULT=1 is shown by the models
+       only.
    * - R3
      - The kit's SRAM models OR a write into the old word and start as X.
        The clearing after reset left X, a delete's clear changed nothing, and
@@ -62,8 +75,16 @@ cases behind them are in ``tests/model/cases.txt``.
      - The project writes its own model of each macro, in which a write
        replaces the word and a read in the same cycle returns the old word.
        It is used in RTL and netlist simulation and in sign-off.
-     - ``+test=commit_delete_across_slices``, ``+test=insert_lookup_commit``,
-       BIST simulation on the final netlist
+     - The bench runs use these models, and their lookup checks fail when a
+       write does not replace the word. In ``+test=bist``, ``test_bist`` needs
+       the BIST status to read done with no fail bit. The four-state simulator
+       run of the bench (``make bench-sim``) starts the models at X and fails
+       on unknown result fields. Sign-off check ``gatesim`` of the slice runs
+       every bench run on the slice's final netlist with these models (run
+       R06). ``make gates-bist`` runs BIST through the TAP on the routed top
+       with the routed slices, and ``make gates-four-state`` needs known
+       outputs and results after reset from an unknown start. The last three
+       are outside CI (section 2).
    * - R4
      - With ``trst_n`` low and no ``tck`` edges the TAP never reset, so a
        random BIST start could overwrite the tables. A lone ``rst_n`` after
@@ -75,8 +96,18 @@ cases behind them are in ``tests/model/cases.txt``.
        the ``tck`` domain on the synchronized done edge, ``in_ready`` is low
        and no update slot is granted while BIST runs, and ``rst_n`` must
        follow BIST.
-     - ``+test=reset_during_bist``, ``+test=reset_trst_after_bist``,
-       ``+test=bist_under_traffic``, BIST simulation on the final netlist
+     - In ``+test=bist``, ``test_bist`` checks the steps "TAP registers,
+       starting from Test-Logic-Reset" (no ``tck`` edge while ``trst_n`` is low
+       at power-on), "rst_n after BIST does not start it again", "trst_n after
+       BIST does not start it", "A start written while rst_n is low is ignored"
+       and "A start written within the 16 cycles after rst_n rises is ignored
+       too". In ``+test=resets``, the step "trst_n with tck stopped" reads
+       IDCODE without loading it. The testbench fails any run in which
+       ``in_ready`` is high after BIST and before ``rst_n``. No bench run has a
+       failing table, so the copy of the fail bits is covered only by
+       ``make gates-bad``, which plants a stuck cell in one table of the routed
+       block and needs ``make gates-bist`` to report that table's fail bit
+       (section 2).
    * - R5
      - The shift-clock divider had no clock in ``func`` and no reset, so
        timing saw unclocked registers and the four-state simulation left
@@ -87,8 +118,18 @@ cases behind them are in ``tests/model/cases.txt``.
        by case analysis in ``func`` and ``mbist``. The divider is cleared
        while ``test_mode`` is low and ``shift_clk0`` rises first. ``scan_en``
        and ``rst_n`` are timed against ``scan_clk`` in ``capture``.
-     - Sign-off timing in all four modes, four-state reset simulation,
-       chain-shift simulation
+     - Sign-off check ``slack`` of the slice passed in all four modes (run
+       R06). Check ``constrained`` of the top's early sign-off
+       (``make early-top``, in CI) finds no register clock pin without a clock
+       in any mode. Target scripts ``flat_timing.tcl`` (both routed levels in
+       all four modes, slow and fast) and ``shift_phases.tcl`` (phases 2.5 ns
+       apart at the flops) cover the capture timing. ``make gates-chain-top``
+       shifts all 41 chains of the routed top from an unknown start, after four
+       ``scan_clk`` edges with ``test_mode`` low, and samples the chains of
+       shift clock p from ``scan_clk`` edge p + 1. ``+test=testmode`` in the
+       four-state simulator run of the bench (``make bench-sim``) fails when
+       the divider is not cleared. Neither of these two is in CI, and the
+       two-state bench does not see it (section 2).
    * - R6
      - ``in_ready`` is a register, so at the edge where a synchronous reset
        first acted the source counted a key that was dropped. The slices
@@ -98,8 +139,14 @@ cases behind them are in ``tests/model/cases.txt``.
      - ``in_ready`` is gated after its register by the asynchronously
        asserted reset. ``upd_busy`` resets to 1 and the rule manager's marks
        are set by reset and cleared by the clearing's ``upd_done``.
-     - ``+test=reset_pulse_during_copy``, ``+test=reset_pulse_during_clear``,
-       ``acl_pipeline`` FAULT=4
+     - Two checks of the testbench act in every run. ``assert_reset`` needs
+       ``in_ready`` and ``out_valid`` low 10 ps after ``rst_n`` falls, and
+       ``sample_edge`` needs them low while ``rst_n`` is low and ``in_ready``
+       to rise no earlier than 272 edges after ``rst_n`` rises.
+       ``+test=resets``, ``+test=slots``, ``+test=bist`` and ``+test=trst``
+       lower ``rst_n`` while ``in_ready`` is high, and ``test_resets`` applies
+       a long ``rst_n`` with an insert in flight, a one-cycle pulse and a
+       0.4 ns pulse.
    * - R7
      - At 32 rules per slice, slot 130 named slice 4, and a two-bit slice
        select ORed it into live rule 2. At 64, a nine-piece insert at slot
@@ -108,8 +155,11 @@ cases behind them are in ``tests/model/cases.txt``.
      - Only slots below 4 x ``RULES_PER_SLICE`` exist. An insert that passes
        the last slot is refused, and so are deletes and read-backs of slots
        that do not exist.
-     - ``+test=slot_boundary`` built at 32 and ``+test=slot_boundary_64``
-       at 64 rules per slice, reference model unit tests
+     - In ``+test=config``, ``test_config`` checks the answers and lookups of
+       the step "Boundary slots and wrap past the last slot", at 64 rules per
+       slice (``make bench``) and at 32 (``make bench-rps32``, in CI). The
+       reference model unit tests ``test_slot_refusals`` and
+       ``test_last_slots_at_32_rules_per_slice`` cover the model.
    * - R8
      - A scan flop a few um from a table input missed the SRAM's 50 ps hold
        by 13 to 26 ps at FF. Two BUFx2 on each of the 1,690 pins of a slice
@@ -119,7 +169,12 @@ cases behind them are in ``tests/model/cases.txt``.
      - The table SRAMs' clock pins are planned about 40 ps ahead of their
        channel registers, HB* hold cells are allowed, and hold buffers are
        budgeted at 300 um2 per slice.
-     - Hold-buffer area script after routing, sign-off hold at FF
+     - Flow check ``check_routed.py`` (``make check-routed-acl_slice``) and
+       target script ``cell_mix.py`` both hold the hold buffers under 8% of
+       cell area and within 300 um2 in the slice (5.19% in run R06). Sign-off
+       check ``slack`` of the slice covers hold at FF, as an estimate at the
+       SRAM pins because the SRAM has a typical timing view only. No test for
+       the clock lead, which the flow only reports (section 2).
    * - R9
      - At 1.15 to 1.45 W/mm2 the top drops 2.5 to 3.0% with point feeds,
        above a 2.0% share, while the slice drops about 0.2% of its 1.0%.
@@ -131,15 +186,21 @@ cases behind them are in ``tests/model/cases.txt``.
        by half a pitch between rails, and fed at pad-sized groups of source
        points. Liberty's SRAM power stands where it exceeds the
        specification's figure.
-     - Sign-off IR drop at both levels, shift-power script, SRAM power
-       comparison script
+     - Sign-off check ``ir`` of the slice gave 0.442% against 0.48% (run R06).
+       Target scripts ``shift_power.tcl`` (shift IR drop, 0.354% in the slice
+       and 0.327% at the top) and ``sram_power.py`` (specified against Liberty
+       SRAM power) cover the rest. The top has no result in function, because
+       its sign-off has not run (section 2).
    * - R10
      - With 5,600 slice flops in 8 chains of 700 and 3,850 top flops, five
        top chains were 8.5% over the mean and six were 7.1% under.
      - moderate
      - The slice chain count (8 to 10) and the top chain count are chosen
        together at first synthesis, before the slice ports freeze.
-     - Chain balance script
+     - ``make chain-counts`` holds both levels' chains within 5% at synthesis,
+       the flow check ``check_floorplan.py`` does so after global placement,
+       and target script ``scan_chains.py`` does so over all 41 chains (0.8% in
+       run R06).
    * - R11
      - The broadcast and merge registers at the spine centre were 125 to
        191 um from the slice ports, not the 120 um that the port budgets
@@ -147,7 +208,10 @@ cases behind them are in ``tests/model/cases.txt``.
      - minor
      - The broadcast and slice-result registers are duplicated beside each
        slice's port window.
-     - Flat timing across the hierarchy
+     - Target script ``flat_timing.tcl`` (``make flat-timing``) times both
+       routed levels with extracted parasitics in all four modes (+54.5 ps
+       setup and +2.7 ps hold in run R06). No test for the placement of the
+       port registers beside the windows (section 2).
    * - C1
      - A lone ``trst_n`` after one BIST run clears the TAP's start toggle
        from 1 to 0, which the ``clk`` side took as a new start, so BIST ran
@@ -157,7 +221,10 @@ cases behind them are in ``tests/model/cases.txt``.
        synchronizer. While it is active, and until the cleared toggle has
        crossed, the ``clk`` side reloads its copy of the toggle without
        starting BIST.
-     - ``+test=reset_trst_after_bist``
+     - In ``+test=trst``, ``test_trst`` releases a lone ``trst_n`` with ``tck``
+       stopped after one BIST run, at twelve phases of ``clk`` and with four
+       widths. ``in_ready`` must stay high for 400 cycles and the status must
+       read done 0.
    * - C2
      - After a one-cycle ``rst_n`` pulse, ``in_ready`` rose while the slices
        were still in reset, because the top left reset first.
@@ -165,7 +232,11 @@ cases behind them are in ``tests/model/cases.txt``.
      - The synchronized reset at the top is held for 16 ``clk`` cycles,
        longer than the reset and ``upd_done`` paths together, and
        ``in_ready`` stays low until every slice's clearing has ended.
-     - ``+test=reset_pulse_during_clear``, ``acl_pipeline`` FAULT=4
+     - In ``+test=resets``, ``test_resets`` checks the steps "One-cycle rst_n
+       pulse in mid-traffic, then a lookup that matched before" and "Pulse
+       shorter than a cycle, then an insert first", with the 272-edge check of
+       every run. ``acl_pipeline`` FAULT=4 shows ``rst_n`` during the clearing,
+       which no bench run applies (section 2).
    * - C3
      - A BIST start took the tables while accepted keys had still to read
        them.
@@ -174,9 +245,13 @@ cases behind them are in ``tests/model/cases.txt``.
        is sent only when accepted keys have left the slices and every slice
        is idle with its clearing finished. Commands not yet sent are dropped,
        because waiting for them hangs.
-     - ``+test=bist_under_traffic``, ``+test=bist_during_clear``,
-       ``+test=bist_after_answered_insert``, ``acl_messages`` FAULT=4 and
-       FAULT=5
+     - In ``+test=bist``, the step "A commit still queued at the request gets
+       no answer" of ``test_bist`` needs BIST to end behind an answered
+       nine-piece insert whose commands are not yet sent. In ``+test=drain``,
+       ``test_drain`` offers lookups at every edge up to the request in six
+       rounds, against rules that an early start disturbs, and requests BIST
+       during the clearing after ``rst_n``. Both need BIST to end with no fail
+       bit. ``acl_messages`` FAULT=4 and FAULT=5 show the counterexamples.
    * - C4
      - A delete of one slot left the other pieces of its rule live, and a
        delete could name a piece other than the first.
@@ -184,14 +259,41 @@ cases behind them are in ``tests/model/cases.txt``.
      - A delete names the rule's first slot and removes all its pieces,
        whose count is kept in the descriptor. A delete that names a later
        piece is refused with ``SLOT``.
-     - ``+test=delete_later_piece``, ``+test=commit_delete_across_slices``,
-       reference model unit tests
+     - In ``+test=config``, ``test_config`` checks the step "A delete of a
+       later piece is refused, and of the first piece removes all", and the
+       delete of slot 255 in "Boundary slots and wrap past the last slot". The
+       reference model unit test ``test_delete_removes_every_piece`` covers the
+       model.
    * - C5
      - A commit with no change since the last changing commit marked the
        slices busy, but no slice answered it, so the next insert waited for
        ever.
      - serious
      - Such a commit flips nothing, marks no slice and is answered at once.
-     - ``+test=commit_commit_insert``,
-       ``+test=insert_commit_commit_insert``, ``acl_pipeline`` and
-       ``acl_messages`` FAULT=2
+     - In ``+test=config``, the packets of the step "Commits with no change,
+       and an insert and delete of one pending rule" of ``test_config`` are
+       never all answered when a commit with no change marks the slices.
+       ``acl_messages`` and ``acl_pipeline`` FAULT=2 show the counterexamples.
+       The time to the answer is not measured.
+
+2. Open items
+=============
+
+The weaknesses below have no test, or a test that runs outside CI or has
+not run.
+
+* The gate-level checks of the routed levels (``make gates`` and
+  ``make gates-bad``) and the four-state simulator run of the bench
+  (``make bench-sim``) are outside CI. They alone see the clearing of the
+  shift-clock divider (R5), the clearing of the SRAM models from X (R3) and
+  the copy of the BIST fail bits (R4).
+* The whole sign-off of the top has not run, so its timing in the four
+  modes (R5), its IR drop in function (R9) and its bench runs on the top's
+  netlists (R3, R4) are unchecked by sign-off.
+* Hold into the table SRAMs at FF (R8) is an estimate, because the SRAM has
+  a typical timing view only. The flow reports the 40 ps clock lead of each
+  SRAM, but nothing checks it.
+* Nothing checks that the duplicated port registers are placed beside the
+  slice windows (R11). Only flat timing would see them drift.
+* No bench run applies ``rst_n`` during the clearing after an earlier
+  ``rst_n`` (C2). Only the pipeline model covers it.
