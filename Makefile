@@ -344,6 +344,26 @@ endef
 $(eval $(call level_checks,acl_slice,$(SLICE_SDC)))
 $(eval $(call level_checks,acl_top,$(TOP_SDC)))
 
+# Release sign-off: both levels rebuilt, the sign-off of each level in turn,
+# and the project's own scripts, with the time and peak memory of each step
+.PHONY: signoff
+signoff:
+	$(PYTHON) tests/release/signoff_all.py
+
+# Proof behind the test modes' dropped removal checks at the reset
+# synchronizers, and its run on a bypass with the select swapped, which
+# must fail with status 1 (2 is a run that did not finish)
+.PHONY: proofs proofs-bad
+proofs:
+	$(PYTHON) tests/formal/reset_bypass.py --out $(BUILD)/formal/reset_bypass
+
+proofs-bad:
+	mkdir -p $(BUILD)/formal/bad
+	sed 's/\.A2 (test_mode_n)/.A2 (test_mode)/; s/\.B2 (test_mode)/.B2 (test_mode_n)/' \
+	  rtl/common/acl_reset_mux.sv > $(BUILD)/formal/bad/acl_reset_mux.sv
+	$(PYTHON) tests/formal/reset_bypass.py --mux $(BUILD)/formal/bad/acl_reset_mux.sv \
+	  --out $(BUILD)/formal/bad; test $$? -eq 1
+
 # Chain counts of both levels against the 5% balance
 chain-counts: $(acl_slice_STAMPS)/synth $(acl_top_STAMPS)/synth
 	$(PYTHON) flow/chain_counts.py --slice $(acl_slice_NETLIST) --top $(acl_top_NETLIST) \

@@ -18,6 +18,7 @@ LOGS = ROOT / "build" / "ci"
 # passes only on exit status 0; a step that cannot start fails.
 STEPS = [
     ("model_unit",    "make model-test"),
+    ("proofs",        "make proofs proofs-bad"),
     ("bench_rps32",   "make bench-rps32"),
     ("signoff_top",   "signoff run signoff/acl_top.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_top"),
     ("signoff_slice", "signoff run signoff/acl_slice.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_slice"),
