@@ -136,9 +136,12 @@ the reference model only, and are not bench runs.
        leave reset after the top, and a busy port that reset to 0 let
        ``in_ready`` rise before any table was cleared.
      - moderate
-     - ``in_ready`` is gated after its register by the asynchronously
-       asserted reset. ``upd_busy`` resets to 1 and the rule manager's marks
-       are set by reset and cleared by the clearing's ``upd_done``.
+     - ``in_ready`` is gated after its register by a reset synchronizer of
+       its own beside the port, which ``rst_n`` clears asynchronously. The
+       top leaves the slices' ``upd_busy`` open. The rule manager's marks are
+       set by reset, and each is cleared by its slice's ``upd_done`` at the
+       end of the clearing. The ready register is set only once every mark
+       is clear and the descriptor store has been cleared.
      - Two checks of the testbench act in every run. ``assert_reset`` needs
        ``in_ready`` and ``out_valid`` low 10 ps after ``rst_n`` falls, and
        ``sample_edge`` needs them low while ``rst_n`` is low and ``in_ready``

@@ -429,7 +429,8 @@ Reset                      Effect
 ``rst_n`` low              ``in_ready`` and ``out_valid`` fall at once, asynchronously. Everything in the ``clk``
                            domain is reset: results not yet transferred, queued packets and their answers are
                            lost, every slot becomes FREE, and each slice clears both halves of every table entry.
-                           The TAP and BIST status fail bits are kept, but the status done bit reads 0.
+                           The TAP and the BIST status fail bits are kept, and the status done bit clears
+                           within about two ``tck`` cycles (below).
 ``rst_n`` high             The reset is held inside the block for 18 ``clk`` cycles after ``rst_n`` rises (two
                            in the synchronizer and 16 more), whatever the length of the pulse. Each slice then clears its tables, which takes 256
                            cycles, and the block clears the descriptor store. ``in_ready`` rises when all of this
@@ -443,6 +444,12 @@ Reset                      Effect
 A TAP write that starts BIST is ignored when the falling ``tck`` edge in
 Update-DR comes while ``rst_n`` is low or within 18 ``clk`` cycles after it
 rises.
+
+After ``rst_n`` falls, BIST done is cleared in the ``clk`` domain at the
+second rising ``clk`` edge and reaches the status register through a
+two-flop synchronizer on ``tck``. A Capture-DR at either of the next two
+rising ``tck`` edges (three, when the first samples done as it changes) can
+therefore still read done = 1, and a later one reads 0.
 
 10. TAP and BIST
 ================

@@ -249,32 +249,90 @@ switch's answer leaves), which the model now allows.
 
 Each model was run with every broken variant below, and each was caught. The
 counterexample of each is written as a directed case in
-``tests/model/cases.txt``, named by its bench run.
+``tests/model/cases.txt``. These cases are not bench runs.
+``tests/model/test_cases.py`` replays them through the reference model only.
+The last column names the bench run whose checks see the case by its
+``+test=`` argument, followed by the task of the testbench and the step in it
+(the label above the step).
 
-==  =====  ===========================================  ================================================  ================================
-ID  FAULT  Broken variant                               First counterexample                               Bench run
-==  =====  ===========================================  ================================================  ================================
-P1  1      marks cleared from the late ``upd_busy``     a two-piece insert in one slice sent its second    ``+test=pieces_in_one_slice``,
-                                                        command one cycle after the first, before          ``+test=bist_under_traffic``
-                                                        ``upd_busy`` had risen at the top
-P2  2      a commit with no change marks the slices     commit, commit, insert: the commit with no         ``+test=commit_commit_insert``,
-                                                        change set marks that no ``upd_done`` clears,      ``+test=insert_commit_commit_insert``
-                                                        and the insert's commands were never sent
-                                                        (liveness)
-P3  3      the switch sets no mark                      insert across slices 0 and 1, commit, delete:      ``+test=commit_delete_across_slices``,
-                                                        the delete's clear commands reached both engines   ``+test=commit_insert``
-                                                        as the switch reached the table stage. In the
-                                                        message model the copy's ``upd_done`` came with
-                                                        no mark set
-P4  4      reset hold of 1 cycle (pipeline model)       ``rst_n`` during the clearing: the clearing's      ``+test=reset_pulse_during_clear``,
-                                                        ``upd_done`` reached the top after its hold,       ``+test=reset_pulse_during_copy``
-                                                        ended initialization, and the second clearing's
-                                                        ``upd_done`` then came with no mark set
-P5  5      commands write the live half (pipeline)      an inserted rule matched before its commit         ``+test=insert_lookup_commit``
-M4  4      ``bist_start`` without waiting (message)     a BIST request during the clearing after reset     ``+test=bist_during_clear``
-                                                        reached a slice that was still clearing
-M5  5      BIST waits for unsent commands (message)     the hang of section 4.1 (liveness)                 ``+test=bist_after_answered_insert``
-==  =====  ===========================================  ================================================  ================================
+.. list-table::
+   :header-rows: 1
+   :widths: 4 6 20 32 38
+
+   * - ID
+     - FAULT
+     - Broken variant
+     - First counterexample
+     - Bench run and step
+   * - P1
+     - 1
+     - marks cleared from the late ``upd_busy``
+     - a two-piece insert in one slice sent its second command one cycle
+       after the first, before ``upd_busy`` had risen at the top
+     - In ``+test=config``, ``test_config`` checks the lookups after the
+       commit of the step "A rule of nine pieces, read back before and after
+       its commit" (nine commands in a row to slice 0). The top leaves
+       ``upd_busy`` open, so the late busy itself is shown by the models
+       only.
+   * - P2
+     - 2
+     - a commit with no change marks the slices
+     - commit, commit, insert: the commit with no change set marks that no
+       ``upd_done`` clears, and the insert's commands were never sent
+       (liveness)
+     - In ``+test=config``, the packets of the steps "Commits with no change,
+       and an insert and delete of one pending rule" and "Commit-commit,
+       commit-insert and insert-commit back to back" of ``test_config`` are
+       never all answered when a commit with no change marks the slices.
+   * - P3
+     - 3
+     - the switch sets no mark
+     - insert across slices 0 and 1, commit, delete: the delete's clear
+       commands reached both engines as the switch reached the table stage.
+       In the message model the copy's ``upd_done`` came with no mark set
+     - In ``+test=config``, ``test_config`` checks the lookups after the
+       commits of the steps "Boundary slots and wrap past the last slot" (a
+       nine-piece insert into slice 3 while the copy of the previous commit
+       runs), "Commit-commit, commit-insert and insert-commit back to back"
+       (an insert right behind a commit) and "A rule whose pieces lie in two
+       slices, deleted" (a delete across slices 0 and 1 while the copy runs).
+   * - P4
+     - 4
+     - reset hold of 1 cycle (pipeline model)
+     - ``rst_n`` during the clearing: the clearing's ``upd_done`` reached the
+       top after its hold, ended initialization, and the second clearing's
+       ``upd_done`` then came with no mark set
+     - None for ``rst_n`` during the clearing, which only the pipeline model
+       applies. In ``+test=resets``, the steps "One-cycle rst_n pulse in
+       mid-traffic, then a lookup that matched before" and "Pulse shorter
+       than a cycle, then an insert first" of ``test_resets`` apply ``rst_n``
+       while the copy after a commit runs, and every run checks that
+       ``in_ready`` rises no earlier than 272 edges after ``rst_n`` rises.
+   * - P5
+     - 5
+     - commands write the live half (pipeline)
+     - an inserted rule matched before its commit
+     - In ``+test=config``, ``test_config`` checks the lookups made before
+       the commit in the steps "A rule of nine pieces, read back before and
+       after its commit" and "Delete then lookup: the deleted rule stops
+       matching at the commit".
+   * - M4
+     - 4
+     - ``bist_start`` without waiting (message)
+     - a BIST request during the clearing after reset reached a slice that
+       was still clearing
+     - In ``+test=drain``, the step "A request while the slices clear their
+       tables after rst_n" of ``test_drain`` needs BIST to end with no fail
+       bit. The six rounds of the step "Lookups at every edge until in_ready
+       falls for the request" need the same, with keys still in the slices at
+       the request, and a result for every key.
+   * - M5
+     - 5
+     - BIST waits for unsent commands (message)
+     - the hang of section 4.1 (liveness)
+     - In ``+test=bist``, the step "A commit still queued at the request gets
+       no answer" of ``test_bist`` needs BIST to end behind an answered
+       nine-piece insert whose commands are not yet sent.
 
 In the pipeline model P3 is first caught by the table check, because the
 rule manager counts the slot as live while the switch is still on its way.

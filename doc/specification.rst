@@ -710,9 +710,9 @@ Sign-off checks timing, power and physical rules at both levels. The
 targets below are measured by the project's scripts and the testbench,
 some alongside sign-off. No run has measured any of them yet.
 
-=====================================  =========================================  ==============================  =======
+=====================================  =========================================  ==============================  ==========
 Target                                 Limit                                      Measured                        Status
-=====================================  =========================================  ==============================  =======
+=====================================  =========================================  ==============================  ==========
 Slice starting utilization             56%                                        at the floorplan                planned
 Channel between slices                 at most 10 um                              at the floorplan                planned
 Block aspect ratio                     at most 1.5:1                              at the floorplan                planned
@@ -725,19 +725,83 @@ Hold in ``shift`` and ``func``         met at SS and FF                         
 Key-to-result latency                  at most 12 cycles                          testbench, lookup-only run      planned
 Peak lookup rate                       100 per 100 cycles                         testbench, lookup-only run      planned
 Lookup rate with updates               at least 75 per 100 cycles                 testbench, workload run         planned
-Chain shift simulation                 passes through each chain                  final netlist                   planned
-Memory BIST simulation                 passes                                     final netlist                   planned
-Four-state reset simulation            no control output unknown after reset      netlist                         planned
+Chain shift simulation                 passes through each chain                  routed slice, routed top        outside CI
+Memory BIST simulation                 passes                                     routed top with its slices      outside CI
+Four-state reset simulation            no control output unknown after reset      routed top with its slices      outside CI
 Flat timing across the hierarchy       met in each mode                           routed slices in the top        planned
 Shift workload power                   reported for the IR load                   netlist simulation              planned
 SRAM power comparison                  reported                                   Liberty and section 9.3         planned
-=====================================  =========================================  ==============================  =======
+=====================================  =========================================  ==============================  ==========
 
 The testbench prints ``FIGURE latency_cycles N`` for the largest
 uncontended latency, ``FIGURE peak_lookup_rate_pct P`` for lookups
 accepted per 100 cycles with no updates, and, in the workload run,
 ``FIGURE lookup_rate_pct P`` for lookups accepted per 100 cycles with
 updates at budget.
+
+The chain-shift, memory BIST and four-state simulations run the routed
+netlists in the simulator, with zero-delay cell models written from the
+Liberty files by ``tests/gates/cell_models.py`` and the SRAM models of
+section 4.2. They need the routed levels, so they run outside CI.
+``make gates`` runs the four targets below and fails when any of them fails.
+A run that does not end within its time limit is stopped and fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Target
+     - Run
+     - Fails when
+   * - ``make gates-chain-slice``
+     - ``tests/gates/chain_shift.py`` traces the chains of the routed slice
+       from ``scan_in`` to ``scan_out``. It then simulates the slice alone,
+       with ``clk`` as its shift clock, and shifts random data four times
+       the longest chain through every chain.
+     - a bit at ``scan_out`` differs from the bit shifted in one chain length
+       earlier (inverted where the traced chain inverts), a chain ends at
+       another port, a scan flop is on no chain, a chain is clocked by
+       another shift phase, or the clock or edge changes along a chain
+       without a lockup latch
+   * - ``make gates-chain-top``
+     - The same script on the routed top with the routed slices inside, over
+       the chains of the four slices and of the top. The shift clocks come
+       from the top's divider, cleared by four ``scan_clk`` edges with
+       ``test_mode`` low, and the chains of shift clock p are sampled from
+       ``scan_clk`` edge p + 1.
+     - as for the slice
+   * - ``make gates-bist``
+     - ``tests/gates/bist_netlist.py`` runs the routed top with the routed
+       slices. It resets the block, reads IDCODE, writes 1 to BIST_CTRL
+       through the TAP and polls BIST_STATUS until done reads 1.
+     - ``in_ready`` does not rise after reset within the bound of the
+       Maringa-ACL interface specification, section 9, does not fall at the
+       write or rises while BIST runs, done reads 1 before the march can have
+       ended or is not set within the bound of section 10.3 of that
+       specification, a fail bit is set or unknown, or IDCODE is wrong
+   * - ``make gates-four-state``
+     - ``tests/gates/four_state.py`` starts the routed top with the routed
+       slices from unknown values, holds ``rst_n`` and ``trst_n`` low, then
+       sends one lookup to the empty tables with ``out_ready`` held low until
+       after ``in_ready`` rises, and reads IDCODE.
+     - no control output is unknown before reset, ``in_ready``, ``out_valid``
+       or ``tdo`` is unknown at a falling ``clk`` edge from the second edge
+       of the reset on, ``in_ready`` does not rise within the bound of the
+       Maringa-ACL interface specification, section 9, no result comes out or
+       a result field is unknown, or IDCODE is wrong
+
+``make gates-bad`` runs each target again on a copy of the netlist or model
+with the fault below planted. It fails unless every target fails, and for
+the planted reason.
+
+============================  =======================================================  ===================================
+Target                        Planted fault                                            Reason it must report
+============================  =======================================================  ===================================
+``make gates-chain-slice``    scan input of one flop of slice chain 3 tied low         chain 3 wrong
+``make gates-chain-top``      scan input of one top flop of chain 36 tied low          chain 36 wrong
+``make gates-bist``           word 90, bit 70 of table 5 in ``u_slice2`` stuck at 1    fail bit of that table
+``make gates-four-state``     reset taken out of the flop behind ``out_valid``         ``out_valid`` unknown after reset
+============================  =======================================================  ===================================
 
 12. References
 ==============
