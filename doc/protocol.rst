@@ -12,9 +12,10 @@ The rule manager in the top changes rules in the slices while lookups go on.
 It sends each slice set and clear commands on the ``upd_*`` port, and a
 commit as a switch (``key_commit``) that rides down the key pipeline in an
 update slot. Each slice runs one command, one copy or its clearing at a time,
-and pulses ``upd_done`` when it ends. The slice's ``upd_busy`` reaches the
-rule manager several registered cycles late, so the rule manager keeps its
-own busy mark for each slice and never decides anything on ``upd_busy``.
+and pulses ``upd_done`` when it ends. The rule manager keeps its own busy
+mark for each slice and clears it on that slice's ``upd_done``. The slice
+also has an ``upd_busy`` output, but the top leaves it open, because it
+would reach the rule manager several registered cycles late.
 Because the update engine reads table words in one update slot and writes
 them in a later one, the protocol was model-checked in Murphi before the
 engine's RTL was written.
@@ -36,7 +37,7 @@ command                rule manager    slice engine    a packet's piece must be 
 switch (flip)          rule manager    every slice     a commit after a change, once every mark is clear
 answer                 rule manager    result stream   a packet is carried out, in an update slot
 ``upd_done``           slice engine    rule manager    a clearing, a command or a copy ends
-``upd_busy``           slice engine    rule manager    level, never used for a decision
+``upd_busy``           slice engine    none            a level, left open by the top
 ``bist_start``         top             every slice     BIST was asked for, keys have left the slices and
                                                        every mark is clear
 =====================  ==============  ==============  ==================================================
@@ -49,8 +50,8 @@ command or a switch, and clears it on that slice's ``upd_done``. A slice
 receives a command or a switch only while its mark is clear, so it is always
 idle when one arrives. An ``upd_done`` that arrives while the mark is clear
 is an error. The marks are set by reset, and the ``upd_done`` that ends each
-slice's clearing clears them. ``in_ready`` rises when all four have cleared
-for the first time after reset.
+slice's clearing clears them. The register behind ``in_ready`` is set only
+once all four have cleared and the descriptor store has been cleared.
 
 1.3 Packets and commits
 -----------------------
@@ -211,6 +212,12 @@ entries, and a second ``rst_n``. With the design's one slot in four it grew
 to 7.1 million states and its liveness proof ran past 7 minutes, so the
 period is 2.
 
+Both models carry an ``upd_busy`` level only in broken variant 1
+(section 4.2, P1). The pipeline model then delays it by the same two
+registers as ``upd_done``, as planned, and the message model lets it be
+stale by any amount. Otherwise both models clear a mark only on
+``upd_done``, as the RTL does.
+
 3.3 Running
 -----------
 
@@ -239,8 +246,11 @@ but before its command was sent, while the slice was still copying after a
 commit. The rule manager then sent no more commands and the BIST start
 waited for that command. Interface specification, section 10.3 allows this
 reading ("carries out no further configuration packet" and "every slice has
-finished its current work"). Decision D8 removed it, and the case
-``bist_after_answered_insert`` covers it. The same search also showed that
+finished its current work"). Decision D8 removed it. The message model shows
+the hang again with ``FAULT=5``, and the ``+test=bist`` bench run needs BIST
+to end in that situation (section 4.2, M5). The directed case
+``bist_after_answered_insert`` does not model it, because its replay through
+the reference model skips the TAP lines. The same search also showed that
 two switches can be in flight at once (a copy can end before the first
 switch's answer leaves), which the model now allows.
 
@@ -268,7 +278,7 @@ The last column names the bench run whose checks see the case by its
      - 1
      - marks cleared from the late ``upd_busy``
      - a two-piece insert in one slice sent its second command one cycle
-       after the first, before ``upd_busy`` had risen at the top
+       after the first, before the model's delayed ``upd_busy`` had risen
      - In ``+test=config``, ``test_config`` checks the lookups after the
        commit of the step "A rule of nine pieces, read back before and after
        its commit" (nine commands in a row to slice 0). The top leaves

@@ -209,8 +209,9 @@ each cycle, because no key is accepted until it ends.
 
 The rule manager marks a slice busy in the cycle it sends a command or a
 commit token to that slice, and clears the mark on the slice's ``upd_done``
-pulse. The slice's ``upd_busy`` arrives several registered cycles late, so
-no decision to send rests on it.
+pulse. Each slice also has an ``upd_busy`` output, which the top leaves
+open. It would arrive several registered cycles late, and no decision to
+send rests on it.
 
 A commit waits in the queue until all four marks are clear. It then travels
 down the key pipeline as a token, all four slices flip their epoch between
@@ -390,8 +391,9 @@ BIST done                 ``clk``        ``tck``        synchronizer, fail bits 
 --------------
 
 ``rst_n`` is asynchronous at the port and passes a synchronizer at the top.
-Its assertion gates ``in_ready`` and ``out_valid`` low at once, after their
-registers, to avoid taking a transfer at the edge where the reset arrives.
+A second synchronizer beside each port gates ``in_ready`` and ``out_valid``
+low after their registers as soon as ``rst_n`` falls, to avoid taking a
+transfer at the edge where the reset arrives.
 The registers of the ``clk`` domain other than the synchronizers use a
 synchronous reset, because no ASAP7 scan flop has an asynchronous one, and
 ``clk`` must run while ``rst_n`` is low.
@@ -399,14 +401,15 @@ synchronous reset, because no ASAP7 scan flop has an asynchronous one, and
 The synchronized reset is held for 16 ``clk`` cycles after ``rst_n`` rises,
 whatever the pulse length, and is pipelined to the ``rst_n`` port of each
 slice. The 16 cycles are more than the reset pipeline to the slices and the
-busy pipeline back together. Because ``in_ready`` is held low throughout,
-even after a one-cycle pulse it cannot rise on a busy value that a slice sent
-before it saw the reset.
+``upd_done`` pipeline back together. Even after a one-cycle pulse, an
+``upd_done`` that a slice sent before it saw the reset arrives while the
+reset still holds the busy marks set, and cannot clear one early.
 
-Each slice's ``upd_busy`` resets to 1 and falls when its clear ends
-(256 cycles, section 3.2). ``in_ready`` rises when all four have fallen and
-the descriptor store is cleared. The bound on that time is given in the
-Maringa-ACL interface specification, section 9.
+The reset sets the rule manager's four busy marks, and each is cleared by
+its slice's ``upd_done`` when that slice's clear ends (256 cycles,
+section 3.2). The register behind ``in_ready`` is set only once every mark
+is clear and the descriptor store has been cleared. The bound on that time
+is given in the Maringa-ACL interface specification, section 9.
 
 With ``test_mode`` high, ``rst_n`` reaches the registers without the
 synchronizer so that scan can control it.
@@ -708,7 +711,9 @@ levels are checked in flat timing across the hierarchy.
 
 Sign-off checks timing, power and physical rules at both levels. The
 targets below are measured by the project's scripts and the testbench,
-some alongside sign-off. No run has measured any of them yet.
+some alongside sign-off. The measured figures and the runs that gave them
+are listed in section 1 of the Maringa-ACL block overview and in the table
+of implementation runs.
 
 =====================================  =========================================  ==============================  ==========
 Target                                 Limit                                      Measured                        Status
