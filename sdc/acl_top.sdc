@@ -141,14 +141,15 @@ if {$core_timed} {
 }
 
 # With test_mode high the top's own logic runs on shift_clk0. The flow
-# times the streams against clk alone, whose budget is the tighter one, so
-# that rst_n's bound to in_ready counts from the 500 ps output delay.
-if {!$core_timed} {
+# times the streams against both clocks, so that hold repair also sees the
+# shift clock's paths.
+if {$shift_timed} {
+  set add [expr {$sdc_mode eq "flow" ? "-add_delay" : ""}]
   set outside [at_mean_arrival shift_clk0]
-  set_input_delay  {*}$outside -max 4000 $stream_inputs
-  set_input_delay  {*}$outside -min 0    $stream_inputs
-  set_output_delay {*}$outside -max 4000 $stream_outputs
-  set_output_delay {*}$outside -min 0    $stream_outputs
+  set_input_delay  {*}$outside -max 4000 {*}$add $stream_inputs
+  set_input_delay  {*}$outside -min 0    {*}$add $stream_inputs
+  set_output_delay {*}$outside -max 4000 {*}$add $stream_outputs
+  set_output_delay {*}$outside -min 0    {*}$add $stream_outputs
 }
 
 # ============================================================================
@@ -157,9 +158,14 @@ if {!$core_timed} {
 # With test_mode low rst_n is asynchronous and enters through the reset
 # synchronizers. Its wire is bounded and hold is dropped, because the
 # synchronizers resolve the release.
+#
+# The bound ends at the synchronizers' clear pins. The reset bypasses, which
+# rst_n also reaches, pass it only with test_mode high, so their paths end
+# at the bypass gate here and are timed in the test modes instead.
 if {$sdc_mode in {func mbist}} {
   # Asynchronous reset into the synchronizers
-  set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+  set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n] \
+    -to [get_pins {u_reset_sync/stages*/RESETN u_*/u_port_reset_sync/stages*/RESETN}]
   # The synchronizers take the release, so hold is not timed
   set_false_path -hold -from [get_ports rst_n]
 }
@@ -185,7 +191,10 @@ if {$shift_timed} {
 # rst_n reaches in_ready and out_valid through the reset gating alone. The
 # tester strobes them 4.0 ns ahead of each shift_clk0 edge and reads an
 # rst_n change made after one strobe at the next, one shift_clk0 period on.
-if {!$core_timed} {
+# The testbench fails any test-mode read of either output made less than one
+# shift_clk0 period after rst_n moved. A set_max_delay would count both port
+# delays, which together exceed the specification's 1.0 ns bound.
+if {$shift_timed} {
   # Reset gating to the stream handshake, one shift_clk0 period
   set_multicycle_path -setup -end 2 -from [get_ports rst_n] -to [get_ports {in_ready out_valid}]
   # The tester moves rst_n itself and never strobes across its own change
@@ -253,6 +262,14 @@ if {$core_timed} {
   set_input_delay  {*}$outside -min 0   {*}$add [get_ports scan_in*]
   set_output_delay {*}$outside -max 400 {*}$add [get_ports scan_out*]
   set_output_delay {*}$outside -min 0   {*}$add [get_ports scan_out*]
+
+  # With test_mode low, scan_en is held low, so the scan inputs reach only
+  # the SI pins of scan flops, which the scan mux ignores, and their setup
+  # check against clk is false. The flow reads it too, so that hold repair
+  # for the shift phases is not held back by this setup check. The routed
+  # netlist is proved equal to the RTL with scan_en low, and no RTL register
+  # reads scan_in. The hold check stays.
+  set_false_path -setup -from [get_ports scan_in*] -to $core_clocks
 }
 
 # ============================================================================
