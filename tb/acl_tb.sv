@@ -1826,10 +1826,40 @@ module acl_tb;
     do @(negedge scan_clk); while (scan_edge_count == 0 || (scan_edge_count - 1) % 4 != 0);
   endtask
 
+  // With test_mode high, rst_n reaches in_ready and out_valid through the
+  // reset gating alone, and the timing constraints give that path one
+  // shift_clk0 period. A read of either output sooner after rst_n moved is a
+  // tester error, so the bench fails it.
+  localparam realtime SHIFT_PERIOD_NS = 10.0;
+  realtime rst_n_moved_at  = 0.0;
+  logic    rst_n_seen      = 1'bx;
+  int      strobes_checked = 0;
+  int      strobes_early   = 0;
+
+  always @(rst_n) begin
+    rst_n_moved_at = $realtime;
+    rst_n_seen     = rst_n;
+  end
+
+  // A change made earlier in this time step may not have reached the block
+  // above yet, so a value that differs from the one seen counts as a change
+  // made now.
+  function automatic void strobe_handshake(string step);
+    realtime since;
+    if (test_mode !== 1'b1) return;
+    strobes_checked++;
+    since = rst_n !== rst_n_seen ? 0.0 : $realtime - rst_n_moved_at;
+    if (since < SHIFT_PERIOD_NS) begin
+      strobes_early++;
+      fail($sformatf("test mode, %s: in_ready and out_valid read %0.2f ns after rst_n moved", step, since));
+    end
+  endfunction
+
   // Beats from beat_queue, one shift_clk0 cycle each, with out_ready high
   task automatic shift_traffic(int count);
     for (int i = 0; i < count; i++) begin
       shift_cycle();
+      strobe_handshake("traffic");
       if (out_valid === 1'b1) take_result();
       if (in_valid && in_ready === 1'b1) begin
         accept_beat(in_data);
@@ -1870,13 +1900,19 @@ module acl_tb;
     packets_sent     = 0;
     packets_answered = 0;
     insert_stage     = 0;
-    repeat (4) shift_cycle();
+    repeat (4) begin
+      shift_cycle();
+      strobe_handshake("rst_n low");
+      if (in_ready !== 1'b0 || out_valid !== 1'b0)
+        fail($sformatf("test mode: in_ready %b and out_valid %b while rst_n is low", in_ready, out_valid));
+    end
     rst_n  = 1'b1;
     waited = 0;
-    while (in_ready !== 1'b1 && waited < READY_MAX_EDGES + 20) begin
+    do begin
       shift_cycle();
+      strobe_handshake("rst_n release");
       waited++;
-    end
+    end while (in_ready !== 1'b1 && waited < READY_MAX_EDGES + 20);
     $display("BENCH NOTE test mode: in_ready rose %0d shift_clk0 cycles after rst_n rose", waited);
     if (in_ready !== 1'b1)
       fail($sformatf("test mode: in_ready still low %0d shift_clk0 cycles after rst_n rose", waited));
@@ -1898,6 +1934,8 @@ module acl_tb;
       fail($sformatf("test mode: %0d beats and %0d packets unanswered after %0d shift_clk0 cycles",
                      beat_queue.size(), packet_queue.size(), waited));
     $display("BENCH NOTE test mode: packets answered within %0d shift_clk0 cycles", waited);
+    $display("BENCH NOTE test mode: %0d reads of in_ready and out_valid, %0d within one shift_clk0 period of an rst_n change",
+             strobes_checked, strobes_early);
     shift_traffic(20);
 
     // Back to clk through a reset, because test_mode is static in use
