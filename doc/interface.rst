@@ -520,6 +520,11 @@ the clearing after reset and configuration packets on the shift clocks,
 counted in ``shift_clk0`` cycles, and lookup results are undefined, because
 the slices' phases follow the top's within one period.
 
+With ``test_mode`` high, ``in_ready`` and ``out_valid`` follow ``rst_n``
+through the reset gating alone. The tester must read either output no
+sooner than one ``shift_clk0`` period after it moves ``rst_n``, and the
+timing constraints allow that path the period.
+
 Scan port ``k * SLICE_CHAINS + c`` is chain ``c`` of slice ``k``, and port
 ``SLICES * SLICE_CHAINS + j`` is the top's chain ``j``. The chains are
 stitched in the netlist, so in the RTL ``scan_out`` is 0.
