@@ -9,12 +9,9 @@ import json
 import re
 import sys
 
-# The top's shift figure holds its four slices. Sign-off's power figure of
-# the top leaves the slices out, since their views carry no power, so each
-# slice's own functional figure is added to it.
+# The top's figure holds its four slices, as sign-off's does.
 FIGURE = re.compile(r"^FIGURE shift_power_(acl_slice|block) ([\d.]+) mW")
 NAMES = {"acl_slice": "acl_slice", "acl_top": "block"}
-SLICES = 4
 
 
 def main():
@@ -43,8 +40,6 @@ def main():
         # The functional workload's power is the one that sign-off measured.
         try:
             functional = float(json.load(open(reports[level]))["figures"]["power_mw"])
-            if level == "acl_top":
-                functional += SLICES * float(json.load(open(reports["acl_slice"]))["figures"]["power_mw"])
         except (OSError, KeyError, ValueError, TypeError) as error:
             print(f"TARGET shift_vs_func_power_{level} shift {shift:.2f} mW, functional unknown "
                   f"({type(error).__name__}: {error} in {reports.get(level)}) FAIL")
