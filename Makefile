@@ -20,11 +20,11 @@ include $(PROJECT)/tools/flow.mk
 -include $(PROJECT)/tools/sim.mk
 -include $(PROJECT)/model/model.mk
 -include $(PROJECT)/tools/gates.mk
--include $(PROJECT)/tools/targets.mk
 
 .PHONY: all slice top images handoff ci-flow chain-counts early-slice early-top test clean-flow FORCE
 FORCE:
 
+.DEFAULT_GOAL := all
 all: slice top images handoff
 
 test:
@@ -453,3 +453,7 @@ bumps: $(acl_top_STAMPS)/finish
 
 clean-flow:
 	rm -rf $(acl_slice_DIR) $(acl_top_DIR)
+
+# The target scripts name the levels' results in their rules, so they are
+# read once the levels are defined.
+-include $(PROJECT)/tools/targets.mk
