@@ -22,4 +22,7 @@ R03    top       detailed placement  -5.1        -7.3        +30.6      n/a     
 R04    slice     routed, GDS         +126.0      0          +9.5 (FF)   3 edges      0           3,800      r04
 R05    top       routed, GDS         +9.5        0          +10.7 (FF)  none         0           3,568      r05
 R06    slice     whole sign-off      +123.4      0          +8.2 (FF)   none         pass        3,800      r06
+R07    top       first sign-off      +81.0       0          -22.7 (FF)  none         pass        3,568      r07
+R07    slice     whole sign-off      +123.4      0          +8.2 (FF)   none         pass        3,800      r07
+R07    top       whole sign-off      +91.8       0          +7.3 (FF)   none         pass        3,611      r07
 =====  ========  ==================  ==========  =========  ==========  ===========  ==========  =========  ===========

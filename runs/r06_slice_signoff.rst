@@ -65,3 +65,5 @@ The whole sign-off of the top has not been run, so the functional
 workload's power and IR drop at the top, against which the shift workload
 is compared, are not yet measured. The chain-shift, netlist BIST and
 four-state simulations of the project are not yet in the repository.
+(They were added after this run, and their results on the signed-off
+layouts are in R07.)
