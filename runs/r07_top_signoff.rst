@@ -214,9 +214,17 @@ mutants killed), with three survivors that no test kills:
 
 The slice's mutants check passed too (93.3% killed), with three survivors:
 
-* ``upd_hi_q[9]`` inverted, the upper bound of a byte range in table 1.
-  No bench run looks up a key just past the upper end of a narrow range in
-  that byte, so this is a gap in the bench and needs a new test.
+* ``upd_hi_q[9]`` inverted at the register's output, the upper bound of a
+  byte range in table 1. The inverted bit also feeds the register's hold
+  path, so the bit flips on every cycle between commands, and the table
+  loads its bound two edges after ``upd_valid``, when the flips have
+  cancelled. A wrong bound would need ``upd_valid`` high on two edges in a
+  row, which the top never sends, so the mutant is equivalent at the
+  block's ports. A copy of the RTL with the same inversion at each of the
+  208 bound bits, fed back in the same way, passed every bench run.
+  Without the feedback, every one of the 208 was killed by the bench
+  before, and by a new config step after this run that looks up keys at
+  and past both bounds of every byte of four narrow rules in slice 0.
 * In the BIST controller, the test for the last march element stuck at 1
   or compared with a wrong constant. The last element then takes two
   operations a word, which lengthens BIST by 256 cycles within the

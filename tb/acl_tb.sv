@@ -828,6 +828,31 @@ module acl_tb;
     end
   endtask
 
+  // Keys at and one past both bounds of every byte of a slot's piece, with
+  // the other bytes at their low bounds
+  task automatic lookups_at_bounds(int slot);
+    bit [KEY_WIDTH-1:0] key;
+    bit [7:0]           low;
+    bit [7:0]           high;
+    for (int t = 0; t < KEY_BYTES; t++) begin
+      low  = model.lo[slot][8 * t +: 8];
+      high = model.hi[slot][8 * t +: 8];
+      key  = model.lo[slot];
+      if (low != 8'd0) begin
+        key[8 * t +: 8] = low - 8'd1;
+        send_lookup(key);
+      end
+      key[8 * t +: 8] = low;
+      send_lookup(key);
+      key[8 * t +: 8] = high;
+      send_lookup(key);
+      if (high != 8'd255) begin
+        key[8 * t +: 8] = high + 8'd1;
+        send_lookup(key);
+      end
+    end
+  endtask
+
   // ==========================================================================
   // Run start and end
   // ==========================================================================
@@ -1279,6 +1304,7 @@ module acl_tb;
   // ==========================================================================
   task automatic test_config();
     int                 ladder_locals [6] = '{0, 1, RPS / 2 - 1, RPS / 2, RPS - 2, RPS - 1};
+    int                 narrow_slots  [4] = '{2, 5, RPS / 2 + 3, RPS - 3};
     int                 ladder [$];
     int                 slot;
     int                 base;
@@ -1485,6 +1511,30 @@ module acl_tb;
     send_commit();
     wait_answers(200000);
     for (int i = 1; i < 8; i += 3) lookups_at_slot(base + 1 + i, 4);
+
+    // Narrow ranges in slice 0, looked up at and past every bound. The
+    // second and third rules hold the complements of the first's low and
+    // high bounds, so every bit of every bound is seen both set and clear.
+    wait_drain(200000);
+    send_insert(model.make_rule(narrow_slots[0], 32'h5A3C_96E5, 31, 32'h69C3_A51E, 31, 16'h1234, 16'h1237,
+                                16'hA5C8, 16'hA5C9, 8'h2C, 8'h2F));
+    send_insert(model.make_rule(narrow_slots[1], 32'hA5C3_691B, 32, 32'h963C_5AE1, 32, 16'hEDCB, 16'hEDCB,
+                                16'h5A37, 16'h5A37, 8'hD3, 8'hD3));
+    send_insert(model.make_rule(narrow_slots[2], 32'hA5C3_691A, 32, 32'h963C_5AE0, 32, 16'hEDC8, 16'hEDC8,
+                                16'h5A36, 16'h5A36, 8'hD0, 8'hD0));
+    send_insert(model.make_rule(narrow_slots[3], 32'h3C96_E500, 23, 32'hC3A5_1E00, 15, 16'h7F80, 16'h7F87,
+                                16'h0001, 16'h0002, 8'hFE, 8'hFF));
+    send_commit();
+    wait_answers(200000);
+    foreach (narrow_slots[i]) begin
+      if (model.state[narrow_slots[i]] != SLOT_LIVE)
+        fail($sformatf("the narrow-range rule at slot %0d is not live", narrow_slots[i]));
+      lookups_at_bounds(narrow_slots[i]);
+    end
+    foreach (narrow_slots[i]) send_delete(narrow_slots[i]);
+    send_commit();
+    wait_answers(200000);
+    foreach (narrow_slots[i]) lookups_at_bounds(narrow_slots[i]);
     end_run();
   endtask
 
