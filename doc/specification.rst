@@ -225,7 +225,8 @@ changing commit flips nothing, marks no slice busy and is answered at once.
 
 The update and commit protocol is model-checked in Murphi (``make model``),
 with the port delays between the rule manager and the slices in the model.
-No run of the models is recorded yet.
+Its runs and what they found are given in the Maringa-ACL update and
+commit protocol, section 3.3.
 
 4. Memories
 ===========
@@ -711,31 +712,32 @@ levels are checked in flat timing across the hierarchy.
 
 Sign-off checks timing, power and physical rules at both levels. The
 targets below are measured by the project's scripts and the testbench,
-some alongside sign-off. The measured figures and the runs that gave them
-are listed in section 1 of the Maringa-ACL block overview and in the table
-of implementation runs.
+some alongside sign-off. The three gate-level simulations, flat timing and
+the power scripts run outside CI. The measured figures and the runs that
+gave them are listed in section 1 of the Maringa-ACL block overview and in
+the table of implementation runs.
 
 =====================================  =========================================  ==============================  ==========
 Target                                 Limit                                      Measured                        Status
 =====================================  =========================================  ==============================  ==========
-Slice starting utilization             56%                                        at the floorplan                planned
-Channel between slices                 at most 10 um                              at the floorplan                planned
-Block aspect ratio                     at most 1.5:1                              at the floorplan                planned
-Adjacent shift phases at the flops     2.5 ns apart, within 150 ps                after the clock tree            planned
-Chain balance                          within 5% of the mean                      after scan stitching            planned
-Lockup latches                         one at each phase crossing                 after scan stitching            planned
-Hold-buffer area                       under 8% of cell area                      after routing                   planned
-SLVT cells                             at most 32% of cells                       after routing                   planned
-Hold in ``shift`` and ``func``         met at SS and FF                           after routing, and sign-off     planned
-Key-to-result latency                  at most 12 cycles                          testbench, lookup-only run      planned
-Peak lookup rate                       100 per 100 cycles                         testbench, lookup-only run      planned
-Lookup rate with updates               at least 75 per 100 cycles                 testbench, workload run         planned
-Chain shift simulation                 passes through each chain                  routed slice, routed top        outside CI
-Memory BIST simulation                 passes                                     routed top with its slices      outside CI
-Four-state reset simulation            no control output unknown after reset      routed top with its slices      outside CI
-Flat timing across the hierarchy       met in each mode                           routed slices in the top        planned
-Shift workload power                   reported for the IR load                   netlist simulation              planned
-SRAM power comparison                  reported                                   Liberty and section 9.3         planned
+Slice starting utilization             56%                                        at the floorplan                met (R02)
+Channel between slices                 at most 10 um                              at the floorplan                met (R02)
+Block aspect ratio                     at most 1.5:1                              at the floorplan                met (R05)
+Adjacent shift phases at the flops     2.5 ns apart, within 150 ps                after the clock tree            met (R07)
+Chain balance                          within 5% of the mean                      after scan stitching            met (R07)
+Lockup latches                         one at each phase crossing                 after scan stitching            met (R07)
+Hold-buffer area                       under 8% of cell area                      after routing                   met (R07)
+SLVT cells                             at most 32% of cells                       after routing                   met (R07)
+Hold in ``shift`` and ``func``         met at SS and FF                           after routing, and sign-off     met (R07)
+Key-to-result latency                  at most 12 cycles                          testbench, lookup-only run      met (R07)
+Peak lookup rate                       100 per 100 cycles                         testbench, lookup-only run      met (R07)
+Lookup rate with updates               at least 75 per 100 cycles                 testbench, workload run         met (R07)
+Chain shift simulation                 passes through each chain                  routed slice, routed top        met (R07)
+Memory BIST simulation                 passes                                     routed top with its slices      met (R07)
+Four-state reset simulation            no control output unknown after reset      routed top with its slices      met (R07)
+Flat timing across the hierarchy       met in each mode                           routed slices in the top        met (R07)
+Shift workload power                   reported for the IR load                   netlist simulation              met (R07)
+SRAM power comparison                  reported                                   Liberty and section 9.3         met (R07)
 =====================================  =========================================  ==============================  ==========
 
 The testbench prints ``FIGURE latency_cycles N`` for the largest
