@@ -21,3 +21,8 @@ name = ["clk"]
 modes = ["shift", "capture"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.075]
+
+# Outline fixed at RTL freeze by 56% starting utilization: 191.268 x 208.440 um
+[[goal]]
+figure = "die_area_um2"
+max = 39868

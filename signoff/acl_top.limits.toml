@@ -57,3 +57,8 @@ min = 100
 [[goal]]
 figure = "bench_lookup_rate_pct"
 min = 75
+
+# Outline fixed at RTL freeze: 394.956 x 518.940 um, four slices around the spine
+[[goal]]
+figure = "die_area_um2"
+max = 204959
