@@ -23,7 +23,7 @@ of the testbench and the step in it (the label above the step) whose checks
 see the case. A protocol model is named with the ``FAULT`` setting whose
 counterexample shows the case, as listed in the Maringa-ACL update and
 commit protocol, section 4.2. Sign-off checks are named as in the sign-off
-report. The directed cases in ``tests/model/cases.txt`` are replayed through
+report. The directed cases in ``tests/cases/cases.txt`` are replayed through
 the reference model only, and are not bench runs.
 
 .. list-table::

@@ -259,7 +259,7 @@ switch's answer leaves), which the model now allows.
 
 Each model was run with every broken variant below, and each was caught. The
 counterexample of each is written as a directed case in
-``tests/model/cases.txt``. These cases are not bench runs.
+``tests/cases/cases.txt``. These cases are not bench runs.
 ``tests/model/test_cases.py`` replays them through the reference model only.
 The last column names the bench run whose checks see the case by its
 ``+test=`` argument, followed by the task of the testbench and the step in it

@@ -15,7 +15,7 @@ from acl_model import (AclModel, Answer, Lookup, Result, Rule, KIND_NAMES,  # no
                        STATUS_NAMES, commit_beat, delete_beat, insert_beats, lookup_beat,
                        lookup_result, make_key, read_beat)
 
-CASES = os.path.join(HERE, "cases.txt")
+CASES = os.path.join(HERE, "..", "cases", "cases.txt")
 KIND_CODES = {name: code for code, name in KIND_NAMES.items()}
 STATUS_CODES = {name: code for code, name in STATUS_NAMES.items()}
 
