@@ -328,7 +328,16 @@ equivalence-top: $(acl_top_STAMPS)/global_place
 	  --clocks clk tck scan_clk --constants scan_en=0 test_mode=0)
 
 # Stage checks after global placement, and the floorplan check, which must
-# also be seen to fail on a moved macro
+# also be seen to fail on a moved macro and, at the top, on a port register
+# moved to the die centre. The failing runs go first, so that they are seen
+# even while the placed level itself fails. The top's action table stays in
+# the spine when moved by 5 um, so it is moved by 60 um.
+acl_slice_MOVED_MACRO := 0 5.0
+acl_top_MOVED_MACRO   := 0 60.0
+acl_top_MOVED_REGISTER = ! $(call check_floorplan,acl_top,--move-register 0) \
+  > $(BUILD)/acl_top/checks/moved_register.log 2>&1 && \
+  grep -q "^FAIL  broadcast registers of u_slice_port0 " $(BUILD)/acl_top/checks/moved_register.log
+
 define level_checks
 .PHONY: check-$(1)
 check-$(1): $$($(1)_STAMPS)/global_place
@@ -338,9 +347,10 @@ check-$(1): $$($(1)_STAMPS)/global_place
 	$(PYTHON) flow/check_log.py $(BUILD)/$(1)/checks/3_3_place_gp.log
 	$$(call router_session,$(1),2_floorplan,checks,$(PROJECT)/flow/write_def.tcl,$(2)) \
 	  > $(BUILD)/$(1)/checks/2_floorplan.log 2>&1
-	$$(call check_floorplan,$(1),)
-	! $$(call check_floorplan,$(1),--move-macro 0 5.0) > $(BUILD)/$(1)/checks/moved_macro.log 2>&1
+	! $$(call check_floorplan,$(1),--move-macro $$($(1)_MOVED_MACRO)) > $(BUILD)/$(1)/checks/moved_macro.log 2>&1
 	grep -q "passed, [1-9][0-9]* failed" $(BUILD)/$(1)/checks/moved_macro.log
+	$$($(1)_MOVED_REGISTER)
+	$$(call check_floorplan,$(1),)
 endef
 $(eval $(call level_checks,acl_slice,$(SLICE_SDC)))
 $(eval $(call level_checks,acl_top,$(TOP_SDC)))

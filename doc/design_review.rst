@@ -213,8 +213,12 @@ the reference model only, and are not bench runs.
        slice's port window.
      - Target script ``flat_timing.tcl`` (``make flat-timing``) times both
        routed levels with extracted parasitics in all four modes (+54.5 ps
-       setup and +2.7 ps hold in run R06). No test for the placement of the
-       port registers beside the windows (section 2).
+       setup and +2.7 ps hold in run R06). The flow check
+       ``check_floorplan.py`` (``make check-acl_top``, in CI) holds every
+       broadcast copy, top copy and slice reset register of the placed top
+       within 60 um of its slice's port window, as derived in the
+       Maringa-ACL specification, section 2.2, and fails on a broadcast copy
+       moved to the die centre. The placed top fails it (section 2).
    * - C1
      - A lone ``trst_n`` after one BIST run clears the TAP's start toggle
        from 1 to 0, which the ``clk`` side took as a new start, so BIST ran
@@ -296,7 +300,11 @@ not run.
 * Hold into the table SRAMs at FF (R8) is an estimate, because the SRAM has
   a typical timing view only. The flow reports the 40 ps clock lead of each
   SRAM, but nothing checks it.
-* Nothing checks that the duplicated port registers are placed beside the
-  slice windows (R11). Only flat timing would see them drift.
+* The placed top fails the port-register check of R11, which stands as a
+  listed miss in CI. The top copies and the reset register of ``u_slice2``
+  lie up to 146.1 um from its port window, the top copies of ``u_slice3``
+  up to 137.6 um, and 8 broadcast copies of ``u_slice1`` and 4 of
+  ``u_slice3`` up to 73.6 um, against 60 um. Timing of the routed top is
+  met with them there.
 * No bench run applies ``rst_n`` during the clearing after an earlier
   ``rst_n`` (C2). Only the pipeline model covers it.

@@ -153,6 +153,16 @@ The broadcast copies and the top copies are duplicated beside each slice's
 port window. A single set at the spine centre would sit more than 120 um
 from the slice ports instead of 60 um (estimated).
 
+Each slice's broadcast copies, top copies and the register that drives its
+``rst_n`` are held beside its port window after global placement. The
+window is the box around the slice's signal pins in the top. A register's
+distance is the Manhattan distance from the centre of its cell to the
+nearest point of that box, and it must not exceed 60 um, the wire planned
+for edges 2 to 3 and 8 to 9 in the table above. The wire to a pin at the
+far end of the window is longer by up to the window's 64 um, which is the
+margin allowed over the planned wire. The spine centre lies 116 um from
+every window by this measure, so a register placed there fails.
+
 2.3 Throughput
 --------------
 

@@ -24,6 +24,7 @@ STEPS = [
     ("signoff_slice", "signoff run signoff/acl_slice.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_slice"),
     ("bench_log",     "make bench-log-check"),
     ("flow_slice",    "make ci-flow"),
+    ("flow_top",      "make check-acl_top"),
     ("early_slice",   "make early-slice"),
     ("early_top",     "make early-top"),
 ]

@@ -247,6 +247,89 @@ def check_top_ports(block, config):
 
 
 # ----------------------------------------------------------------------------
+# Port registers beside the slice windows
+# ----------------------------------------------------------------------------
+PORT_REGISTERS = {
+    "broadcast": ("key_valid", "key_data", "key_slot", "key_commit", "upd_valid", "upd_op",
+                  "upd_bit", "upd_lo", "upd_hi", "slice_bist_start"),
+    "result": ("result_hit", "result_index", "done", "test_done", "test_fail"),
+    "reset": ("reset_pipe_n",),
+}
+PORT_REGISTER_REACH = 60.0
+
+# Synthesis names each register after its signal and bit and escapes the
+# separators, as in u_slice_port0\/key_data\[45\]$_DFFE_PP_.
+PORT_REGISTER_NAME = re.compile(r"u_slice_port(\d)\\?/(\w+?)(?:\\?\[\d+\\?\])?\$")
+
+
+def port_registers(block):
+    """Registers of each slice's port unit, by slice and group."""
+    groups = {name: group for group, names in PORT_REGISTERS.items() for name in names}
+    found = {}
+    for inst in block.getInsts():
+        match = PORT_REGISTER_NAME.match(inst.getName())
+        if match and match.group(2) in groups:
+            key = (int(match.group(1)), groups[match.group(2)])
+            found.setdefault(key, []).append((match.group(2), inst))
+    return found
+
+
+def port_window(block, index):
+    """Box around the signal pins of one slice, in top coordinates."""
+    inst = block.findInst(f"u_slice{index}")
+    boxes = [iterm.getBBox() for iterm in inst.getITerms()
+             if iterm.getSigType() not in ("POWER", "GROUND")] if inst else []
+    if not boxes:
+        return None
+    return (min(b.xMin() for b in boxes), min(b.yMin() for b in boxes),
+            max(b.xMax() for b in boxes), max(b.yMax() for b in boxes))
+
+
+def window_distance(block, inst, window):
+    box = inst.getBBox()
+    x, y = (box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2
+    x0, y0, x1, y1 = window
+    return um(block, max(x0 - x, 0, x - x1) + max(y0 - y, 0, y - y1))
+
+
+def check_port_registers(block):
+    found = port_registers(block)
+    for index in range(4):
+        window = port_window(block, index)
+        names = {name for group in PORT_REGISTERS for name, _ in found.get((index, group), [])}
+        missing = [name for group in PORT_REGISTERS.values() for name in group if name not in names]
+        check(window is not None and not missing,
+              f"u_slice_port{index} holds every port register and u_slice{index} has a port window"
+              f"{' (missing ' + ' '.join(missing) + ')' if missing else ''}")
+        if window is None:
+            continue
+        for group in PORT_REGISTERS:
+            registers = found.get((index, group), [])
+            if not registers:
+                continue
+            distances = sorted((window_distance(block, inst, window), inst.getName()) for _, inst in registers)
+            beyond = sum(distance > PORT_REGISTER_REACH for distance, _ in distances)
+            distance, name = distances[-1]
+            check(not beyond,
+                  f"{group} registers of u_slice_port{index} within {PORT_REGISTER_REACH:.0f} um "
+                  f"of the u_slice{index} port window ({beyond} of {len(registers)} beyond, "
+                  f"farthest {name} at {distance:.1f} um)")
+
+
+def move_port_register(block, index):
+    """Puts the first broadcast register of one slice at the die centre."""
+    registers = sorted(inst.getName() for _, inst in port_registers(block).get((index, "broadcast"), []))
+    if not registers:
+        return None
+    inst = block.findInst(registers[0])
+    die = block.getDieArea()
+    box = inst.getBBox()
+    inst.setLocation(int((die.xMin() + die.xMax() - box.getDX()) / 2),
+                     int((die.yMin() + die.yMax() - box.getDY()) / 2))
+    return inst.getName()
+
+
+# ----------------------------------------------------------------------------
 # Ports and layers
 # ----------------------------------------------------------------------------
 def check_slice_ports(block, config):
@@ -383,6 +466,8 @@ def main():
     parser.add_argument("--lefs", nargs="+", required=True)
     parser.add_argument("--move-macro", nargs=2, metavar=("INDEX", "DY"),
                         help="moves one macro up by DY um before the checks, to see them fail")
+    parser.add_argument("--move-register", type=int, metavar="SLICE",
+                        help="moves one broadcast register of a slice to the die centre, to see the check fail")
     arguments = parser.parse_args(sys.argv[sys.argv.index("--") + 1:] if "--" in sys.argv
                                   else sys.argv[1:])
 
@@ -406,6 +491,9 @@ def main():
         inst.setLocation(x, y + int(shift * placed.getDbUnitsPerMicron()))
         inst.setPlacementStatus("FIRM")
         print(f"moved {inst.getName()} up by {shift} um")
+    if arguments.move_register is not None:
+        moved = move_port_register(placed, arguments.move_register)
+        print(f"moved {moved} to the die centre")
 
     if arguments.level == "acl_slice":
         check_slice_srams(placed, config)
@@ -413,6 +501,7 @@ def main():
     else:
         check_top_floorplan(placed, config)
         check_top_ports(placed, config)
+        check_port_registers(placed)
     check_chains(placed, config, arguments.chain_count, arguments.chain_first)
 
     print(f"{len(passes)} passed, {len(failures)} failed")
