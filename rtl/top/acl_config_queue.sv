@@ -35,7 +35,8 @@ module acl_config_queue
 
   logic [2:0]              kind               [DEPTH];
   logic [TAG_WIDTH-1:0]    tag                [DEPTH];
-  logic [103:16]           arguments          [DEPTH];
+  // Zero-based, so that every reader names the stored bits alike
+  logic [87:0]             arguments          [DEPTH];
   logic [31:0]             source_prefix      [DEPTH];
   logic [31:0]             destination_prefix [DEPTH];
   logic [5:0]              source_length      [DEPTH];
