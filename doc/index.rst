@@ -20,4 +20,5 @@ Document                               Contents
 `Integration <integration.rst>`_       views, pins, supplies, clocks and test for the chip team
 `Design review <design_review.rst>`_   review findings, fixes and the tests that cover them
 `Protocol models <protocol.rst>`_      the update protocol's models and what they found
+`Test description <test.rst>`_         scan chains, shift timing and memory BIST for the tester
 =====================================  =============================================================

@@ -10,6 +10,27 @@ import netlist
 PORT_BIT = re.compile(r'^(\w+)\[(\d+)\]$')
 
 
+def scan_output(cell, pin, name=''):
+    """Output pin of a flop or latch entered at a scan pin, and whether it inverts that pin."""
+    if cell.next_state is None:
+        return None
+    flop = cell.edge is not None and pin == 'SI'
+    latch = cell.edge is None and pin == 'D' and 'CLK' in cell.pins
+    if not (flop or latch):
+        return None
+    quiet = {input_pin: 0 for input_pin in cell.inputs()}
+    if 'SE' in cell.pins:
+        quiet['SE'] = 1
+    follows = cell.storage_follows(pin, quiet)
+    if follows is None:
+        raise SystemExit('%s: pin %s does not reach the storage of %s' % (name, pin, cell.name))
+    for output in cell.outputs():
+        stored = [cell.evaluate(output, dict(quiet, **{cell.state: level})) for level in (0, 1)]
+        if stored in ([0, 1], [1, 0]):
+            return output, (stored == [1, 0]) == follows
+    raise SystemExit('%s: no output of %s shows its storage' % (name, cell.name))
+
+
 class Design:
     """One level of the netlist, with the driver and loads of every net."""
 
@@ -48,24 +69,7 @@ class Design:
 
     def scan_element(self, instance, pin):
         """Output pin and inversion of a flop or latch entered at a scan pin."""
-        cell = self.cells[instance.cell]
-        if cell.next_state is None:
-            return None
-        flop = cell.edge is not None and pin == 'SI'
-        latch = cell.edge is None and pin == 'D' and 'CLK' in cell.pins
-        if not (flop or latch):
-            return None
-        quiet = {name: 0 for name in cell.inputs()}
-        if 'SE' in cell.pins:
-            quiet['SE'] = 1
-        follows = cell.storage_follows(pin, quiet)
-        if follows is None:
-            raise SystemExit('%s: pin %s does not reach the storage of %s' % (instance.name, pin, cell.name))
-        for output in cell.outputs():
-            stored = [cell.evaluate(output, dict(quiet, **{cell.state: level})) for level in (0, 1)]
-            if stored in ([0, 1], [1, 0]):
-                return output, (stored == [1, 0]) == follows
-        raise SystemExit('%s: no output of %s shows its storage' % (instance.name, cell.name))
+        return scan_output(self.cells[instance.cell], pin, instance.name)
 
     def constant(self, net, values):
         """Value of a net set by the given ports, through repeaters, or None."""
@@ -196,7 +200,7 @@ def trace(design, blocks, start, modes):
             return elements, item, inverted
         if kind == 'element':
             instance, (output, element_inverts) = item
-            elements.append(element_record(design, instance, modes))
+            elements.append(dict(element_record(design, instance, modes), inverted=inverted))
             inverted ^= element_inverts
             net = instance.pins[output][0]
             continue
@@ -204,7 +208,8 @@ def trace(design, blocks, start, modes):
         chain = blocks[instance.cell][position]
         root, clock_inverted = clock_root(design, instance.pins['clk'][0], modes)
         for element in chain['elements']:
-            element = dict(element, name=instance.name + '/' + element['name'], block=instance.name)
+            element = dict(element, name=instance.name + '/' + element['name'], block=instance.name,
+                           inverted=element['inverted'] ^ inverted)
             if element['clock'] == 'clk':
                 element['clock'] = root
                 if clock_inverted and element['kind'] == 'flop':
@@ -285,19 +290,3 @@ def assign_phases(chains, phase_roots, expected):
         if chain['output'] != chain['input']:
             faults.append('chain from scan_in[%d] ends at scan_out[%d]' % (chain['input'], chain['output']))
     return faults
-
-
-def write_table(path, source, chains):
-    """Chain lengths, inversions and phases as a package for the testbench."""
-    lengths = [chain['length'] for chain in chains]
-    with open(path, 'w') as handle:
-        handle.write('// Written by scan_chains.py from %s\n' % source)
-        handle.write('package chain_table;\n')
-        handle.write('  localparam int CHAINS = %d;\n' % len(chains))
-        handle.write('  localparam int LONGEST = %d;\n' % max(lengths))
-        handle.write("  localparam int CHAIN_LENGTH [CHAINS] = '{%s};\n" % ', '.join(map(str, lengths)))
-        handle.write("  localparam bit CHAIN_INVERTED [CHAINS] = '{%s};\n" %
-                     ', '.join(str(int(chain['inverted'])) for chain in chains))
-        handle.write("  localparam int CHAIN_PHASE [CHAINS] = '{%s};\n" %
-                     ', '.join(str(chain['phase']) for chain in chains))
-        handle.write('endpackage\n')
