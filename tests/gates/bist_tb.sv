@@ -1,6 +1,6 @@
 // ============================================================================
 // bist_tb.sv
-// Memory BIST started and read through the TAP
+// Memory BIST played from the description's TAP vectors
 // ============================================================================
 
 `timescale 1ns / 1ps
@@ -12,11 +12,6 @@ module bist_tb;
   localparam real CLK_PERIOD_NS  = 1.0;
   localparam real TCK_PERIOD_NS  = 20.0;
   localparam real SCAN_PERIOD_NS = 2.5;
-  localparam int  READY_LIMIT    = 400;
-  localparam int  BIST_LIMIT     = 8000;
-  localparam int  POLL_CYCLES    = 500;
-  localparam int  FALL_LIMIT     = 100;
-  localparam int  STATUS_WIDTH   = 1 + SLICES * KEY_BYTES;
 
   logic                    clk;
   logic                    rst_n;
@@ -66,73 +61,76 @@ module bist_tb;
     forever #(SCAN_PERIOD_NS / 2) scan_clk = ~scan_clk;
   end
 
-  tap_master #(.PERIOD_NS(TCK_PERIOD_NS)) u_tap (
-    .tck (tck),
-    .tms (tms),
-    .tdi (tdi),
-    .tdo (tdo)
-  );
-
-  // --------------------------------------------------------------------------
-  // Sequence
-  // --------------------------------------------------------------------------
-  // in_ready must fall at the BIST request and stay low. Each status poll
-  // gives its cycle count from that fall, taken before its Capture-DR.
-  logic [63:0] data_out;
-  logic [63:0] status;
-  int          cycles;
-  bit          requested;
-  realtime     fall_time;
-  int          since_fall;
-
-  always @(in_ready) begin
-    if (requested && in_ready === 1'b0 && fall_time == 0) fall_time = $realtime;
+  initial begin
+    tck = 1'b0;
+    forever #(TCK_PERIOD_NS / 2) tck = ~tck;
   end
+
+  // --------------------------------------------------------------------------
+  // Events
+  // --------------------------------------------------------------------------
+  // in_ready and the BIST pins of every slice, with their times in ns
+  always @(in_ready) $display("EVENT in_ready %b %0.3f", in_ready, $realtime);
+
+  always @(posedge dut.u_slice0.bist_start) $display("EVENT slice0 start %0.3f", $realtime);
+  always @(posedge dut.u_slice1.bist_start) $display("EVENT slice1 start %0.3f", $realtime);
+  always @(posedge dut.u_slice2.bist_start) $display("EVENT slice2 start %0.3f", $realtime);
+  always @(posedge dut.u_slice3.bist_start) $display("EVENT slice3 start %0.3f", $realtime);
+  always @(posedge dut.u_slice0.bist_done) $display("EVENT slice0 done %0.3f", $realtime);
+  always @(posedge dut.u_slice1.bist_done) $display("EVENT slice1 done %0.3f", $realtime);
+  always @(posedge dut.u_slice2.bist_done) $display("EVENT slice2 done %0.3f", $realtime);
+  always @(posedge dut.u_slice3.bist_done) $display("EVENT slice3 done %0.3f", $realtime);
+
+  // --------------------------------------------------------------------------
+  // Vectors
+  // --------------------------------------------------------------------------
+  // R sets rst_n and trst_n and waits clk cycles, T is one tck cycle with tms
+  // and tdi set at the falling edge and tdo taken at the rising edge, M marks
+  // the time, P shows the handshake pins and E ends the run.
+  string path;
+  string kind;
+  string label;
+  int    file;
+  int    first;
+  int    second;
+  int    third;
+  int    vector;
 
   initial begin
     rst_n  = 1'b0;
     trst_n = 1'b0;
-    repeat (40) @(posedge clk);
-    trst_n = 1'b1;
-    rst_n  = 1'b1;
-
-    cycles = 0;
-    while (in_ready !== 1'b1 && cycles < READY_LIMIT) begin
-      @(posedge clk);
-      cycles++;
+    tms    = 1'b1;
+    tdi    = 1'b0;
+    if (!$value$plusargs("vectors=%s", path)) $fatal(1, "no +vectors file");
+    file = $fopen(path, "r");
+    if (file == 0) $fatal(1, "cannot open %s", path);
+    vector = 0;
+    while ($fscanf(file, "%s", kind) == 1) begin
+      if (kind == "M" || kind == "P") begin
+        void'($fscanf(file, "%s", label));
+        if (kind == "M") $display("MARK %s %0.3f", label, $realtime);
+        else $display("PINS %s in_ready %b out_valid %b", label, in_ready, out_valid);
+      end else if (kind == "E") begin
+        break;
+      end else begin
+        if ($fscanf(file, "%d %d %d", first, second, third) != 3) $fatal(1, "bad vector after %0d", vector);
+        if (kind == "R") begin
+          rst_n  = first[0];
+          trst_n = second[0];
+          repeat (third) @(posedge clk);
+        end else if (kind == "T") begin
+          @(negedge tck);
+          tms = first[0];
+          tdi = second[0];
+          @(posedge tck);
+          if (third != 0) $display("TDO %0d %b", vector, tdo);
+          vector++;
+        end else begin
+          $fatal(1, "unknown vector kind %s", kind);
+        end
+      end
     end
-    $display("BIST_READY %0d cycles", cycles);
-
-    u_tap.reset();
-    u_tap.scan(1'b0, 32, '0, data_out);
-    $display("BIST_IDCODE %08h", data_out[31:0]);
-
-    requested = 1'b1;
-    u_tap.scan(1'b1, IR_WIDTH, 64'(IR_BIST_CTRL), data_out);
-    u_tap.scan(1'b0, 1, 64'd1, data_out);
-    cycles = 0;
-    while (fall_time == 0 && cycles < FALL_LIMIT) begin
-      @(posedge clk);
-      cycles++;
-    end
-    if (fall_time == 0) begin
-      $display("BIST_NO_FALL in_ready %b after the BIST_CTRL write", in_ready);
-      $finish;
-    end
-    $display("BIST_FELL at %0t", fall_time);
-
-    u_tap.scan(1'b1, IR_WIDTH, 64'(IR_BIST_STATUS), data_out);
-    status = '0;
-    since_fall = 0;
-    while (status[0] !== 1'b1 && since_fall < BIST_LIMIT) begin
-      repeat (POLL_CYCLES) @(posedge clk);
-      since_fall = int'(($realtime - fall_time) / CLK_PERIOD_NS);
-      u_tap.scan(1'b0, STATUS_WIDTH, '0, status);
-      $display("BIST_POLL %0d cycles done %b", since_fall, status[0]);
-      if (in_ready !== 1'b0) $display("BIST_READY_HIGH in_ready %b while BIST runs", in_ready);
-    end
-    $display("BIST_STATUS done %b fail %013h", status[0], status[STATUS_WIDTH-1:1]);
-    $display("BIST_END");
+    $display("BIST_END %0.3f", $realtime);
     $finish;
   end
 

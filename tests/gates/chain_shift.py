@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ============================================================================
 # chain_shift.py
-# Chain-shift simulation of a routed level
+# Chain-shift simulation of a routed level from its description
 # ============================================================================
 
 import argparse
@@ -13,18 +13,112 @@ import time
 import netlist
 import scan_chains
 import simulate
+import stil
+
+CELL_MISMATCH = re.compile(r'CELL_MISMATCH chain (\d+) cell (\d+) slot (\d+) value (\S) expected (\S)')
+CHAIN_RESULT = re.compile(r'CHAIN_RESULT (\d+) length (\d+) compared (\d+) errors (\d+) cells (\d+) wrong (\d+)')
 
 
+# ----------------------------------------------------------------------------
+# Netlist against the description
+# ----------------------------------------------------------------------------
+def scan_flops(module, cells):
+    """Scan flops of a module by instance name, with their cell models."""
+    found = {}
+    for instance in module.instances:
+        cell = cells.get(instance.cell)
+        if cell is not None and cell.edge and 'SI' in cell.pins:
+            found[instance.name] = cell
+    return found
+
+
+def place_cells(chains, top, block, blocks, cells):
+    """Probe path and scan output of every described cell, and the faults found."""
+    own = scan_flops(top, cells)
+    inside = scan_flops(block, cells) if block else {}
+    faults = []
+    counts = {}
+    probes = []
+    for chain in chains:
+        for name, _ in chain['cells']:
+            head, _, rest = name.partition('/')
+            if head in blocks and rest in inside:
+                path, cell, owner = 'dut.%s.\\%s ' % (head, rest), inside[rest], head
+            elif name in own:
+                path, cell, owner = 'dut.\\%s ' % name, own[name], top.name
+            else:
+                faults.append('chain %d: cell %s is no scan flop of the netlist' % (chain['input'], name))
+                probes.append(None)
+                continue
+            counts[owner] = counts.get(owner, 0) + 1
+            output, inverts = scan_chains.scan_output(cell, 'SI', name)
+            probes.append('%s.%s ^ 1\'b%d' % (path, output, inverts))
+    for owner, expected in [(top.name, len(own))] + [(name, len(inside)) for name in sorted(blocks)]:
+        if counts.get(owner, 0) != expected:
+            faults.append('%s: %d of %d scan flops described' % (owner, counts.get(owner, 0), expected))
+    return probes, faults
+
+
+def write_table(path, source, chains):
+    """Chains and cell inversions of the description as a package for the testbench."""
+    lengths = [chain['length'] for chain in chains]
+    firsts = [sum(lengths[:index]) for index in range(len(chains))]
+    inverted = 0
+    for position, (_, cell_inverted) in enumerate(cell for chain in chains for cell in chain['cells']):
+        inverted |= cell_inverted << position
+    total = sum(lengths)
+    with open(path, 'w') as handle:
+        handle.write('// Written by chain_shift.py from %s\n' % source)
+        handle.write('package chain_table;\n')
+        handle.write('  localparam int CHAINS = %d;\n' % len(chains))
+        handle.write('  localparam int LONGEST = %d;\n' % max(lengths))
+        handle.write('  localparam int CELLS = %d;\n' % total)
+        for name, values in (('CHAIN_LENGTH', lengths), ('CHAIN_FIRST', firsts),
+                             ('CHAIN_OUTPUT', [chain['output'] for chain in chains]),
+                             ('CHAIN_PHASE', [chain['phase'] for chain in chains])):
+            handle.write("  localparam int %s [CHAINS] = '{%s};\n" % (name, ', '.join(map(str, values))))
+        handle.write("  localparam bit CHAIN_INVERTED [CHAINS] = '{%s};\n" %
+                     ', '.join(str(chain['inverted']) for chain in chains))
+        handle.write("  localparam bit [CELLS-1:0] CELL_INVERTED = %d'h%x;\n" % (total, inverted))
+        handle.write('endpackage\n')
+
+
+def write_probes(path, probes):
+    """Module that shows the value of every described cell, as its scan input took it."""
+    with open(path, 'w') as handle:
+        handle.write('// Written by chain_shift.py\n')
+        handle.write('module chain_cells (output logic [chain_table::CELLS-1:0] value);\n')
+        for index, probe in enumerate(probes):
+            handle.write('  assign value[%d] = %s;\n' % (index, probe))
+        handle.write('endmodule\n')
+
+
+def swapped_copy(source, target, chain):
+    """Copy of a description with two cells in the middle of one chain swapped."""
+    names = [name for name, _ in chain['cells']]
+    middle = len(names) // 2
+    first, second = names[middle - 1], names[middle]
+    text = open(source).read()
+    pair = re.compile(r'"%s"(\s+!?\s*)"%s"' % (re.escape(first), re.escape(second)))
+    text, count = pair.subn(lambda match: '"%s"%s"%s"' % (second, match.group(1), first), text)
+    if count != 1:
+        raise SystemExit('cells %s and %s are not neighbours in %s' % (first, second, source))
+    with open(target, 'w') as handle:
+        handle.write(text)
+    return first, second, middle
+
+
+# ----------------------------------------------------------------------------
+# Run
+# ----------------------------------------------------------------------------
 def main():
-    parser = argparse.ArgumentParser(description='Shift random data through every scan chain of a routed netlist.')
+    parser = argparse.ArgumentParser(description='Shift random data through the scan chains of a routed '
+                                                 'netlist as its STIL description gives them.')
     parser.add_argument('--target', required=True, help='name on the TARGET line')
     parser.add_argument('--netlist', required=True)
     parser.add_argument('--block', help='routed netlist of the block that the level places')
-    parser.add_argument('--chains', type=int, required=True)
-    parser.add_argument('--block-chains', type=int, default=0)
-    parser.add_argument('--blocks', type=int, default=0, help='block instances, whose chains come first')
-    parser.add_argument('--phase-roots', nargs='+', required=True,
-                        help='clock source of each shift phase, as a pattern, in phase order')
+    parser.add_argument('--description', required=True, help='STIL description of the level')
+    parser.add_argument('--chains', type=int, required=True, help='chains the level must have')
     parser.add_argument('--cells', nargs='+', required=True, help='cell models, then SRAM models')
     parser.add_argument('--testbench', required=True)
     parser.add_argument('--simulator', required=True, help='command with {top}, {files} and {plusargs}')
@@ -34,33 +128,50 @@ def main():
     parser.add_argument('--timeout', type=int, default=600)
     parser.add_argument('--tie-scan-in', type=int, metavar='CHAIN',
                         help='simulate a copy with the scan input of one flop of this chain tied low')
+    parser.add_argument('--swap-cells', type=int, metavar='CHAIN',
+                        help='read a copy of the description with two cells of this chain swapped')
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
     started = time.time()
+    faults = []
 
-    # Trace
+    # Bad description
+    description = args.description
+    if args.swap_cells is not None:
+        chain = stil.read_chains(description)[args.swap_cells]
+        description = os.path.join(args.out, 'swapped_' + os.path.basename(args.description))
+        first, second, position = swapped_copy(args.description, description, chain)
+        print('cells %d and %d of chain %d, counted from 0 at scan-in (%s, %s), swapped in %s' %
+              (position - 1, position, args.swap_cells, first, second, description))
+
+    # Description
+    try:
+        chains = stil.read_chains(description)
+    except (OSError, ValueError) as error:
+        print('TARGET %s FAIL description %s unreadable: %s' % (args.target, description, error))
+        return 1
+    if len(chains) != args.chains:
+        faults.append('%d chains described, %d expected' % (len(chains), args.chains))
     cells = netlist.cells_of(args.cells)
-    level, chains, own_flops = scan_chains.trace_netlists(args.netlist, args.block, args.chains,
-                                                          args.block_chains, cells)
-    expected = [port // args.block_chains if port < args.blocks * args.block_chains else 0
-                for port in range(args.chains)]
-    faults = scan_chains.assign_phases(chains, args.phase_roots, expected)
+    block = netlist.only_module(args.block) if args.block else None
+    top = netlist.only_module(args.netlist, (block.name,) if block else ())
+    level = top.name
+    blocks = {instance.name for instance in top.instances if block and instance.cell == block.name}
+    probes, placed = place_cells(chains, top, block, blocks, cells)
+    faults += placed
     lengths = [chain['length'] for chain in chains]
-    latches = sum(element['kind'] == 'latch' for chain in chains for element in chain['elements'])
-    stitched = sum(1 for chain in chains for element in chain['elements']
-                   if element['kind'] == 'flop' and 'block' not in element)
-    print('%s: %d chains, %d flops on chains, %d of %d own scan flops, %d lockup latches' %
-          (level, len(chains), sum(lengths), stitched, own_flops, latches))
-    if stitched != own_flops:
-        faults.append('%d of %d scan flops of %s are on no chain' % (own_flops - stitched, own_flops, level))
+    print('%s: %d chains described, %d cells, lengths %d..%d' %
+          (level, len(chains), sum(lengths), min(lengths), max(lengths)))
     table = os.path.join(args.out, 'chain_table.sv')
-    scan_chains.write_table(table, args.netlist, chains)
+    write_table(table, description, chains)
+    probe_module = os.path.join(args.out, 'chain_cells.sv')
+    if None not in probes:
+        write_probes(probe_module, probes)
 
-    # Bad input
+    # Bad netlist
     simulated = args.netlist
     if args.tie_scan_in is not None:
-        own = [element['name'] for element in chains[args.tie_scan_in]['elements']
-               if element['kind'] == 'flop' and 'block' not in element]
+        own = [name for name, _ in chains[args.tie_scan_in]['cells'] if name.partition('/')[0] not in blocks]
         if not own:
             raise SystemExit('chain %d has no flop of %s itself' % (args.tie_scan_in, level))
         victim = own[len(own) // 2]
@@ -70,42 +181,54 @@ def main():
               (victim, len(own) // 2 + 1, args.tie_scan_in, simulated))
 
     # Simulate
-    sources = args.cells + ([args.block] if args.block else []) + [simulated, table, args.testbench]
-    top = os.path.splitext(os.path.basename(args.testbench))[0]
     text = ''
-    try:
-        text, seconds = simulate.run(args.simulator, top, sources,
-                                     ['+multiple=%d' % args.multiple, '+seed=%d' % args.seed],
-                                     args.out, 'chain_shift', args.timeout)
-    except RuntimeError as error:
-        faults.append(str(error))
-    if text and 'CHAIN_SHIFT_END' not in text:
-        faults.append('the simulation ended before its last line')
+    if not faults:
+        sources = args.cells + ([args.block] if args.block else []) + [simulated, table, probe_module,
+                                                                      args.testbench]
+        top_name = os.path.splitext(os.path.basename(args.testbench))[0]
+        try:
+            text, _ = simulate.run(args.simulator, top_name, sources,
+                                   ['+multiple=%d' % args.multiple, '+seed=%d' % args.seed],
+                                   args.out, 'chain_shift', args.timeout)
+        except RuntimeError as error:
+            faults.append(str(error))
+        if text and 'CHAIN_SHIFT_END' not in text:
+            faults.append('the simulation ended before its last line')
 
     # Results
     results = {}
     for line in text.splitlines():
         if line.startswith('MISMATCH'):
             print(line)
-        match = re.match(r'CHAIN_RESULT (\d+) length (\d+) compared (\d+) errors (\d+)', line)
+        match = CELL_MISMATCH.match(line)
+        if match:
+            chain, position = int(match.group(1)), int(match.group(2))
+            print('%s (%s)' % (line, chains[chain]['cells'][position][0]))
+        match = CHAIN_RESULT.match(line)
         if match:
             results[int(match.group(1))] = [int(value) for value in match.groups()[1:]]
     pattern_bits = args.multiple * max(lengths)
     compared = 0
+    samples = 0
     wrong = []
+    bits_wrong = 0
+    cells_wrong = 0
     for chain in chains:
         result = results.get(chain['input'])
         verdict = 'FAIL'
         if result is None:
             detail = 'no result'
         else:
-            length, bits, errors = result
+            length, bits, errors, checked, misplaced = result
             compared += bits
-            detail = '%d of %d bits wrong' % (errors, bits)
-            if length != chain['length'] or bits != pattern_bits:
-                detail = '%d bits compared over length %d, expected %d over %d' % (
-                    bits, length, pattern_bits, chain['length'])
-            elif errors == 0:
+            samples += checked
+            bits_wrong += errors
+            cells_wrong += misplaced
+            detail = '%d of %d bits and %d of %d cells wrong' % (errors, bits, misplaced, checked)
+            if length != chain['length'] or bits != pattern_bits or checked != chain['length']:
+                detail = '%d bits compared over length %d and %d cells checked, expected %d over %d' % (
+                    bits, length, checked, pattern_bits, chain['length'])
+            elif errors == 0 and misplaced == 0:
                 verdict = 'PASS'
         if verdict == 'FAIL':
             wrong.append(chain['input'])
@@ -116,10 +239,11 @@ def main():
     for fault in faults:
         print('FAULT ' + fault)
     verdict = 'FAIL' if faults or wrong else 'PASS'
-    print('TARGET %s %s %s: %d of %d chains wrong%s, lengths %d..%d, %d lockup latches, %d bits compared, %.0f s' %
+    print('TARGET %s %s %s: %d of %d chains wrong%s, %d bits and %d cells wrong, lengths %d..%d, '
+          '%d bits compared, %d cells checked, %.0f s' %
           (args.target, verdict, level, len(wrong), len(chains),
-           ' (%s)' % ' '.join(map(str, wrong)) if wrong else '', min(lengths), max(lengths), latches, compared,
-           time.time() - started))
+           ' (%s)' % ' '.join(map(str, wrong)) if wrong else '', bits_wrong, cells_wrong, min(lengths),
+           max(lengths), compared, samples, time.time() - started))
     return 1 if verdict == 'FAIL' else 0
 
 

@@ -1,6 +1,6 @@
 // ============================================================================
 // chain_shift_slice_tb.sv
-// Random data shifted through every chain of the slice
+// Random data through every described chain of the slice
 // ============================================================================
 
 `timescale 1ns / 1ps
@@ -47,23 +47,58 @@ module chain_shift_slice_tb;
     forever #(PERIOD_NS / 2) clk = ~clk;
   end
 
-  // --------------------------------------------------------------------------
-  // Shift and compare
-  // --------------------------------------------------------------------------
-  // Each chain gets its own random stream. A bit driven in slot n must show
-  // at scan_out in slot n + length, inverted when the chain inverts.
   int unsigned multiple;
   int unsigned pattern_bits;
   bit          pattern [CHAINS][];
   int unsigned compared [CHAINS];
   int unsigned errors [CHAINS];
   int unsigned seed;
+  int unsigned step;
 
+  // --------------------------------------------------------------------------
+  // Cell check
+  // --------------------------------------------------------------------------
+  // In slot n, cell k of a chain, counted from scan-in, holds the bit driven
+  // in slot n - k - 1, inverted as the description gives.
+  logic [CELLS-1:0] cell_value;
+  bit               cell_checked [CELLS];
+  bit               cell_wrong [CELLS];
+  int unsigned      cells_wrong [CHAINS];
+  int unsigned      cells_checked [CHAINS];
+
+  chain_cells u_cells (.value(cell_value));
+
+  task automatic check_cells(int chain, int slot);
+    for (int position = 0; position < CHAIN_LENGTH[chain]; position++) begin
+      int source;
+      int index;
+      source = slot - position - 1;
+      index  = CHAIN_FIRST[chain] + position;
+      if (source >= 0 && source < pattern_bits) begin
+        cell_checked[index] = 1'b1;
+        if (cell_value[index] !== (pattern[chain][source] ^ CELL_INVERTED[index]) && !cell_wrong[index]) begin
+          if (cells_wrong[chain] < 4)
+            $display("CELL_MISMATCH chain %0d cell %0d slot %0d value %b expected %b", chain, position, slot,
+                     cell_value[index], pattern[chain][source] ^ CELL_INVERTED[index]);
+          cell_wrong[index] = 1'b1;
+          cells_wrong[chain]++;
+        end
+      end
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Shift and compare
+  // --------------------------------------------------------------------------
+  // Each chain gets its own random stream. A bit driven in slot n must show
+  // at scan_out in slot n + length, inverted when the chain inverts. The
+  // cells are checked about every quarter of the longest chain.
   initial begin
     if (!$value$plusargs("multiple=%d", multiple)) multiple = 4;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($urandom(seed));
     pattern_bits = multiple * LONGEST;
+    step = LONGEST / 4 > 0 ? LONGEST / 4 : 1;
     for (int chain = 0; chain < CHAINS; chain++) begin
       pattern[chain] = new[pattern_bits];
       for (int index = 0; index < pattern_bits; index++) pattern[chain][index] = $urandom_range(1);
@@ -72,15 +107,17 @@ module chain_shift_slice_tb;
     scan_in = '0;
     for (int slot = 0; slot < pattern_bits + LONGEST; slot++) begin
       @(negedge clk);
+      if (slot % step == 0)
+        for (int chain = 0; chain < CHAINS; chain++) check_cells(chain, slot);
       for (int chain = 0; chain < CHAINS; chain++) begin
         int source;
         source = slot - CHAIN_LENGTH[chain];
         if (source >= 0 && source < pattern_bits) begin
           compared[chain]++;
-          if (scan_out[chain] !== (pattern[chain][source] ^ CHAIN_INVERTED[chain])) begin
+          if (scan_out[CHAIN_OUTPUT[chain]] !== (pattern[chain][source] ^ CHAIN_INVERTED[chain])) begin
             if (errors[chain] < 4)
-              $display("MISMATCH chain %0d slot %0d: scan_out %b, expected %b", chain, slot, scan_out[chain],
-                       pattern[chain][source] ^ CHAIN_INVERTED[chain]);
+              $display("MISMATCH chain %0d slot %0d: scan_out %b, expected %b", chain, slot,
+                       scan_out[CHAIN_OUTPUT[chain]], pattern[chain][source] ^ CHAIN_INVERTED[chain]);
             errors[chain]++;
           end
         end
@@ -88,9 +125,12 @@ module chain_shift_slice_tb;
       end
     end
 
-    for (int chain = 0; chain < CHAINS; chain++)
-      $display("CHAIN_RESULT %0d length %0d compared %0d errors %0d", chain, CHAIN_LENGTH[chain], compared[chain],
-               errors[chain]);
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      for (int position = 0; position < CHAIN_LENGTH[chain]; position++)
+        cells_checked[chain] += cell_checked[CHAIN_FIRST[chain] + position];
+      $display("CHAIN_RESULT %0d length %0d compared %0d errors %0d cells %0d wrong %0d", chain,
+               CHAIN_LENGTH[chain], compared[chain], errors[chain], cells_checked[chain], cells_wrong[chain]);
+    end
     $display("CHAIN_SHIFT_END");
     $finish;
   end
