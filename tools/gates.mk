@@ -17,6 +17,12 @@ GATES_MODELS        := $(sort $(wildcard $(PROJECT)/models/*.sv))
 GATES_PACKAGE       := $(PROJECT)/rtl/common/acl_pkg.sv
 GATES_CELLS         := $(BUILD)/gates/cells/cells.v
 
+# The test descriptions of the hand-off, which the runs read and so check.
+# Point these at a copy to check a description of one layout.
+GATES_SLICE_DESCRIPTION ?= $(BUILD)/handoff/acl_slice/acl_slice.stil
+GATES_TOP_DESCRIPTION   ?= $(BUILD)/handoff/acl_top/acl_top.stil
+GATES_BIST_DESCRIPTION  ?= $(BUILD)/handoff/acl_top/acl_top_bist.json
+
 # ----------------------------------------------------------------------------
 # Simulator
 # ----------------------------------------------------------------------------
@@ -66,20 +72,18 @@ gates:
 # ----------------------------------------------------------------------------
 # The slice runs alone, its clk driven as one shift clock. The top runs with
 # the routed slice inside and its own divider making the four shift clocks.
-GATES_PHASE_ROOTS = $(foreach phase,$(shell seq 0 $$(($(SLICES) - 1))),'u_shift_divider/ring\[$(phase)\].*')
-
-gates-chain-slice: $(GATES_CELLS)
+# Both take their chains from the description.
+gates-chain-slice: $(GATES_CELLS) $(GATES_SLICE_DESCRIPTION)
 	@$(call gates_run,gates-chain-slice,$(PYTHON) $(GATES_SCRIPTS)/chain_shift.py --target gates-chain-slice \
-	  --netlist $(GATES_SLICE_NETLIST) --chains $(SLICE_CHAINS) --phase-roots clk \
+	  --netlist $(GATES_SLICE_NETLIST) --description $(GATES_SLICE_DESCRIPTION) --chains $(SLICE_CHAINS) \
 	  --cells $(GATES_CELLS) $(GATES_MODELS) --testbench $(GATES_SCRIPTS)/chain_shift_slice_tb.sv \
 	  --simulator "$(GATES_SIMULATOR)" --seed $(GATES_SEED) --timeout $(GATES_SIM_TIME) \
 	  --out $(GATES_OUT)/chain_slice $(GATES_CHAIN_OPTIONS))
 
-gates-chain-top: $(GATES_CELLS)
+gates-chain-top: $(GATES_CELLS) $(GATES_TOP_DESCRIPTION)
 	@$(call gates_run,gates-chain-top,$(PYTHON) $(GATES_SCRIPTS)/chain_shift.py --target gates-chain-top \
-	  --netlist $(GATES_TOP_NETLIST) --block $(GATES_SLICE_NETLIST) \
+	  --netlist $(GATES_TOP_NETLIST) --block $(GATES_SLICE_NETLIST) --description $(GATES_TOP_DESCRIPTION) \
 	  --chains $(shell echo $$(($(SLICES) * $(SLICE_CHAINS) + $(TOP_CHAINS)))) \
-	  --block-chains $(SLICE_CHAINS) --blocks $(SLICES) --phase-roots $(GATES_PHASE_ROOTS) \
 	  --cells $(GATES_CELLS) $(GATES_MODELS) --testbench $(GATES_SCRIPTS)/chain_shift_top_tb.sv \
 	  --simulator "$(GATES_SIMULATOR)" --seed $(GATES_SEED) --timeout $(GATES_SIM_TIME) \
 	  --out $(GATES_OUT)/chain_top $(GATES_CHAIN_OPTIONS))
@@ -87,11 +91,13 @@ gates-chain-top: $(GATES_CELLS)
 # ----------------------------------------------------------------------------
 # Memory BIST and four-state reset
 # ----------------------------------------------------------------------------
-gates-bist: $(GATES_CELLS)
+# The BIST run plays the TAP sequence of the description and checks its
+# reads and lengths.
+gates-bist: $(GATES_CELLS) $(GATES_BIST_DESCRIPTION)
 	@$(call gates_run,gates-bist,$(PYTHON) $(GATES_SCRIPTS)/bist_netlist.py --target gates-bist \
-	  --netlist $(GATES_TOP_NETLIST) --block $(GATES_SLICE_NETLIST) \
+	  --netlist $(GATES_TOP_NETLIST) --block $(GATES_SLICE_NETLIST) --description $(GATES_BIST_DESCRIPTION) \
 	  --cells $(GATES_CELLS) $(GATES_MODELS) --package $(GATES_PACKAGE) \
-	  --testbench $(GATES_SCRIPTS)/tap_master.sv $(GATES_SCRIPTS)/bist_tb.sv \
+	  --testbench $(GATES_SCRIPTS)/bist_tb.sv \
 	  --simulator "$(GATES_SIMULATOR)" --timeout $(GATES_SIM_TIME) --out $(GATES_OUT)/bist $(GATES_BIST_OPTIONS))
 
 gates-four-state: $(GATES_CELLS)
@@ -106,9 +112,10 @@ gates-four-state: $(GATES_CELLS)
 # Bad inputs
 # ----------------------------------------------------------------------------
 # Each check must fail on its bad input, and for its own reason: a flop of
-# slice chain 3 and one of top chain 36 with the scan input tied low, cell
-# 90/70 of table 5 in u_slice2 stuck at 1, and the reset taken out of the
-# flop behind out_valid.
+# slice chain 3 and one of top chain 36 with the scan input tied low, two
+# neighbouring cells of top chain 21 swapped in the description, cell 90/70
+# of table 5 in u_slice2 stuck at 1, and the reset taken out of the flop
+# behind out_valid.
 # $(1) target, $(2) settings, $(3) pattern of the reason on its FAIL line
 gates_bad_case = cases=$$((cases + 1)); echo '== $(1) $(2)'; \
   if $(MAKE) --no-print-directory GATES_OUT=$(GATES_OUT)/bad $(1) $(2); then \
@@ -121,6 +128,8 @@ gates-bad: $(GATES_CELLS)
 	@mkdir -p $(GATES_OUT)/bad; failed=0; cases=0; \
 	{ $(call gates_bad_case,gates-chain-slice,GATES_CHAIN_OPTIONS="--tie-scan-in 3",: 1 of 8 chains wrong \(3\)) \
 	  $(call gates_bad_case,gates-chain-top,GATES_CHAIN_OPTIONS="--tie-scan-in 36",: 1 of 41 chains wrong \(36\)) \
+	  $(call gates_bad_case,gates-chain-top,GATES_CHAIN_OPTIONS="--swap-cells 21",\
+	    1 of 41 chains wrong \(21\), 0 bits and 2 cells wrong) \
 	  $(call gates_bad_case,gates-bist,GATES_BIST_OPTIONS="--fault 2 5 90 70 1",stuck at 1. s2t5 failed) \
 	  $(call gates_bad_case,gates-four-state,GATES_FOUR_STATE_OPTIONS="--free-flop u_result_buffer/output_valid",\
 	    after reset in_ready [0-9]+ out_valid [1-9]) \
