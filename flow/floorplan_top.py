@@ -17,7 +17,8 @@ import floorplan_common as common
 TOP = os.environ["DESIGN_NAME"]
 OUT = os.environ["FLOORPLAN_OUT"]
 config = common.settings(["SLICE_CHANNEL", "SPINE_CLEARANCE", "END_GAP", "DESCRIPTOR_END",
-                          "SRAM_HALO", "CORE_MARGIN_UM", "MAX_ASPECT", "TEST_STRIP"])
+                          "SRAM_HALO", "CORE_MARGIN_UM", "MAX_ASPECT", "TEST_STRIP",
+                          "PORT_REGION_DEPTH"])
 CHANNEL = float(config["SLICE_CHANNEL"])
 CLEARANCE = float(config["SPINE_CLEARANCE"])
 END_GAP = float(config["END_GAP"])
@@ -26,6 +27,7 @@ HALO = float(config["SRAM_HALO"])
 MARGIN = float(config["CORE_MARGIN_UM"])
 MAX_ASPECT = float(config["MAX_ASPECT"])
 TEST_STRIP = float(config["TEST_STRIP"])
+PORT_REGION_DEPTH = float(config["PORT_REGION_DEPTH"])
 SLICE_MASTER = "acl_slice"
 DESCRIPTOR_MASTER = "fakeram7_256x256"
 ACTION_MASTER = "fakeram_256x64"
@@ -125,12 +127,65 @@ regions = {
 
 
 # ----------------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------------
+# The registers of each slice's port unit are held in a region of the spine
+# in front of that slice's pins, as wide as the pins' span, because the
+# placer otherwise pulls the top copies of the east slices towards the
+# merge at the spine centre. The region is drawn once the slices are placed.
+PORT_REGIONS = """
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set depth [expr {{round({depth} * $dbu)}}]
+foreach index {{0 1 2 3}} {{
+  set slice [$block findInst u_slice$index]
+  set x0 {{}}
+  foreach iterm [$slice getITerms] {{
+    if {{[$iterm getSigType] in {{POWER GROUND}}}} {{
+      continue
+    }}
+    set box [$iterm getBBox]
+    if {{$x0 eq {{}}}} {{
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+    }}
+    set x0 [expr {{min($x0, [$box xMin])}}]
+    set y0 [expr {{min($y0, [$box yMin])}}]
+    set x1 [expr {{max($x1, [$box xMax])}}]
+    set y1 [expr {{max($y1, [$box yMax])}}]
+  }}
+  if {{$index in {{{north}}}}} {{
+    set y1 $y0
+    set y0 [expr {{$y0 - $depth}}]
+  }} else {{
+    set y0 $y1
+    set y1 [expr {{$y1 + $depth}}]
+  }}
+  set region [odb::dbRegion_create $block port_window$index]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region $x0 $y0 $x1 $y1
+  set group [odb::dbGroup_create $region port_registers$index]
+  set count 0
+  foreach inst [$block getInsts] {{
+    set name [string map [list [format %c 92] {{}}] [$inst getName]]
+    if {{[string match "u_slice_port$index/*" $name] && [[$inst getMaster] isSequential]}} {{
+      $group addInst $inst
+      incr count
+    }}
+  }}
+  puts "port region $index: $count registers in [expr {{$x0 / $dbu}}] [expr {{$y0 / $dbu}}] [expr {{$x1 / $dbu}}] [expr {{$y1 / $dbu}}]"
+}}
+"""
+
+
+# ----------------------------------------------------------------------------
 # Output
 # ----------------------------------------------------------------------------
 os.makedirs(OUT, exist_ok=True)
 common.write_outline(OUT, die_width, die_height, MARGIN)
 with open(os.path.join(OUT, "macros.tcl"), "w") as tcl:
     common.write_macros(tcl, placements, HALO)
+    tcl.write(PORT_REGIONS.format(depth=PORT_REGION_DEPTH,
+                                  north=" ".join(str(i) for i in range(4) if QUADRANTS[i][1] == "north")))
 with open(os.path.join(OUT, "pins.tcl"), "w") as tcl:
     for region, names in regions.values():
         tcl.write(f"set_io_pin_constraint -region {region} -pin_names {{{' '.join(names)}}}\n")

@@ -30,6 +30,7 @@ export SPINE_CLEARANCE               =  4.32
 export DESCRIPTOR_END                =  west
 export END_GAP                       =  20.0
 export TEST_STRIP                    =  4.32
+export PORT_REGION_DEPTH             =  20.0
 export SRAM_HALO                     =  1.0
 export CORE_MARGIN_UM                =  2.16
 export MAX_ASPECT                    =  1.5
