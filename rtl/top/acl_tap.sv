@@ -124,7 +124,7 @@ module acl_tap
     end else if (state == CAPTURE_DR) begin
       case (instruction)
         IR_IDCODE:      data_shift <= STATUS_WIDTH'(IDCODE);
-        IR_BIST_STATUS: data_shift <= {fail_tck, done_tck};
+        IR_BIST_STATUS: data_shift <= {fail_tck, done_seen};
         default:        data_shift <= '0;
       endcase
     end else if (state == SHIFT_DR) begin
@@ -162,7 +162,9 @@ module acl_tap
   end
 
   // The fail bits are held by the slices while done is high, so they are
-  // stable when the synchronized done rises.
+  // stable when the synchronized done rises. The status reports done from
+  // the stage after that copy, so that a read which sees done also sees the
+  // copied fail bits.
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       fail_tck <= '0;
