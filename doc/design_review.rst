@@ -206,7 +206,7 @@ the reference model only, and are not bench runs.
        run R06).
    * - R11
      - The broadcast and merge registers at the spine centre were 125 to
-       191 um from the slice ports, not the 120 um that the port budgets
+       191 um from the slice ports, not the 60 um that the port budgets
        assumed.
      - minor
      - The broadcast and slice-result registers are duplicated beside each

@@ -154,7 +154,10 @@ port window. A single set at the spine centre would sit more than 120 um
 from the slice ports instead of 60 um (estimated).
 
 Each slice's broadcast copies, top copies and the register that drives its
-``rst_n`` are held beside its port window after global placement. The
+``rst_n`` are held beside its port window. The floorplan puts every
+register of the slice's port unit in a region 20 um deep in front of the
+window and as wide as its span, and the flow check measures them after
+global placement. The
 window is the box around the slice's signal pins in the top. A register's
 distance is the Manhattan distance from the centre of its cell to the
 nearest point of that box, and it must not exceed 60 um, the wire planned
@@ -583,9 +586,9 @@ Area              0.208 mm2
 The descriptor store sets the spine height, because its pins are on M4 and
 it cannot be turned. The action table sits at the spine centre, where the
 merge of the four slice results gives its address. The descriptor store
-serves only the rule manager. It stands at the east end of the spine, clear
-of the port windows, 20 um from the east edge to leave room for the output
-registers. The top's cells (1,820 um2 estimated) and two macros (3,495 um2)
+serves only the rule manager. It stands at the west end of the spine, clear
+of the port windows, 20 um from the west edge, and is mirrored so that its
+pins face the spine centre. The east end is left to the output registers. The top's cells (1,820 um2 estimated) and two macros (3,495 um2)
 fill 15% of the spine's 36,300 um2. About 600 signals cross the spine
 centre (estimated), under a fifth of its M4 and M6 tracks.
 

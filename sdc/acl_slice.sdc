@@ -49,8 +49,9 @@ set outside [at_mean_arrival clk]
 # ============================================================================
 # Lookup, update and BIST ports
 # ============================================================================
-# Clock to output and a buffer over the 60 um to the top's partner register
-# take about 100 ps at SS, and 100 ps is left for skew between the trees.
+# Clock to output and a buffered 60 um wire to the top's partner register
+# take 110 to 140 ps at SS (SDFHx1 and INVx2), and the rest is left for
+# skew between the trees.
 set port_delay 200
 
 # In shift and capture the top runs on shift_clk0, which rises up to 7.5 ns
