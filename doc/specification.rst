@@ -588,8 +588,9 @@ it cannot be turned. The action table sits at the spine centre, where the
 merge of the four slice results gives its address. The descriptor store
 serves only the rule manager. It stands at the west end of the spine, clear
 of the port windows, 20 um from the west edge, and is mirrored so that its
-pins face the spine centre. The east end is left to the output registers. The top's cells (1,820 um2 estimated) and two macros (3,495 um2)
-fill 15% of the spine's 36,300 um2. About 600 signals cross the spine
+pins face the spine centre. The east end is left to the output
+registers. The top's cells (1,820 um2 estimated) and two macros
+(3,495 um2) fill 15% of the spine's 36,300 um2. About 600 signals cross the spine
 centre (estimated), under a fifth of its M4 and M6 tracks.
 
 The channel between the two slices of a row is planned at 8 um, within the
