@@ -416,11 +416,31 @@ $(foreach level,acl_slice acl_top,$(eval $(call picture,$(level))))
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
-# GDS, abstract, netlist, parasitics and constraints of each routed level.
-# The constraints are the committed ones and the routed database's own,
-# whose port budgets name the reference pins of the built tree.
+# Chip integration takes each routed level as a hard macro. Its views go to
+# build/handoff/<level>, and the logs and checks behind them to
+# build/handoff/work.
+HANDOFF         := $(BUILD)/handoff
+HANDOFF_WORK    := $(HANDOFF)/work
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_MODES   := func shift capture mbist
+
+include $(PROJECT)/tools/handoff.mk
+
+.PHONY: handoff handoff-acl_slice handoff-acl_top handoff-reports handoff-bad
+handoff: handoff-acl_slice handoff-acl_top test-views
+
+# The scan and BIST descriptions come from test-views, which
+# flow/test_views.mk defines. They read the routed netlists, so they wait
+# for both levels to finish. Without that file the hand-off stops here, so
+# that a missing description is never passed over.
+test-views: $(acl_slice_STAMPS)/finish $(acl_top_STAMPS)/finish
+ifeq ($(wildcard $(PROJECT)/flow/test_views.mk),)
+test-views:
+	@echo "test-views: flow/test_views.mk is missing, so the scan and BIST descriptions cannot be written" >&2
+	@exit 1
+endif
+
 # The top's abstract is written like the slice's, one corner a session.
-HANDOFF := $(BUILD)/handoff
 TOP_ABSTRACT := $(TOP)/abstract
 $(acl_top_STAMPS)/abstract_%: $(acl_top_STAMPS)/finish FORCE
 	@$(STAMP) $@ --log $(TOP_ABSTRACT)/$*.log \
@@ -430,22 +450,145 @@ $(acl_top_STAMPS)/abstract_%: $(acl_top_STAMPS)/finish FORCE
 	     ABSTRACT_CORNER=$* ABSTRACT_SDC=$(acl_top_RESULTS)/6_final.sdc PARASITICS=extraction \
 	     ABSTRACT_LIBS="$($(call uppercase,$*)_LIBS) $(SLICE_ABSTRACT)/acl_slice_$*.lib")
 
-.PHONY: handoff handoff-acl_slice handoff-acl_top
-handoff: handoff-acl_slice handoff-acl_top
+# Timing views of each corner. The top reads the slice's own.
+acl_slice_TYPICAL_LIBS := $(TYPICAL_LIBS)
+acl_top_TYPICAL_LIBS   := $(TYPICAL_LIBS) $(SLICE_ABSTRACT)/acl_slice_typical.lib
+handoff_libs = $($(1)_$(call uppercase,$(2))_LIBS)
 
+# ASAP7 has one set of RC rules, and sign-off extracts its slow, typical
+# and fast corners alike from it. Each corner still gets a SPEF of its own,
+# extracted in a session of its own.
+EXTRACTION_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+
+# $(1) level, $(2) corner
+define handoff_parasitics
+$(HANDOFF)/$(1)/$(1)_$(2).spef: $$($(1)_STAMPS)/finish FORCE
+	rm -f $$@
+	mkdir -p $(HANDOFF_WORK)/$(1)
+	$$(call handoff_session,$(1),$(PROJECT)/flow/write_parasitics.tcl,EXTRACT_CORNER=$(2) \
+	  EXTRACT_RULES=$(EXTRACTION_RULES) SPEF_FILE=$$@) > $(HANDOFF_WORK)/$(1)/$(2)_spef.log 2>&1
+endef
+
+# The mode's committed constraints are timed on the corner's parasitics,
+# read first as sign-off reads them. The slow session also writes them out
+# resolved, and the written file is then timed alone at every corner.
+# $(1) level, $(2) mode, $(3) corner
+define handoff_mode
+$(HANDOFF_WORK)/$(1)/$(2)_$(3)_project.log: $(HANDOFF)/$(1)/$(1)_$(3).spef FORCE
+	rm -f $$@ $(if $(filter slow,$(3)),$(HANDOFF)/$(1)/$(1)_$(2).sdc)
+	$$(call handoff_session,$(1),$(PROJECT)/flow/write_mode_sdc.tcl,MODE_SDC=$(PROJECT)/sdc/$(1)_$(2).sdc \
+	  SPEF_FILE=$(HANDOFF)/$(1)/$(1)_$(3).spef TIMING_LIBS="$$(call handoff_libs,$(1),$(3))" \
+	  SLACK_LABEL=$(2)_$(3) $(if $(filter slow,$(3)),WRITE_SDC=$(HANDOFF)/$(1)/$(1)_$(2).sdc)) > $$@ 2>&1
+
+$(HANDOFF_WORK)/$(1)/$(2)_$(3)_handoff.log: $(HANDOFF_WORK)/$(1)/$(2)_slow_project.log \
+                                            $(HANDOFF)/$(1)/$(1)_$(3).spef FORCE
+	$$(call handoff_session,$(1),$(PROJECT)/flow/read_handoff_sdc.tcl,HANDOFF_SDC=$(HANDOFF)/$(1)/$(1)_$(2).sdc \
+	  SPEF_FILE=$(HANDOFF)/$(1)/$(1)_$(3).spef TIMING_LIBS="$$(call handoff_libs,$(1),$(3))" \
+	  SLACK_LABEL=$(2)_$(3)) > $$@ 2>&1
+endef
+
+# A mode's hand-off SDC passes when it holds nothing but SDC commands with
+# literal values, loads with no unmatched object, and times as the
+# committed constraints do. Its reference pins are those nearest the mean
+# clock arrival at the slow corner, where slack must agree to 0.1 ps. At the
+# typical and fast corners the committed constraints pick their own pins,
+# a few ps off, so 5 ps is allowed there.
+# $(1) level, $(2) mode
+define handoff_mode_check
+.PHONY: handoff-sdc-$(1)-$(2)
+handoff-sdc-$(1)-$(2): $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/$(1)/$(2)_$(corner)_project.log \
+                         $(HANDOFF_WORK)/$(1)/$(2)_$(corner)_handoff.log)
+	$(PYTHON) flow/check_handoff_sdc.py --sdc $(HANDOFF)/$(1)/$(1)_$(2).sdc --exact slow --tolerance 5 \
+	  $(foreach corner,$(HANDOFF_CORNERS),--pair $(corner) $(HANDOFF_WORK)/$(1)/$(2)_$(corner)_project.log \
+	  $(HANDOFF_WORK)/$(1)/$(2)_$(corner)_handoff.log) --allow $(HANDOFF_SDC_ALLOW) \
+	  > $(HANDOFF_WORK)/$(1)/$(2)_sdc_check.txt; status=$$$$?; cat $(HANDOFF_WORK)/$(1)/$(2)_sdc_check.txt; \
+	  exit $$$$status
+endef
+
+# GDS, LEF, the Liberty of each corner and the routed netlist are copied
+# from the flow. The check compares the LEF with each Liberty view, each
+# view's conditions with its corner's cells, and the clock-to-output of
+# every output across the corners.
+# $(1) level
 define handoff_level
-handoff-$(1): $$($(1)_STAMPS)/gds $$(addprefix $$($(1)_STAMPS)/abstract_,$$(SLICE_CORNERS))
-	mkdir -p $(HANDOFF)/$(1)
+handoff-$(1): $$($(1)_STAMPS)/gds $(addprefix $$($(1)_STAMPS)/abstract_,$(HANDOFF_CORNERS)) \
+              $(addprefix handoff-sdc-$(1)-,$(HANDOFF_MODES))
 	cp $$($(1)_GDS) $(HANDOFF)/$(1)/$(1).gds
 	cp $(BUILD)/$(1)/abstract/$(1).lef $(HANDOFF)/$(1)/
-	cp $$(foreach corner,$$(SLICE_CORNERS),$(BUILD)/$(1)/abstract/$(1)_$$(corner).lib) $(HANDOFF)/$(1)/
+	cp $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(1)/abstract/$(1)_$(corner).lib) $(HANDOFF)/$(1)/
 	cp $$($(1)_RESULTS)/6_final.v $(HANDOFF)/$(1)/$(1).v
-	cp $$($(1)_RESULTS)/6_final.spef $(HANDOFF)/$(1)/$(1).spef
-	cp $$($(1)_RESULTS)/6_final.sdc $(HANDOFF)/$(1)/$(1)_routed.sdc
-	cp $(2) $(HANDOFF)/$(1)/
+	$(PYTHON) flow/check_views.py --lef $(HANDOFF)/$(1)/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),\
+	  --view $(corner) $(HANDOFF)/$(1)/$(1)_$(corner).lib $$(firstword $$(call handoff_libs,$(1),$(corner)))) \
+	  > $(HANDOFF_WORK)/$(1)/views_check.txt; status=$$$$?; cat $(HANDOFF_WORK)/$(1)/views_check.txt; \
+	  exit $$$$status
 endef
-$(eval $(call handoff_level,acl_slice,$(wildcard sdc/acl_slice*.sdc)))
-$(eval $(call handoff_level,acl_top,$(wildcard sdc/acl_top*.sdc)))
+
+$(foreach level,acl_slice acl_top,\
+  $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_parasitics,$(level),$(corner))))\
+  $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_mode_check,$(level),$(mode)))\
+    $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_mode,$(level),$(mode),$(corner)))))\
+  $(eval $(call handoff_level,$(level))))
+
+# ----------------------------------------------------------------------------
+# Hand-off reports
+# ----------------------------------------------------------------------------
+# The release run signs off the views after they are written, so its
+# results are collected by a target of their own. A level's summary needs
+# every source, the sign-off must have judged the hand-off's own layout,
+# and every target result must postdate it. The slice's summary keeps the
+# target lines that name a slice.
+HANDOFF_TARGET_RESULTS = $(addprefix $(TARGETS_OUT)/,floorplan/targets.txt phases/shift_phases_slow.txt \
+  phases/shift_phases_fast.txt chains/scan_chains.txt cells/cell_mix.txt power/acl_slice.txt \
+  power/acl_top.txt power/compare.txt sram/compare.txt \
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow fast,flat/flat_$(mode)_$(corner).txt)))
+project_relative = $(patsubst $(PROJECT)/%,%,$(1))
+
+# $(1) level, $(2) sign-off report, $(3) summary, $(4) further options
+handoff_report = $(PYTHON) flow/handoff_reports.py --level $(1) --report $(2) \
+  --same $($(1)_RESULTS)/6_final.def $(call project_relative,$($(1)_RESULTS)/6_final.def) \
+  --same $(HANDOFF)/$(1)/$(1).gds $(call project_relative,$($(1)_GDS)) \
+  --targets $(HANDOFF_TARGET_RESULTS) --newer-than $($(1)_RESULTS)/6_final.def --out $(3) $(4)
+
+# The top's sign-off reads the slice's LEF and Liberty, which must be the
+# hand-off's.
+SLICE_HANDOFF_VIEWS := acl_slice.lef $(foreach corner,$(HANDOFF_CORNERS),acl_slice_$(corner).lib)
+
+handoff-reports:
+	$(call handoff_report,acl_slice,$(BUILD)/signoff/acl_slice/report.json,\
+	  $(HANDOFF)/acl_slice/acl_slice_signoff.txt,--select slice)
+	$(call handoff_report,acl_top,$(BUILD)/signoff/acl_top/report.json,$(HANDOFF)/acl_top/acl_top_signoff.txt,\
+	  $(foreach view,$(SLICE_HANDOFF_VIEWS),--same $(HANDOFF)/acl_slice/$(view) $(call project_relative,$(SLICE_ABSTRACT)/$(view))))
+
+# Each hand-off check must fail on one bad input: a pin that the slice
+# lacks, a budget held in a variable, the slow view given as the fast one,
+# and a sign-off report that is not there.
+HANDOFF_BAD := $(HANDOFF_WORK)/bad
+handoff-bad: handoff-acl_slice
+	mkdir -p $(HANDOFF_BAD)
+	sed '$$a set_false_path -to [get_pins {u_missing/D}]' $(HANDOFF)/acl_slice/acl_slice_func.sdc \
+	  > $(HANDOFF_BAD)/missing_pin.sdc
+	$(call handoff_session,acl_slice,$(PROJECT)/flow/read_handoff_sdc.tcl,HANDOFF_SDC=$(HANDOFF_BAD)/missing_pin.sdc \
+	  SPEF_FILE=$(HANDOFF)/acl_slice/acl_slice_slow.spef TIMING_LIBS="$(acl_slice_SLOW_LIBS)" \
+	  SLACK_LABEL=func_slow) > $(HANDOFF_BAD)/missing_pin.log 2>&1
+	! $(PYTHON) flow/check_handoff_sdc.py --sdc $(HANDOFF_BAD)/missing_pin.sdc \
+	  --pair slow $(HANDOFF_WORK)/acl_slice/func_slow_project.log $(HANDOFF_BAD)/missing_pin.log \
+	  --allow $(HANDOFF_SDC_ALLOW) > $(HANDOFF_BAD)/missing_pin.txt
+	grep -q "u_missing/D" $(HANDOFF_BAD)/missing_pin.txt
+	sed '1i set port_budget 200' $(HANDOFF)/acl_slice/acl_slice_func.sdc \
+	  | sed 's/^set_input_delay 200.0000 /set_input_delay $$port_budget /' > $(HANDOFF_BAD)/variable.sdc
+	! $(PYTHON) flow/check_handoff_sdc.py --sdc $(HANDOFF_BAD)/variable.sdc \
+	  --pair slow $(HANDOFF_WORK)/acl_slice/func_slow_project.log $(HANDOFF_WORK)/acl_slice/func_slow_handoff.log \
+	  > $(HANDOFF_BAD)/variable.txt
+	grep -q "variable substitution" $(HANDOFF_BAD)/variable.txt
+	! $(PYTHON) flow/check_views.py --lef $(HANDOFF)/acl_slice/acl_slice.lef \
+	  --view slow $(HANDOFF)/acl_slice/acl_slice_slow.lib $(firstword $(acl_slice_SLOW_LIBS)) \
+	  --view fast $(HANDOFF)/acl_slice/acl_slice_slow.lib $(firstword $(acl_slice_FAST_LIBS)) \
+	  > $(HANDOFF_BAD)/slow_as_fast.txt
+	grep -q "fast is not faster than slow" $(HANDOFF_BAD)/slow_as_fast.txt
+	! $(call handoff_report,acl_slice,$(HANDOFF_BAD)/report.json,$(HANDOFF_BAD)/no_report_signoff.txt,\
+	  --select slice) > $(HANDOFF_BAD)/no_report.txt
+	grep -q "missing source" $(HANDOFF_BAD)/no_report.txt
+	@echo "4 passed, 0 failed"
 
 # ----------------------------------------------------------------------------
 # Sign-off timing of the routed levels
