@@ -1,7 +1,7 @@
 ..
    ===========================================================================
    integration.rst
-   Notes for placing and connecting the block in the chip
+   Views and rules for placing the block in the chip
    ===========================================================================
 
 #############################
@@ -10,62 +10,206 @@ Maringa-ACL integration notes
 
 Maringa-ACL (``acl_top``) is one ACL stage of the firewall and switch chip,
 which places 16 of them. It is a hard block in the ASAP7 PDK with four
-placed slices, 54 SRAMs and one supply pair. Its ports and behaviour are
-given in the Maringa-ACL interface specification, and its structure and
-budgets in the Maringa-ACL specification.
-
-No view has been built or signed off yet. The figures below are planned or
-estimated, as marked.
+placed slices (``acl_slice``), 54 SRAMs and one supply pair. Each of the two
+levels is handed over as a hard macro with its own views. The ports and
+behaviour are given in the Maringa-ACL interface specification, sections 2
+and 12, and the structure and budgets in the Maringa-ACL specification.
 
 1. Views
 ========
 
-The Makefile builds the views below from a clean checkout. They are build
-outputs and are not kept in the repository.
+1.1 Files
+---------
 
-=============  ================================  ===============================================
-View           Level                             Content
-=============  ================================  ===============================================
-GDS            ``acl_top``, ``acl_slice``        Layout, with the slices merged into the top
-LEF            ``acl_top``, ``acl_slice``        Outline, pins, obstructions and supply pins
-Liberty        ``acl_top``, ``acl_slice``        One per corner, SS (0.63 V, 100 C) and FF
-                                                 (0.77 V, 0 C)
-Netlist        ``acl_top``, ``acl_slice``        Verilog with the scan chains stitched
-SPEF           ``acl_top``, ``acl_slice``        Parasitics of the routed layout
-SDC            ``acl_top``                       One per mode (``func``, ``shift``, ``capture``
-                                                 and ``mbist``)
-=============  ================================  ===============================================
+``make handoff`` writes the views of each routed level into
+``build/handoff/<level>``, where ``<level>`` is ``acl_slice`` or
+``acl_top``. The views are build outputs and are not kept in the
+repository. Each level has the files below.
 
-The SRAM macros have a typical-only timing view, which sign-off derates by
-10%. Block timing in the Liberty views rests on it and is an estimate.
+==============================  ==========================================================  ======================
+File                            Content                                                     Corner or mode
+==============================  ==========================================================  ======================
+``<level>.gds``                 layout, with the slices merged into the top                 none
+``<level>.lef``                 outline, pins, obstructions and supply pins                 none
+``<level>_<corner>.lib``        timing view of the whole level as one cell                  slow, typical, fast
+``<level>.v``                   routed netlist with the scan chains stitched,               none
+                                without fill and tap cells
+``<level>_<corner>.spef``       parasitics extracted from the routed layout                 slow, typical, fast
+``<level>_<mode>.sdc``          constraints of one mode, standing alone                     func, shift, capture,
+                                                                                            mbist
+``<level>.stil``                scan chains and the tester frame                            shift, capture
+``acl_top_bist.json``           memory BIST description, top only                           mbist
+``<level>_signoff.txt``         summary of the release sign-off and the target scripts      every mode and corner
+==============================  ==========================================================  ======================
+
+The scan and BIST descriptions are written by ``make test-views``, on which
+``make handoff`` depends. The sign-off summary is written by
+``make handoff-reports`` once the release sign-off has run, because that run
+judges the views.
+
+1.2 Corners
+-----------
+
+The timing views and parasitics are given at the corners below. Each
+Liberty view is written in a session that has only its own corner's
+libraries loaded, because a view written with several corners loaded takes
+the slow clock-to-output at the fast corner and hides hold misses in the
+chip.
+
+=========  ===============  ========  ============  =======================================
+Corner     Cell libraries   Supply    Temperature   Parasitics
+=========  ===============  ========  ============  =======================================
+slow       SS               0.63 V    100 C         the platform's extraction rules
+typical    TT               0.70 V    25 C          the same rules
+fast       FF               0.77 V    0 C           the same rules
+=========  ===============  ========  ============  =======================================
+
+ASAP7 has a single set of RC rules, and sign-off extracts all three corners
+with it. The three SPEF files of a level therefore hold the same values.
+Each is extracted in a session of its own and named for its corner, so
+that a tool can read one file per corner.
+
+1.3 Checks
+----------
+
+The checks that read each view before hand-off are listed below. Sign-off
+checks are those of the release sign-off run, and the hand-off checks run
+with ``make handoff`` and ``make handoff-reports``.
+
+==================  ====================================================================================
+View                Checked by
+==================  ====================================================================================
+GDS                 Sign-off ``drc`` and ``lvs``. The sign-off summary confirms by checksum that the
+                    hand-off file is the one they judged.
+LEF                 The hand-off views check, which compares its pins, directions and supply pins
+                    with each Liberty view. The slice's LEF is also read by the top's sign-off, whose
+                    ``macros`` check compares it with the layout and the Liberty views.
+Liberty             The hand-off views check. It requires each view's supply and temperature to equal
+                    those of its corner's cells, and the clock-to-output of every output to fall from
+                    slow to typical to fast. The slice's views time the slices in the top's sign-off
+                    at each corner, and the top's summary confirms by checksum that they are the
+                    files it read. The top's views are read by no other check.
+Netlist             The gate-level chain-shift, netlist BIST and four-state runs, the scan-chain and
+                    cell-mix target scripts and the scan description read this file. Sign-off writes
+                    its own netlist from the same routed DEF and proves it equal to the synthesized
+                    netlist (``equiv``).
+SPEF                The hand-off SDC check reads each file at its corner, in every mode. Sign-off
+                    extracts its own parasitics from the same rules and does not read these files,
+                    and the two were not compared.
+SDC                 The hand-off SDC check of section 1.4. The committed constraints that it is
+                    written from are judged by sign-off's ``sdc``, ``constrained`` and ``exceptions``.
+Scan description    Written from the routed netlist by ``make test-views``. The hand-off runs no
+                    check of its own on it.
+BIST description    Written from the BIST packages and control by ``make test-views``. The hand-off
+                    runs no check of its own on it.
+Sign-off summary    Written by ``make handoff-reports``, which fails on a missing source (section 1.6).
+==================  ====================================================================================
+
+1.4 Constraints
+---------------
+
+Each mode's SDC is the committed constraint file of that mode, read on the
+routed database after the slow corner's parasitics with the clock tree
+built, as sign-off reads it, and written out resolved. The file holds SDC
+commands with literal values only. It sources no file and reads no
+variable. Clocks are propagated. Input and output delays count from the
+clock's arrival at a named register clock pin (``-reference_pin``), which is
+the register nearest the mean clock arrival at the slow corner.
+
+The written file is then timed alone on the routed database at every
+corner and compared with the committed constraints, with the limits below.
+Any error fails the check, and so does any warning but one. The accepted
+warning appears at the top in every mode except capture, and says that case
+analysis on the slices' ``scan_en`` pins is not seen inside the slice's
+timing view. That view holds both the shift and the functional arcs.
+
+=========  ==========================  ============================================================
+Corner     Worst setup and hold slack  Reason
+=========  ==========================  ============================================================
+slow       within 0.1 ps               the committed constraints pick the same reference pins
+typical    within 5 ps                 the committed constraints pick the register nearest this
+                                       corner's mean, a few ps away
+fast       within 5 ps                 as at typical
+=========  ==========================  ============================================================
+
+1.5 Estimates
+-------------
+
+All three SRAM kinds have a typical timing view only. They are the table
+SRAM ``fakeram_256x128`` in the slice, and the action table
+``fakeram_256x64`` and the descriptor store ``fakeram7_256x256`` at the
+top. The figures below rest on these views and are estimates.
+
+=========================================  =====================================================================
+Figure                                     Basis
+=========================================  =====================================================================
+Sign-off slack of paths that touch an      SRAM delays at typical in every corner, derated by 10% early and late
+SRAM, both levels, every corner
+Hand-off SDC check slack on those paths    the same as sign-off
+Liberty views of both levels at slow and   SRAM delays at typical without derate, since the views are written
+fast, where an arc passes an SRAM          without derates and the reading level applies its own
+=========================================  =====================================================================
+
+The SRAMs have no layout in either GDS. Sign-off's DRC and LVS take them as
+their LEF pins, and the chip must merge the memory macros' own layout.
+
+1.6 Sign-off summary
+--------------------
+
+``make handoff-reports`` writes ``<level>_signoff.txt`` from the release
+sign-off of the level and from the target scripts. It gives the verdict of
+every check, the slack of every kind in each mode and corner, the IR drop,
+the DRC and LVS results, and the flat-timing and target-script results. The
+slice's summary keeps the target results that name a slice. The figures are
+not repeated in this document.
+
+The summary is written only from a complete and current set of sources. A
+missing report or target result fails the run and leaves no summary. The
+run also fails, with the reasons listed at the end of the summary, in the
+cases below.
+
+* Sign-off judged another GDS or routed DEF than the hand-off's, or at the
+  top, other slice views.
+* A target result is older than the level's routed DEF.
+* A verdict, a check or a target result is not a pass.
 
 2. Outline and pins
 ===================
 
-The outline is 395 x 526 um (estimated), fixed at RTL freeze from the
-slice's starting utilization. Keys, ``clk`` and ``rst_n`` enter on the west
-edge and results leave on the east edge, both within the height of the
-spine at mid-height. The TAP and scan pins lie on the south edge, and the
-north edge has no pins. The counts and planned layers are given in the
-Maringa-ACL specification, section 8.4. The block routes signals on M1 to M7
-and its supply on M7 to M9, so chip signals cannot cross it.
+The outlines below were fixed at RTL freeze from the slice's starting
+utilization. The LEF of each level gives the exact size.
+
+=============  ======================  ==============================================
+Level          Outline (um)            Pins
+=============  ======================  ==============================================
+``acl_top``    394.956 x 518.940       signals on M4 to M7, supply on M9
+``acl_slice``  191.268 x 208.440       signals on M3 and M5, supply on M6
+=============  ======================  ==============================================
+
+At the top, keys, ``clk`` and ``rst_n`` enter on the west edge and results
+leave on the east edge, both within the height of the spine at mid-height.
+The TAP and scan pins lie on the south edge, and the north edge has no
+pins. The counts are given in the Maringa-ACL specification, section 8.4.
+The top routes signals on M1 to M7 and its supply on M7 to M9, so chip
+signals cannot cross it. The slice routes up to M6.
 
 The chip's paths to and from the block must fit the port budgets, input
 drive and output load given in the Maringa-ACL specification, section 10.
+The top's hand-off SDCs hold these budgets.
 
 3. Supply and IR drop
 =====================
 
 The block has one supply pair, ``VDD`` and ``VSS``, at 0.7 V nominal. Its
-grid is fed from bumps on M9 at a 50 um pitch, with the two rails offset
-by half a pitch in both directions, and the chip's bump array must match
-that grid.
+grid is fed from bumps on M9 at a 50 um pitch, with the two rails offset by
+half a pitch in both directions, and the chip's bump array must match that
+grid.
 
 The block's static IR drop is budgeted at 3% per rail, from its M9 bump
 sites to the farthest cell, at 1.25 times the worse of its two workloads.
-Its split between the slice and the top, and the estimated power, are given
-in the Maringa-ACL specification, section 9. The drop in the package and
-bumps is not included and is the chip's.
+Sign-off judges the slice at 0.48% and the top at 1.92% at the workload's
+power, as the Maringa-ACL specification, section 9, derives. The drop in
+the package and bumps is not included and is the chip's.
 
 4. Clocks
 =========
@@ -106,11 +250,12 @@ The recommended sequence at power-up is this:
 6. Scan
 =======
 
-Scan uses the 38 ports ``scan_in`` and ``scan_out``, in the order given in
-the Maringa-ACL interface specification, section 11. The chain counts can
-change at first synthesis to balance the chains. Each chain holds about
-700 flops (estimated), and a load takes about 7 us at the 100 MHz shift
-rate.
+Scan uses the 41 ports ``scan_in`` and the 41 ports ``scan_out``, in the
+order given in the Maringa-ACL interface specification, section 11. Each
+slice has eight chains and the top nine of its own. The chains held 626 to
+633 flops at sign-off (run R07), so a load takes about 6.3 us at the
+100 MHz shift rate. The scan description of each level gives the chains
+and the tester frame.
 
 A scan test runs as follows:
 
@@ -130,8 +275,9 @@ Capture runs on the 100 MHz shift clocks and is not an at-speed test.
 
 BIST tests the 52 table SRAMs at speed and is run through the TAP with
 ``clk`` running and ``test_mode`` low. The instruction codes and the status
-layout are given in the Maringa-ACL interface specification, section 10.
-The test is run in these steps:
+layout are given in the Maringa-ACL interface specification, section 10,
+and the BIST description gives them for a tester. The test is run in these
+steps:
 
 1. Write the start no sooner than 16 ``clk`` cycles after ``rst_n`` rises.
    A start written earlier is ignored.
@@ -151,10 +297,15 @@ answer.
 
 The limits that the chip team should know are these:
 
-* No level has been built or signed off, and the figures here are planned
-  or estimated.
+* Figures that rest on the typical-only SRAM views are estimates
+  (section 1.5), and the SRAMs have no layout in the GDS.
+* ASAP7 has no LVS deck. Sign-off traced the GDS's metal and vias to the
+  cells' pins and extracted no device, and ran the DRC deck on a sample of
+  the die's windows.
+* The SPEF files were not compared with sign-off's own extraction.
+* The hand-off SDC names the slow corner's reference pins, and its slack at
+  the typical and fast corners may differ from sign-off's by a few ps.
 * The descriptor store and the action table are not covered by BIST, and
   no SRAM is on a scan chain.
 * BIST erases the rules, and ``rst_n`` is required after it.
-* The scan chain counts can change at first synthesis.
 * The IR budget covers the block only.
