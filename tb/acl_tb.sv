@@ -17,6 +17,19 @@ module acl_tb;
   localparam int BIST_CYCLES       = 4000;
   localparam int BIST_ALLOWANCE    = 100;
   localparam int RATE_BUDGET_PCT   = 75;
+  localparam real TCK_PERIOD_NS    = 20.0;
+
+  // BIST timing in rising clk edges. The slices sample bist_start a launch
+  // after the later of the drain's end and the end of their table work.
+  localparam int BIST_SYNC_EDGES   = 2;
+  localparam int BIST_DRAIN_EDGES  = 16;
+  localparam int BIST_LAUNCH_EDGES = 5;
+  localparam int SLICE_BIST_EDGES  = 2564;
+  localparam int BIST_DONE_EDGES   = 2;
+  localparam int CLEAR_END_EDGES   = 280;
+
+  // tck stages from done in clk to the status register
+  localparam int TAP_DONE_STAGES   = 3;
 
   // out_ready patterns
   localparam int READY_HIGH        = 0;
@@ -108,13 +121,19 @@ module acl_tb;
     forever #1.25 scan_clk = ~scan_clk;
   end
 
+  // A skew set at any time lengthens the tck half period in progress
   initial begin
+    real skew;
     tck         = 1'b0;
     tck_running = 1'b1;
     #3.3;
     forever begin
-      #(10.0 + tck_skew_ns);
-      tck_skew_ns = 0.0;
+      #(TCK_PERIOD_NS / 2.0);
+      if (tck_skew_ns > 0.0) begin
+        skew        = tck_skew_ns;
+        tck_skew_ns = 0.0;
+        #(skew);
+      end
       if (tck_running) tck = ~tck;
       else tck = 1'b0;
     end
@@ -204,6 +223,12 @@ module acl_tb;
   longint              ready_high_run;
   longint              last_ready_cycle;
   longint              last_lookup_cycle;
+  longint              first_accept_cycle;
+  longint              bist_request_cycle;
+  longint              bist_start_due    = -1;
+  longint              bist_done_due;
+  bit                  bist_start_exact;
+  bit                  bist_idle;
   bit [KEY_WIDTH-1:0]  key_pool         [$];
 
   // ==========================================================================
@@ -335,6 +360,7 @@ module acl_tb;
       if (in_valid && insert_stage == 0 && in_data[127:124] == OP_LOOKUP) lookups_offered++;
       if (in_valid) beats_offered++;
       if (in_valid && in_ready === 1'b1) beats_accepted++;
+      if (in_valid && in_ready === 1'b1 && first_accept_cycle < 0) first_accept_cycle = cycle;
       if (in_valid && in_ready === 1'b1) accept_beat(in_data);
       if (out_valid === 1'b1 && out_ready) take_result();
       if (!out_ready) last_stall_cycle = cycle;
@@ -445,6 +471,7 @@ module acl_tb;
     packets_sent      = 0;
     packets_answered  = 0;
     test_mode_active  = 1'b0;
+    bist_start_due    = -1;
     model.reset();
     #0.01;
     if (checks_armed && (in_ready !== 1'b0 || out_valid !== 1'b0))
@@ -452,9 +479,46 @@ module acl_tb;
   endtask
 
   task automatic release_reset();
-    rst_n             = 1'b1;
-    reset_rise_cycle  = cycle;
-    waiting_for_ready = 1'b1;
+    rst_n              = 1'b1;
+    reset_rise_cycle   = cycle;
+    waiting_for_ready  = 1'b1;
+    first_accept_cycle = -1;
+  endtask
+
+  // The first queued beat is offered with the release itself, before the
+  // first clk edge, and must wait there for in_ready
+  task automatic release_reset_offering();
+    release_reset();
+    if (beat_queue.size() != 0) begin
+      present_valid      = 1'b1;
+      present_data       = beat_queue[0];
+      present_from_queue = 1'b1;
+      in_valid           = 1'b1;
+      in_data            = present_data;
+    end
+  endtask
+
+  task automatic check_first_beat(string when);
+    if (first_accept_cycle != reset_rise_cycle + longint'(ready_edges))
+      fail($sformatf("%s: first beat taken at cycle %0d, not at the first edge with in_ready high (cycle %0d)", when,
+                     first_accept_cycle, reset_rise_cycle + longint'(ready_edges)));
+  endtask
+
+  // rst_n in mid-traffic, then again while the slices clear their tables
+  // after it, with a lookup offered through the clearing. Returns with rst_n
+  // low.
+  task automatic reset_during_clear(real width_ns);
+    int offset;
+    pulse_reset(period_ns * 2.0);
+    send_lookup(model.generate_key());
+    cycles(30 + model.random_below(200));
+    offset = int'(cycle - reset_rise_cycle);
+    if (!waiting_for_ready || offset < 20 || offset > READY_MIN_EDGES - 10)
+      fail($sformatf("the second rst_n came %0d cycles after the first rose, outside the clearing", offset));
+    @(negedge clk);
+    #(period_ns * 0.3);
+    assert_reset();
+    #(width_ns - 0.01);
   endtask
 
   // Reset edges are placed 0.3 of a period after a falling clk edge
@@ -485,6 +549,10 @@ module acl_tb;
   } tap_state_t;
 
   tap_state_t tap_state;
+  longint     update_dr_cycle;
+  realtime    update_dr_phase;
+  realtime    capture_dr_time;
+  longint     capture_dr_cycle;
 
   function automatic tap_state_t tap_next(tap_state_t state, bit mode);
     case (state)
@@ -517,6 +585,14 @@ module acl_tb;
     if ($isunknown(tdo)) fail($sformatf("tdo is unknown in TAP state %s", tap_state.name()));
     else if (tap_state != TAP_SHIFT_DR && tap_state != TAP_SHIFT_IR && tdo !== 1'b0)
       fail($sformatf("tdo is 1 in TAP state %s", tap_state.name()));
+    if (tap_state == TAP_UPDATE_DR) begin
+      update_dr_cycle = cycle;
+      update_dr_phase = $realtime - clk_rise_time;
+    end
+    if (tap_state == TAP_CAPTURE_DR) begin
+      capture_dr_time  = $realtime;
+      capture_dr_cycle = cycle;
+    end
     tap_state = tap_next(tap_state, mode);
   endtask
 
@@ -677,28 +753,102 @@ module acl_tb;
                      {pattern[15:0], 1'b0}));
   endtask
 
-  // The status is captured every six tck cycles, and done alone is shifted
-  // out. The allowance covers the drain of at most 12 edges before the march
-  // starts and the crossing of done into tck.
-  task automatic time_bist();
-    longint fall_cycle;
-    longint capture_cycle;
-    bit     done;
-    while (ready_high_run != 0) @(negedge clk);
-    fall_cycle = last_ready_cycle + 1;
-    tap_instruction(IR_BIST_STATUS);
-    done          = 1'b0;
-    capture_cycle = fall_cycle;
-    while (done !== 1'b1 && capture_cycle - fall_cycle < BIST_CYCLES + BIST_ALLOWANCE) begin
-      tap_raw("100110", "");
-      capture_cycle = cycle - longint'(60.0 / period_ns);
-      done          = tap_shifted[0];
+  // ==========================================================================
+  // BIST timing
+  // ==========================================================================
+  function automatic realtime edge_time(longint number);
+    return clk_rise_time + real'(number - cycle) * period_ns;
+  endfunction
+
+  // Due times of the BIST just requested. busy_end is the edge after which
+  // the last slice with table work is idle, 0 for none. Without exact, the
+  // times are the least ones.
+  function automatic void expect_bist(longint busy_end, bit exact);
+    longint drain_end;
+    if (update_dr_phase < 0.001 || update_dr_phase > period_ns - 0.001)
+      fail($sformatf("the tck edge of the BIST request came %0.3f ns after a clk edge", update_dr_phase));
+    bist_request_cycle = update_dr_cycle + BIST_SYNC_EDGES;
+    drain_end          = bist_request_cycle + BIST_DRAIN_EDGES;
+    bist_start_due     = (busy_end > drain_end ? busy_end : drain_end) + BIST_LAUNCH_EDGES;
+    bist_done_due      = bist_start_due + SLICE_BIST_EDGES + BIST_DONE_EDGES;
+    bist_start_exact   = exact;
+    bist_idle          = busy_end == 0;
+  endfunction
+
+  // Stretches one tck half period so that a rising edge falls at the given
+  // time, and returns at the rising edge before it
+  task automatic align_tck(realtime rise_time);
+    realtime start;
+    int      periods;
+    @(posedge tck);
+    start   = $realtime;
+    periods = int'($floor((rise_time - start) / TCK_PERIOD_NS));
+    if (periods < 1) begin
+      fail($sformatf("no tck edge can be moved to %0.3f ns from %0.3f ns", rise_time, start));
+      return;
     end
-    if (done === 1'b1)
-      $display("BENCH NOTE BIST done captured %0d cycles after in_ready fell", capture_cycle - fall_cycle);
-    else
-      fail($sformatf("BIST done still 0 when captured %0d cycles after in_ready fell, limit %0d",
-                     capture_cycle - fall_cycle, BIST_CYCLES + BIST_ALLOWANCE));
+    tck_skew_ns = rise_time - start - real'(periods) * TCK_PERIOD_NS;
+    repeat (periods - 1) @(posedge tck);
+  endtask
+
+  // A Capture-DR reads done as it stood at the rising tck edge three edges
+  // earlier. Two captures six tck cycles apart are placed so that the clk
+  // edge that sets done lies between their samples, half a clk period after
+  // the first sample or before the second. They must read 0 and then 1.
+  task automatic time_bist(bit after);
+    longint  fall_cycle;
+    realtime done_time;
+    realtime sample_time;
+    bit      done_first;
+    bit      done_second;
+    string   side;
+    side       = after ? "just after" : "just before";
+    fall_cycle = -1;
+    if (bist_idle) begin
+      while (ready_high_run != 0) @(negedge clk);
+      fall_cycle = last_ready_cycle + 1;
+      if (bist_start_exact && last_ready_cycle != bist_request_cycle + 2)
+        fail($sformatf("in_ready last high at cycle %0d, expected %0d, 2 edges after the BIST request was taken",
+                       last_ready_cycle, bist_request_cycle + 2));
+    end
+    tap_instruction(IR_BIST_STATUS);
+    @(negedge clk);
+    done_time   = edge_time(bist_done_due);
+    sample_time = done_time + (after ? 0.5 * period_ns - 6.0 * TCK_PERIOD_NS : -0.5 * period_ns);
+    align_tck(sample_time + real'(TAP_DONE_STAGES - 2) * TCK_PERIOD_NS);
+    tap_raw("100110", "");
+    done_first = tap_shifted[0];
+    if (capture_dr_time < sample_time + real'(TAP_DONE_STAGES) * TCK_PERIOD_NS - 0.01 ||
+        capture_dr_time > sample_time + real'(TAP_DONE_STAGES) * TCK_PERIOD_NS + 0.01)
+      fail($sformatf("the status capture came at %0.3f ns, not %0d tck periods after %0.3f ns", capture_dr_time,
+                     TAP_DONE_STAGES, sample_time));
+    tap_raw("100110", "");
+    done_second = tap_shifted[0];
+    $display("BENCH NOTE BIST request taken at cycle %0d, done due in clk at cycle %0d, read %b and %b %s it",
+             bist_request_cycle, bist_done_due, done_first, done_second, side);
+    if (done_first !== 1'b0 || done_second !== 1'b1)
+      fail($sformatf("BIST done read %b then %b %s it was due in clk at cycle %0d, expected 0 then 1", done_first,
+                     done_second, side, bist_done_due));
+    if (fall_cycle >= 0) begin
+      $display("BENCH NOTE BIST done captured %0d cycles after in_ready fell", capture_dr_cycle - fall_cycle);
+      if (done_second === 1'b1 && capture_dr_cycle - fall_cycle > BIST_CYCLES + BIST_ALLOWANCE)
+        fail($sformatf("BIST done captured %0d cycles after in_ready fell, limit %0d", capture_dr_cycle - fall_cycle,
+                       BIST_CYCLES + BIST_ALLOWANCE));
+    end
+  endtask
+
+  // Polls the whole status until done, which must not be sampled before its
+  // least time
+  task automatic poll_bist(longint limit, output bit done, output bit [51:0] fail_bits);
+    longint  start;
+    realtime sample_time;
+    start = cycle;
+    done  = 1'b0;
+    while (done !== 1'b1 && cycle - start < limit) read_bist_status(done, fail_bits);
+    sample_time = capture_dr_time - real'(TAP_DONE_STAGES) * TCK_PERIOD_NS;
+    if (done === 1'b1 && sample_time < edge_time(bist_done_due))
+      fail($sformatf("BIST done read at a capture sampling %0.3f ns, before cycle %0d at %0.3f ns", sample_time,
+                     bist_done_due, edge_time(bist_done_due)));
   endtask
 
   // ==========================================================================
@@ -1024,6 +1174,7 @@ module acl_tb;
     rule_t              rule;
     int                 first;
     bit [KEY_WIDTH-1:0] key;
+    longint             trst_rise_cycle;
     begin_run();
     lookup_percent = 100;
     load_small_rules();
@@ -1060,6 +1211,34 @@ module acl_tb;
     wait_answers(200000);
     lookups_at_slot(RPS - 1, 8);
 
+    // rst_n again during the clearing, then a lookup that matched before,
+    // offered from the release
+    load_small_rules();
+    insert_random(SHAPE_SUBNET, first);
+    cycles(2 + model.random_below(6));
+    key = model.key_near_slot(model.key_slots[0], 1'b0);
+    reset_during_clear(period_ns * 0.4);
+    send_lookup(key);
+    release_reset_offering();
+    wait_ready_after_reset();
+    check_first_beat("lookup after rst_n during the clearing");
+    wait_drain(2000);
+
+    // The same with a longer second pulse, then an insert offered from the
+    // release
+    load_small_rules();
+    send_commit();
+    cycles(1);
+    reset_during_clear(period_ns * 5.3);
+    send_insert(model.random_rule(RPS + 7, SHAPE_HOST));
+    send_commit();
+    release_reset_offering();
+    wait_ready_after_reset();
+    check_first_beat("insert after rst_n during the clearing");
+    wait_answers(200000);
+    lookups_at_slot(RPS + 7, 8);
+    wait_drain(2000);
+
     // trst_n alone in mid-traffic, with table work running
     load_small_rules();
     insert_random(SHAPE_SUBNET, first);
@@ -1075,6 +1254,30 @@ module acl_tb;
     // trst_n with tck stopped
     tap_reset_pin(31.7, 1'b1);
     check_idcode();
+    wait_drain(50000);
+
+    // trst_n in the middle of a status scan with a lookup at every edge,
+    // released just after a tck edge. IDCODE is scanned from the next tck
+    // edge, and a lookup is taken at the first clk edge.
+    load_small_rules();
+    wait_idle(50000);
+    tap_instruction(IR_BIST_STATUS);
+    tap_raw("10000000", "");
+    @(posedge tck);
+    #(2.3);
+    tms       = 1'b1;
+    trst_n    = 1'b0;
+    tap_state = TAP_RESET;
+    #(TCK_PERIOD_NS);
+    trst_n             = 1'b1;
+    trst_rise_cycle    = cycle;
+    first_accept_cycle = -1;
+    check_idcode();
+    if (first_accept_cycle != trst_rise_cycle + 1)
+      fail($sformatf("first beat after trst_n rose at cycle %0d taken at cycle %0d, not at the next edge",
+                     trst_rise_cycle, first_accept_cycle));
+    if (ready_high_run < cycle - trst_rise_cycle)
+      fail($sformatf("in_ready fell %0d cycles after a lone trst_n", cycle - trst_rise_cycle - ready_high_run));
     wait_drain(50000);
 
     // test_mode raised with scan_clk running, then rst_n
@@ -1174,8 +1377,9 @@ module acl_tb;
     if (ready_high_run < 1000) fail("in_ready fell after a BIST_CTRL write of 0");
     latency_enabled = 1'b0;
     write_bist_ctrl(1'b1);
+    expect_bist(0, 1'b1);
     request_cycle = cycle;
-    time_bist();
+    time_bist(1'b0);
     read_bist_status(done, fail_bits);
     if (done !== 1'b1 || fail_bits !== '0)
       fail($sformatf("BIST status %0d cycles after the request: done %b fail %013x, expected done 1 and no fail",
@@ -1240,9 +1444,9 @@ module acl_tb;
     answers_frozen  = 1'b1;
     latency_enabled = 1'b0;
     write_bist_ctrl(1'b1);
+    expect_bist(0, 1'b0);
     request_cycle = cycle;
-    done          = 1'b0;
-    while (done !== 1'b1 && cycle - request_cycle < 100000) read_bist_status(done, fail_bits);
+    poll_bist(100000, done, fail_bits);
     if (done !== 1'b1 || fail_bits !== '0)
       fail($sformatf("BIST behind table work: done %b fail %013x after %0d cycles", done, fail_bits,
                      cycle - request_cycle));
@@ -1739,9 +1943,10 @@ module acl_tb;
       latency_enabled = 1'b0;
       cycles(30 + 7 * round);
       write_bist_ctrl(1'b1);
+      expect_bist(0, 1'b1);
       request_cycle = cycle;
-      done          = 1'b0;
-      while (done !== 1'b1 && cycle - request_cycle < 20000) read_bist_status(done, fail_bits);
+      time_bist(round % 2 == 1);
+      read_bist_status(done, fail_bits);
       if (done !== 1'b1 || fail_bits !== '0)
         fail($sformatf("BIST in round %0d: done %b fail %013x %0d cycles after the request", round, done,
                        fail_bits, cycle - request_cycle));
@@ -1771,8 +1976,9 @@ module acl_tb;
     $display("BENCH NOTE BIST requested %0d cycles after rst_n rose", cycle - reset_rise_cycle);
     if (cycle - reset_rise_cycle < 20 || cycle - reset_rise_cycle > 250)
       fail($sformatf("the request came %0d cycles after rst_n rose, outside the clear", cycle - reset_rise_cycle));
-    done = 1'b0;
-    while (done !== 1'b1 && cycle - reset_rise_cycle < 20000) read_bist_status(done, fail_bits);
+    expect_bist(reset_rise_cycle + CLEAR_END_EDGES, 1'b1);
+    time_bist(1'b1);
+    read_bist_status(done, fail_bits);
     if (done !== 1'b1 || fail_bits !== '0)
       fail($sformatf("BIST requested during the clear: done %b fail %013x %0d cycles after rst_n rose", done,
                      fail_bits, cycle - reset_rise_cycle));
@@ -1823,7 +2029,8 @@ module acl_tb;
     wait_idle(50000);
     latency_enabled = 1'b0;
     write_bist_ctrl(1'b1);
-    time_bist();
+    expect_bist(0, 1'b1);
+    time_bist(1'b1);
     check_bist_status(1'b1, "before the trst_n phase walk");
     bist_finished = 1'b1;
     pulse_reset(period_ns * 2);
@@ -2066,6 +2273,7 @@ module acl_tb;
     ready_high_run     = 0;
     last_ready_cycle   = 0;
     last_lookup_cycle  = 0;
+    first_accept_cycle = -1;
     watchdog_cycles    = 300000;
     tap_state          = TAP_RESET;
 
