@@ -24,6 +24,10 @@ BENCH_CELLS   := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/, \
                    asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
                    asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v)
 
+# The slice-port checks reach inside the design, which the sign-off bench
+# may not, so they are bound into the bench by these runs alone.
+BENCH_PROBES  ?= tb/acl_tb_probes.sv
+
 # ----------------------------------------------------------------------------
 # Runs
 # ----------------------------------------------------------------------------
@@ -37,16 +41,16 @@ bench_args     = $(addprefix +,$(subst $(comma), ,$(1))) +period_ns=$(BENCH_PERI
 # Verilator
 # ----------------------------------------------------------------------------
 VERILATOR       ?= verilator
-VERILATOR_FLAGS := --binary --timing -j 2 --top-module $(BENCH_TOP) --timescale 1ns/1ps \
+VERILATOR_FLAGS := --binary --timing -j 2 --timescale 1ns/1ps \
                    -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Wno-TIMESCALEMOD -Wno-SPECIFYIGN \
                    --x-assign unique --x-initial unique
 VERILATOR_RUN   := +verilator+quiet +verilator+rand+reset+2 +verilator+seed+$(BENCH_SEED)
 
-# $(1) build folder, $(2) sources
+# $(1) build folder, $(2) sources, $(3) top module if not the bench's
 define bench_verilator_build
 	@mkdir -p $(1)
-	$(VERILATOR) $(VERILATOR_FLAGS) -Mdir $(1) $(addprefix -v ,$(BENCH_CELLS)) $(2) > $(1)/build.log 2>&1 \
-	  || { tail -n 30 $(1)/build.log; exit 1; }
+	$(VERILATOR) $(VERILATOR_FLAGS) --top-module $(or $(3),$(BENCH_TOP)) -Mdir $(1) $(addprefix -v ,$(BENCH_CELLS)) \
+	  $(2) > $(1)/build.log 2>&1 || { tail -n 30 $(1)/build.log; exit 1; }
 endef
 
 # $(1) binary, $(2) log folder. A run passes on a last line of BENCH PASS,
@@ -72,12 +76,33 @@ define bench_run_all
 	test $$failed -eq 0
 endef
 
+# $(1) binary, $(2) log folder, $(3) message. Passes only when some run fails
+# and one of the failing runs prints the message.
+define bench_expect_failure
+	@mkdir -p $(2)
+	@failed=""; \
+	for run in $(BENCH_RUNS); do \
+	  args=$$(echo "$$run" | sed 's/^/+/; s/,/ +/g'); \
+	  log=$(2)/$$run.log; \
+	  $(1) $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	  last=$$(grep -v '^- \|^\[' $$log | tail -n 1); \
+	  if [ "$$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $$log; then failed="$$failed $$run"; fi; \
+	done; \
+	if [ -z "$$failed" ]; then echo "MISSED $(2): every run passed"; exit 1; fi; \
+	for run in $$failed; do \
+	  if grep -q '$(3)' $(2)/$$run.log; then \
+	    echo "CAUGHT $(2):$$failed"; grep -h -m 1 '$(3)' $(2)/$$run.log | sed 's/^/      /'; exit 0; \
+	  fi; \
+	done; \
+	echo "FAILED $(2) without '$(3)':$$failed"; exit 1
+endef
+
 .PHONY: bench bench-build bench-rps32 bench-sim bench-log
 
 bench-build: $(BENCH_BUILD)/verilator/V$(BENCH_TOP)
 
-$(BENCH_BUILD)/verilator/V$(BENCH_TOP): $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB) $(BENCH_DESIGN)
-	$(call bench_verilator_build,$(@D),$(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB))
+$(BENCH_BUILD)/verilator/V$(BENCH_TOP): $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB) $(BENCH_PROBES) $(BENCH_DESIGN)
+	$(call bench_verilator_build,$(@D),$(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB) $(BENCH_PROBES))
 
 bench: bench-build
 	$(call bench_run_all,$(BENCH_BUILD)/verilator/V$(BENCH_TOP) $(VERILATOR_RUN),$(BENCH_BUILD)/logs)
@@ -95,9 +120,10 @@ $(BENCH_RPS32)/acl_pkg.sv: $(BENCH_PACKAGE)
 	sed 's/\(parameter int RULES_PER_SLICE *= *\)64;/\132;/' $< > $@
 	grep -q 'parameter int RULES_PER_SLICE *= *32;' $@ || { echo "RULES_PER_SLICE not found in $<"; exit 1; }
 
-$(BENCH_RPS32)/verilator/V$(BENCH_TOP): $(BENCH_RPS32)/acl_pkg.sv $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB)
+$(BENCH_RPS32)/verilator/V$(BENCH_TOP): $(BENCH_RPS32)/acl_pkg.sv $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB) \
+                                      $(BENCH_PROBES)
 	$(call bench_verilator_build,$(@D),$(BENCH_RPS32)/acl_pkg.sv $(filter-out $(BENCH_PACKAGE),$(BENCH_RTL)) \
-	  $(BENCH_MODELS) $(BENCH_TB))
+	  $(BENCH_MODELS) $(BENCH_TB) $(BENCH_PROBES))
 
 bench-rps32: $(BENCH_RPS32)/verilator/V$(BENCH_TOP)
 	$(call bench_run_all,$< $(VERILATOR_RUN),$(BENCH_RPS32)/logs)
@@ -109,9 +135,9 @@ POPPY          ?= poppy
 POPPY_FLAGS    := --top $(BENCH_TOP) --seed $(BENCH_SEED) --timescale 1ns/1ps --threads 1 --build-threads 2 \
                   --cache $(BENCH_BUILD)/poppy/cache
 
-$(BENCH_BUILD)/poppy/files.f: $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB) $(BENCH_DESIGN)
+$(BENCH_BUILD)/poppy/files.f: $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB) $(BENCH_PROBES) $(BENCH_DESIGN)
 	@mkdir -p $(@D)
-	printf '%s\n' $(addprefix -v ,$(BENCH_CELLS)) $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB) > $@
+	printf '%s\n' $(addprefix -v ,$(BENCH_CELLS)) $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB) $(BENCH_PROBES) > $@
 
 bench-sim: $(BENCH_BUILD)/poppy/files.f
 	$(call bench_run_all,$(POPPY) sim -f $< $(POPPY_FLAGS),$(BENCH_BUILD)/poppy/logs)
@@ -129,3 +155,104 @@ bench-log: bench-build
 	    > $(BENCH_BUILD)/txn/$$run.log 2>&1; \
 	  echo "$(BENCH_BUILD)/txn/$$run.log: $$(grep -c '^TXN' $(BENCH_BUILD)/txn/$$run.log) transactions"; \
 	done
+
+# ----------------------------------------------------------------------------
+# Slice bench
+# ----------------------------------------------------------------------------
+# One slice on its own, driven as the top drives it, with resets in traffic
+SLICE_DESIGN := designs/acl_slice.json
+SLICE_RTL    := $(shell $(BENCH_PYTHON) -c "import json; print(' '.join(json.load(open('$(SLICE_DESIGN)'))['files']))")
+SLICE_BENCH  := tests/slice/acl_slice_smoke_tb.sv
+SLICE_TOP    := acl_slice_smoke_tb
+
+# $(1) binary, $(2) log
+define slice_run
+	@mkdir -p $(dir $(2))
+	@$(1) $(VERILATOR_RUN) > $(2) 2>&1; \
+	last=$$(grep -v '^- \|^\[' $(2) | tail -n 1); \
+	if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(2); then echo "PASS  $(SLICE_TOP)"; \
+	else echo "FAIL  $(SLICE_TOP)  $(2)"; tail -n 5 $(2); exit 1; fi
+endef
+
+.PHONY: bench-slice bench-bad
+
+$(BENCH_BUILD)/slice/verilator/V$(SLICE_TOP): $(SLICE_RTL) $(BENCH_MODELS) $(SLICE_BENCH)
+	$(call bench_verilator_build,$(@D),$(SLICE_RTL) $(BENCH_MODELS) $(SLICE_BENCH),$(SLICE_TOP))
+
+bench-slice: $(BENCH_BUILD)/slice/verilator/V$(SLICE_TOP)
+	$(call slice_run,$<,$(BENCH_BUILD)/slice/smoke.log)
+
+# ----------------------------------------------------------------------------
+# Checks seen to fail
+# ----------------------------------------------------------------------------
+# Each case copies one RTL file with one edit, and the bench must then fail
+# with the message given. The first four change only the length of BIST,
+# which the sign-off bench sees through the TAP alone, so the message is
+# that of the status captures. upd_valid_twice holds a slice command for a
+# second edge until the next update slot.
+BENCH_BAD := $(BENCH_BUILD)/bad
+
+bad_cases               := bist_element bist_element_stuck drain_stuck drain_start upd_valid_twice
+bad_file.bist_element       := rtl/slice/acl_bist_controller.sv
+bad_edit.bist_element       := s/(element != LAST_ELEMENT)/(element != 7)/
+bad_text.bist_element       := BIST done read
+bad_file.bist_element_stuck := rtl/slice/acl_bist_controller.sv
+bad_edit.bist_element_stuck := s/(element != LAST_ELEMENT)/1/
+bad_text.bist_element_stuck := BIST done read
+bad_file.drain_stuck        := rtl/top/acl_bist_control.sv
+bad_edit.drain_stuck        := s/bist_requested \&\& !drained/bist_requested \&\& 1/
+bad_text.drain_stuck        := BIST done read
+bad_file.drain_start        := rtl/top/acl_bist_control.sv
+bad_edit.drain_start        := s/drain_count <= .0;/drain_count <= 1;/
+bad_text.drain_start        := BIST done read
+bad_file.upd_valid_twice    := rtl/top/acl_slice_port.sv
+bad_edit.upd_valid_twice    := s/upd_valid        <= command_valid;/upd_valid        <= command_valid | (upd_valid \& ~key_slot);/
+bad_text.upd_valid_twice    := high on two edges in a row
+
+# The slice bench on its own: a longer march, and a clearing that stops one
+# entry short
+slice_bad_cases             := bist_element clear_short
+bad_file.clear_short        := rtl/slice/acl_table_channel.sv
+bad_edit.clear_short        := s/last_address   <= 8.hFF;/last_address   <= 254;/
+slice_text.bist_element     := bist_done rose
+slice_text.clear_short      := clearing ended
+
+# $(1) case, $(2) folder
+define bad_copy_rules
+$(2)/$(1)/$(notdir $(bad_file.$(1))): $(bad_file.$(1))
+	@mkdir -p $$(@D)
+	sed '$(bad_edit.$(1))' $$< > $$@
+	@! cmp -s $$< $$@ || { echo "$(1): the edit does not change $$<"; rm -f $$@; exit 1; }
+endef
+
+define bad_bench_rules
+$(call bad_copy_rules,$(1),$(BENCH_BAD))
+
+$(BENCH_BAD)/$(1)/verilator/V$(BENCH_TOP): $(BENCH_BAD)/$(1)/$(notdir $(bad_file.$(1))) $(BENCH_RTL) $(BENCH_MODELS) \
+                                       $(BENCH_TB) $(BENCH_PROBES)
+	$$(call bench_verilator_build,$$(@D),$(filter-out $(bad_file.$(1)),$(BENCH_RTL)) $$< $(BENCH_MODELS) \
+	  $(BENCH_TB) $(BENCH_PROBES))
+
+bench-bad-$(1): $(BENCH_BAD)/$(1)/verilator/V$(BENCH_TOP)
+	$$(call bench_expect_failure,$$< $(VERILATOR_RUN),$(BENCH_BAD)/$(1)/logs,$(bad_text.$(1)))
+endef
+
+define bad_slice_rules
+$(call bad_copy_rules,$(1),$(BENCH_BAD)/slice)
+
+$(BENCH_BAD)/slice/$(1)/verilator/V$(SLICE_TOP): $(BENCH_BAD)/slice/$(1)/$(notdir $(bad_file.$(1))) $(SLICE_RTL) \
+                                             $(BENCH_MODELS) $(SLICE_BENCH)
+	$$(call bench_verilator_build,$$(@D),$(filter-out $(bad_file.$(1)),$(SLICE_RTL)) $$< $(BENCH_MODELS) \
+	  $(SLICE_BENCH),$(SLICE_TOP))
+
+bench-bad-slice-$(1): $(BENCH_BAD)/slice/$(1)/verilator/V$(SLICE_TOP)
+	@$$< $(VERILATOR_RUN) > $(BENCH_BAD)/slice/$(1)/smoke.log 2>&1; \
+	if grep -q '$(slice_text.$(1))' $(BENCH_BAD)/slice/$(1)/smoke.log; then \
+	  echo "CAUGHT $(BENCH_BAD)/slice/$(1)"; grep -h -m 1 '$(slice_text.$(1))' $(BENCH_BAD)/slice/$(1)/smoke.log | sed 's/^/      /'; \
+	else echo "MISSED $(BENCH_BAD)/slice/$(1)"; tail -n 3 $(BENCH_BAD)/slice/$(1)/smoke.log; exit 1; fi
+endef
+
+$(foreach case,$(bad_cases),$(eval $(call bad_bench_rules,$(case))))
+$(foreach case,$(slice_bad_cases),$(eval $(call bad_slice_rules,$(case))))
+
+bench-bad: $(addprefix bench-bad-,$(bad_cases)) $(addprefix bench-bad-slice-,$(slice_bad_cases))
