@@ -12,6 +12,8 @@ module acl_slice_smoke_tb;
   localparam int FIRST_RULE = RULES - 24;
   localparam int LATENCY    = 5;
   localparam int SLOT_EVERY = 4;
+  localparam int CLEAR_EDGES = 259;
+  localparam int BIST_EDGES  = 2564;
 
   // --------------------------------------------------------------------------
   // Slice
@@ -121,14 +123,25 @@ module acl_slice_smoke_tb;
   int  commit_cycle;
   int  boundary_count;
 
+  // Reset and BIST timing, in rising clk edges
+  bit  armed;
+  bit  clearing;
+  int  edges;
+  int  rise_edge;
+  int  bist_start_edge;
+  int  first_command_cycle;
+  int  first_key_cycle;
+  int  fall_edge;
+
   logic [1:0]            request_op;
   logic [LOCAL_BITS-1:0] request_bit;
   logic [KEY_WIDTH-1:0]  request_lo;
   logic [KEY_WIDTH-1:0]  request_hi;
 
-  int               expect_cycle [$];
-  logic             expect_hit   [$];
-  logic [RULES-1:0] expect_match [$];
+  int               expect_cycle    [$];
+  logic             expect_hit      [$];
+  logic [RULES-1:0] expect_match    [$];
+  bit               expect_optional [$];
 
   // About half the keys fall inside a rule that has been set, and the keys
   // on either side of a commit fall inside the last rule set.
@@ -168,15 +181,23 @@ module acl_slice_smoke_tb;
     end
   endtask
 
+  // A key in flight when rst_n falls may lose its result, but any result
+  // that still arrives must be right.
   task automatic check_result();
     logic [RULES-1:0] match;
     int               due;
+    if (!armed) begin
+      return;
+    end
     if (expect_cycle.size() != 0 && expect_cycle[0] + LATENCY + 1 < cycle) begin
-      $error("result of the key of cycle %0d is missing", expect_cycle[0]);
-      errors++;
+      if (!expect_optional[0]) begin
+        $error("result of the key of cycle %0d is missing", expect_cycle[0]);
+        errors++;
+      end
       void'(expect_cycle.pop_front());
       void'(expect_hit.pop_front());
       void'(expect_match.pop_front());
+      void'(expect_optional.pop_front());
     end
     if (res_valid !== 1'b1) begin
       return;
@@ -188,6 +209,7 @@ module acl_slice_smoke_tb;
     end
     due   = expect_cycle.pop_front() + LATENCY + 1;
     match = expect_match.pop_front();
+    void'(expect_optional.pop_front());
     if (due != cycle) begin
       $error("result in cycle %0d, expected in cycle %0d", cycle, due);
       errors++;
@@ -204,6 +226,12 @@ module acl_slice_smoke_tb;
     end
   endtask
 
+  always @(posedge clk) begin
+    edges++;
+  end
+
+  // The clearing ends with upd_done a fixed number of edges after rst_n
+  // rises, and only then may keys and commands come.
   always @(negedge clk) begin
     cycle++;
     check_result();
@@ -214,6 +242,19 @@ module acl_slice_smoke_tb;
         $error("upd_busy still high at upd_done in cycle %0d", cycle);
         errors++;
       end
+      if (clearing && edges - rise_edge != CLEAR_EDGES) begin
+        $error("clearing ended %0d edges after rst_n rose, expected %0d", edges - rise_edge, CLEAR_EDGES);
+        errors++;
+      end
+      clearing = 1'b0;
+    end
+    if (armed && bist_done === 1'b1 && bist_start_edge >= 0) begin
+      if (edges - bist_start_edge != BIST_EDGES) begin
+        $error("bist_done rose %0d edges after bist_start was sampled, expected %0d", edges - bist_start_edge,
+               BIST_EDGES);
+        errors++;
+      end
+      bist_start_edge = -1;
     end
 
     key_valid  = 1'b0;
@@ -234,7 +275,7 @@ module acl_slice_smoke_tb;
           commit_cycle   = cycle;
           apply_commit();
         end
-      end else if (keys_on) begin
+      end else if (keys_on && !clearing) begin
         logic [RULES-1:0] match;
         bit               boundary;
         boundary  = (cycle == commit_cycle + 1)
@@ -245,6 +286,10 @@ module acl_slice_smoke_tb;
         expect_cycle.push_back(cycle);
         expect_hit.push_back(|match);
         expect_match.push_back(match);
+        expect_optional.push_back(1'b0);
+        if (first_key_cycle < 0) begin
+          first_key_cycle = cycle;
+        end
         key_count++;
         hit_count      += int'(|match);
         boundary_count += int'(boundary);
@@ -258,12 +303,16 @@ module acl_slice_smoke_tb;
         command_request = 1'b0;
         marked_busy     = 1'b1;
         issue_cycle     = cycle;
+        if (first_command_cycle < 0) begin
+          first_command_cycle = cycle;
+        end
         apply_command();
       end
       if (bist_request) begin
-        bist_start   = 1'b1;
-        bist_request = 1'b0;
-        issue_cycle  = cycle;
+        bist_start      = 1'b1;
+        bist_request    = 1'b0;
+        issue_cycle     = cycle;
+        bist_start_edge = edges + 1;
       end
     end
   end
@@ -291,8 +340,10 @@ module acl_slice_smoke_tb;
   task automatic do_reset(int length);
     keys_on = 1'b0;
     @(negedge clk);
-    rst_n = 1'b0;
+    rst_n    = 1'b0;
+    clearing = 1'b1;
     wait_cycles(length);
+    armed = 1'b1;
     if (upd_busy !== 1'b1 || upd_done !== 1'b0 || res_valid !== 1'b0 || bist_done !== 1'b0) begin
       $error("control outputs during reset: busy %b done %b valid %b bist_done %b",
              upd_busy, upd_done, res_valid, bist_done);
@@ -314,15 +365,84 @@ module acl_slice_smoke_tb;
     expect_cycle.delete();
     expect_hit.delete();
     expect_match.delete();
+    expect_optional.delete();
     marked_busy = 1'b1;
     rst_n       = 1'b1;
+    rise_edge   = edges;
     issue_cycle = cycle;
     wait_idle("clearing after reset", 400);
     keys_on = 1'b1;
   endtask
 
+  // The port registers take rst_n at the first edge and reset the rest at
+  // the second
+  task automatic check_reset_outputs();
+    if (edges == fall_edge + 2 &&
+        (upd_busy !== 1'b1 || upd_done !== 1'b0 || res_valid !== 1'b0 || bist_done !== 1'b0)) begin
+      $error("control outputs two edges after rst_n fell: busy %b done %b valid %b bist_done %b",
+             upd_busy, upd_done, res_valid, bist_done);
+      errors++;
+    end
+  endtask
+
+  // rst_n alone with keys at every edge and a command or BIST running. A set
+  // of the given ranges and a key are sent in the first cycle after the
+  // clearing ends, and the reset clears the rules that were live.
+  task automatic reset_in_traffic(int length, int b, logic [KEY_WIDTH-1:0] lo, logic [KEY_WIDTH-1:0] hi);
+    @(negedge clk);
+    rst_n          = 1'b0;
+    fall_edge      = edges;
+    clearing       = 1'b1;
+    commit_request = 1'b0;
+    bist_request   = 1'b0;
+    foreach (expect_optional[i]) begin
+      expect_optional[i] = 1'b1;
+    end
+    for (int i = 0; i < length; i++) begin
+      @(negedge clk);
+      check_reset_outputs();
+    end
+    for (int t = 0; t < KEY_BYTES; t++) begin
+      for (int entry = 0; entry < 256; entry++) begin
+        live_model[t][entry]   = '0;
+        shadow_model[t][entry] = '0;
+      end
+    end
+    for (int r = 0; r < RULES; r++) begin
+      rule_known[r] = 1'b0;
+    end
+    bist_start_edge     = -1;
+    first_command_cycle = -1;
+    first_key_cycle     = -1;
+    marked_busy         = 1'b1;
+    keys_on             = 1'b1;
+    send_command_later(UPDATE_SET, b, lo, hi);
+    rst_n     = 1'b1;
+    rise_edge = edges;
+    while (clearing) begin
+      @(negedge clk);
+      check_reset_outputs();
+      if (edges - rise_edge > 2 * CLEAR_EDGES) begin
+        $fatal(1, "the clearing after a reset in traffic did not end");
+      end
+    end
+    #0.1;
+    if (first_command_cycle != done_cycle || first_key_cycle != done_cycle) begin
+      $error("after the clearing ended in cycle %0d, the first command came in cycle %0d and the first key in %0d",
+             done_cycle, first_command_cycle, first_key_cycle);
+      errors++;
+    end
+    $display("reset in traffic: clearing %0d edges, then a command and a key in the next cycle", CLEAR_EDGES);
+    wait_idle("set after a reset in traffic", 3000);
+  endtask
+
   task automatic send_command(string what, logic [1:0] op, int b, logic [KEY_WIDTH-1:0] lo,
                               logic [KEY_WIDTH-1:0] hi, int limit);
+    send_command_later(op, b, lo, hi);
+    wait_idle(what, limit);
+  endtask
+
+  task automatic send_command_later(logic [1:0] op, int b, logic [KEY_WIDTH-1:0] lo, logic [KEY_WIDTH-1:0] hi);
     request_op      = op;
     request_bit     = LOCAL_BITS'(b);
     request_lo      = lo;
@@ -338,7 +458,6 @@ module acl_slice_smoke_tb;
     end else begin
       rule_known[b] = 1'b0;
     end
-    wait_idle(what, limit);
   endtask
 
   task automatic send_commit(int limit);
@@ -425,6 +544,14 @@ module acl_slice_smoke_tb;
     last_rule       = 0;
     commit_cycle    = -10;
     boundary_count  = 0;
+    armed           = 1'b0;
+    clearing        = 1'b0;
+    edges           = 0;
+    rise_edge       = 0;
+    fall_edge       = 0;
+    bist_start_edge = -1;
+    first_command_cycle = -1;
+    first_key_cycle     = -1;
     keys_on         = 1'b0;
     marked_busy     = 1'b0;
     command_request = 1'b0;
@@ -484,6 +611,26 @@ module acl_slice_smoke_tb;
     send_command("set bit 0", UPDATE_SET, 0, lo, hi, 100);
     make_ranges(lo, hi, 2, -1);
     send_command("set last bit", UPDATE_SET, RULES - 1, lo, hi, 100);
+    send_commit(3000);
+    wait_cycles(100);
+
+    // rst_n alone in traffic with a table-wide set running, then a set and a
+    // key in the first cycle after the clearing
+    make_ranges(lo, hi, 1, 12);
+    send_command_later(UPDATE_SET, 20, lo, hi);
+    wait_cycles(300);
+    make_ranges(lo, hi, 3, -1);
+    reset_in_traffic(1, 21, lo, hi);
+    send_commit(3000);
+    wait_cycles(100);
+
+    // BIST cut short by rst_n, then the same after the clearing
+    keys_on = 1'b0;
+    wait_cycles(10);
+    bist_request = 1'b1;
+    wait_cycles(1000);
+    make_ranges(lo, hi, 3, -1);
+    reset_in_traffic(4, 22, lo, hi);
     send_commit(3000);
     wait_cycles(100);
 
