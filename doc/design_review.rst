@@ -240,10 +240,16 @@ the reference model only, and are not bench runs.
        longer than the reset and ``upd_done`` paths together, and
        ``in_ready`` stays low until every slice's clearing has ended.
      - In ``+test=resets``, ``test_resets`` checks the steps "One-cycle rst_n
-       pulse in mid-traffic, then a lookup that matched before" and "Pulse
-       shorter than a cycle, then an insert first", with the 272-edge check of
-       every run. ``acl_pipeline`` FAULT=4 shows ``rst_n`` during the clearing,
-       which no bench run applies (section 2).
+       pulse in mid-traffic, then a lookup that matched before", "Pulse
+       shorter than a cycle, then an insert first", "rst_n again during the
+       clearing, then a lookup that matched before, offered from the release"
+       and "The same with a longer second pulse, then an insert offered from
+       the release", with the 272-edge check of every run. The last two lower
+       ``rst_n`` in mid-traffic and again inside the clearing that follows,
+       offer a beat through the clearing, and need the first beat after the
+       second release, offered before the first ``clk`` edge, to be taken at
+       the first edge with ``in_ready`` high. ``acl_pipeline`` FAULT=4 shows
+       the same case in the model.
    * - C3
      - A BIST start took the tables while accepted keys had still to read
        them.
@@ -306,5 +312,3 @@ not run.
   up to 137.6 um, and 8 broadcast copies of ``u_slice1`` and 4 of
   ``u_slice3`` up to 73.6 um, against 60 um. Timing of the routed top is
   met with them there.
-* No bench run applies ``rst_n`` during the clearing after an earlier
-  ``rst_n`` (C2). Only the pipeline model covers it.

@@ -430,7 +430,7 @@ Reset                      Effect
                            domain is reset: results not yet transferred, queued packets and their answers are
                            lost, every slot becomes FREE, and each slice clears both halves of every table entry.
                            The TAP and the BIST status fail bits are kept, and the status done bit clears
-                           within about two ``tck`` cycles (below).
+                           within about three ``tck`` cycles (below).
 ``rst_n`` high             The reset is held inside the block for 18 ``clk`` cycles after ``rst_n`` rises (two
                            in the synchronizer and 16 more), whatever the length of the pulse. Each slice then clears its tables, which takes 256
                            cycles, and the block clears the descriptor store. ``in_ready`` rises when all of this
@@ -446,10 +446,10 @@ Update-DR comes while ``rst_n`` is low or within 18 ``clk`` cycles after it
 rises.
 
 After ``rst_n`` falls, BIST done is cleared in the ``clk`` domain at the
-second rising ``clk`` edge and reaches the status register through a
-two-flop synchronizer on ``tck``. A Capture-DR at either of the next two
-rising ``tck`` edges (three, when the first samples done as it changes) can
-therefore still read done = 1, and a later one reads 0.
+second rising ``clk`` edge and reaches the status register through three
+``tck`` stages (section 10.3). A Capture-DR at any of the next three rising
+``tck`` edges (four, when the first samples done as it changes) can therefore
+still read done = 1, and a later one reads 0.
 
 10. TAP and BIST
 ================
@@ -503,6 +503,36 @@ and compacts the words read in a signature register beside each table. When no
 table work is pending, the status done bit reads 1 at any Capture-DR from
 4,100 cycles after ``in_ready`` falls. The tables then hold no rules, and
 ``in_ready`` stays low until ``rst_n`` is asserted.
+
+The times of a run are exact. They are counted in rising ``clk`` edges from
+the edge at which the request is taken, which is the second rising ``clk``
+edge after the rising ``tck`` edge that leaves Update-DR. With no table work
+pending they are those below, and lookups in flight do not change them.
+
+==============================================  ======
+Event                                           Edge
+==============================================  ======
+``in_ready`` falls                              2
+The drain ends                                  16
+``bist_start`` rises at the slice ports         20
+The slices sample ``bist_start``                21
+``bist_done`` rises at the slice ports          2,585
+The status done bit is set in ``clk``           2,587
+==============================================  ======
+
+Table work lengthens only the drain. The slices then sample ``bist_start`` 5
+edges after the first edge at which the drain has ended and every slice's
+``upd_done`` for the work sent to it has been received, and the later events
+keep their distances. A request taken during the clearing after ``rst_n``,
+no later than edge 264 after ``rst_n`` rises, therefore has ``bist_start``
+sampled at edge 285 after the rise and the done bit set at edge 2,851.
+
+The done bit reaches the status register through three flops clocked by
+``tck``: the two of the synchronizer and the stage after the copy of the fail
+bits. A Capture-DR therefore reads done as it stood at the rising ``tck`` edge
+three edges before its own, and reads 1 from the fourth rising ``tck`` edge
+after done is set. With ``tck`` at 50 MHz that is at most 2,665 cycles after
+``in_ready`` falls, which leaves 1,435 cycles within the bound above.
 
 11. Test mode
 =============
@@ -575,12 +605,21 @@ into the shadow half of every entry, in update slots. ``upd_busy`` is 1 from
 reset until the clearing ends, and ``upd_done`` pulses at its end, 259 cycles
 after ``rst_n`` rises at the slice port.
 
+When the slice samples ``bist_start`` high with its update work finished,
+``bist_done`` and ``bist_fail`` follow 2,564 edges later: two to launch the
+march, one for each of its 2,560 operations and two to compare the
+signatures.
+
 The top keeps to these rules at the slice ports, and the slice relies on
 them:
 
 * ``key_valid`` and ``key_slot`` are never high in the same cycle.
+* ``key_valid`` stays low from reset until the clearing's ``upd_done``,
+  because the clearing writes an entry of every table in every cycle.
 * ``upd_valid`` may arrive in any cycle, and need not coincide with an update
   slot.
+* ``upd_valid`` is never high on two edges in a row, because a second edge
+  reloads the command fields, which the running command still reads.
 * ``upd_valid`` and ``key_commit`` are sent to a slice only after its
   ``upd_done`` for everything sent before, including the clearing, has been
   received. ``key_commit`` is sent only for a commit that changes the rules.

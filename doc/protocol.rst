@@ -312,12 +312,15 @@ The last column names the bench run whose checks see the case by its
      - ``rst_n`` during the clearing: the clearing's ``upd_done`` reached the
        top after its hold, ended initialization, and the second clearing's
        ``upd_done`` then came with no mark set
-     - None for ``rst_n`` during the clearing, which only the pipeline model
-       applies. In ``+test=resets``, the steps "One-cycle rst_n pulse in
+     - In ``+test=resets``, the steps "rst_n again during the clearing, then
+       a lookup that matched before, offered from the release" and "The same
+       with a longer second pulse, then an insert offered from the release"
+       of ``test_resets`` apply ``rst_n`` in mid-traffic and again inside the
+       clearing that follows. The steps "One-cycle rst_n pulse in
        mid-traffic, then a lookup that matched before" and "Pulse shorter
-       than a cycle, then an insert first" of ``test_resets`` apply ``rst_n``
-       while the copy after a commit runs, and every run checks that
-       ``in_ready`` rises no earlier than 272 edges after ``rst_n`` rises.
+       than a cycle, then an insert first" apply ``rst_n`` while the copy
+       after a commit runs, and every run checks that ``in_ready`` rises no
+       earlier than 272 edges after ``rst_n`` rises.
    * - P5
      - 5
      - commands write the live half (pipeline)
