@@ -259,7 +259,9 @@ and the tester frame.
 
 A scan test runs as follows:
 
-1. Hold ``clk`` and ``scan_clk`` low and raise ``test_mode``.
+1. With ``test_mode`` low, give ``scan_clk`` at least one rising edge,
+   which clears the shift-clock divider. Then hold ``clk`` and
+   ``scan_clk`` low and raise ``test_mode``.
 2. Raise ``scan_en`` and run ``scan_clk``. The first ``scan_clk`` edge after
    ``test_mode`` rises starts ``shift_clk0``, and each shift takes four
    ``scan_clk`` periods.
@@ -279,14 +281,14 @@ layout are given in the Maringa-ACL interface specification, section 10,
 and the BIST description gives them for a tester. The test is run in these
 steps:
 
-1. Write the start no sooner than 16 ``clk`` cycles after ``rst_n`` rises.
+1. Write the start no sooner than 18 ``clk`` cycles after ``rst_n`` rises.
    A start written earlier is ignored.
 2. Load the instruction BIST_CTRL, shift a 1 into its data register and pass
    Update-DR. The block lowers ``in_ready``, lets accepted lookups finish
    and starts the test when the slices are idle.
-3. Load BIST_STATUS and read its 53 bits until the done bit is 1.
-4. Read the fail bits, one per table.
-5. Assert ``rst_n``. The tables hold no rules after the test, and
+3. Load BIST_STATUS and read its 53 bits until the done bit is 1. The
+   fail bits of that read hold the result, one per table.
+4. Assert ``rst_n``. The tables hold no rules after the test, and
    ``in_ready`` stays low until the reset.
 
 Configuration packets that were not answered before the start get no

@@ -441,9 +441,9 @@ Reset                      Effect
 ``test_mode`` low          The shift-clock divider is cleared on each ``scan_clk`` edge (section 11).
 =========================  ========================================================================================
 
-A TAP write that starts BIST is ignored when the falling ``tck`` edge in
-Update-DR comes while ``rst_n`` is low or within 18 ``clk`` cycles after it
-rises.
+A TAP write that starts BIST is ignored when the rising ``tck`` edge that
+leaves Update-DR comes while ``rst_n`` is low or within 18 ``clk`` cycles
+after it rises.
 
 After ``rst_n`` falls, BIST done is cleared in the ``clk`` domain at the
 second rising ``clk`` edge and reaches the status register through three

@@ -311,9 +311,9 @@ edge 0                              ``in_ready`` falls                  3 to 4  
 ==================================  ==================================  =========  ===================================
 
 Done reaches the status register through a two-flop synchronizer on
-``tck``, so a Capture-DR reads done = 1 from the third rising ``tck`` edge
-after done rises in ``clk``. The fail bits are copied at that third edge
-and read right only from the fourth. Done rises at most 2,589 ns after
+``tck`` and the stage after the copy of the fail bits, so a Capture-DR
+reads done = 1, together with the copied fail bits, from the fourth rising
+``tck`` edge after done rises in ``clk``. Done rises at most 2,589 ns after
 edge 0, and one more edge is allowed for the synchronizer to resolve, so
 the result is captured at edge 2,589 / 20 rounded up, plus 5, which is
 edge 135, 2.70 us after the start.
@@ -417,12 +417,6 @@ arrival, and capture was not simulated.
 
 The limits that the tester and the chip's test flow should know are these:
 
-* A Capture-DR on the third rising ``tck`` edge after done rises reads
-  done = 1 with the fail bits held from before, which are 0 after
-  ``trst_n``. A tester that polls the status must read it once more after
-  the first read with done = 1 and take the fail bits from that read. The
-  sequence of section 3.3 reads once, past the fourth edge. This was seen in
-  a simulation of the TAP alone.
 * BIST erases the rules, and ``rst_n`` is required after it.
 * Capture is one 100 MHz vector on the four phases in turn and is not an
   at-speed test.

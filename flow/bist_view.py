@@ -54,12 +54,12 @@ def march_steps(operations):
 DONE_STEPS = [(1, 'acl_slice_port', 'slice port register'),
               (1, 'acl_bist_control', 'done register')]
 
-# The status reaches tck through a two-flop synchronizer. Done reads 1 at
-# a Capture-DR from the third rising tck edge after it rises in clk, and
-# the fail bits are copied at that third edge, so they read right only
-# from the fourth. The wait below allows one more edge for the synchronizer
-# to resolve a change that meets the first edge.
-DONE_EDGE = 3
+# Done reaches the status through the two-flop synchronizer and the stage
+# after the fail bits' copy, so a Capture-DR reads done and the copied fail
+# bits together from the fourth rising tck edge after done rises in clk.
+# The wait below allows one more edge for the synchronizer to resolve a
+# change that meets the first edge.
+DONE_EDGE = 4
 FAIL_EDGE = 4
 RESOLVE_EDGES = 1
 
