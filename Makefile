@@ -357,9 +357,12 @@ $(eval $(call level_checks,acl_top,$(TOP_SDC)))
 
 # Release sign-off: both levels rebuilt, the sign-off of each level in turn,
 # and the project's own scripts, with the time and peak memory of each step
-.PHONY: signoff
+.PHONY: signoff signoff-release
 signoff:
 	$(PYTHON) tests/release/signoff_all.py
+
+signoff-release:
+	$(PYTHON) tests/release/signoff_all.py --release
 
 # Proof behind the test modes' dropped removal checks at the reset
 # synchronizers, and its run on a bypass with the select swapped, which

@@ -44,6 +44,7 @@ def verdict(log):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--only", nargs="*", help="names of the steps to run")
+    parser.add_argument("--release", action="store_true", help="judge both levels by the release bars")
     arguments = parser.parse_args()
 
     OUT.mkdir(parents=True, exist_ok=True)
@@ -56,6 +57,8 @@ def main():
     rows = []
     started = time.time()
     for name, command, level in chosen:
+        if level and arguments.release:
+            command += " --release"
         log_path = OUT / f"{name}.log"
         begin = time.time()
         with open(log_path, "w") as handle:
