@@ -19,17 +19,17 @@ acl_top,bench_cycles,38134
 acl_top,bench_latency_cycles,12
 acl_top,bench_lookup_rate_pct,75
 acl_top,bench_peak_lookup_rate_pct,100
-acl_top,cell_area_um2,3611.23
+acl_top,cell_area_um2,3709.6
 acl_top,core_area_um2,118972
 acl_top,die_area_um2,204958
 acl_top,excepted_endpoints,1562
 acl_top,exceptions,19
-acl_top,hold_slack_ns,0.007308
+acl_top,hold_slack_ns,0.009301
 acl_top,max_delays_ns,1
 acl_top,multicycles,2
 acl_top,period_ns,1
-acl_top,power_mw,184.815
-acl_top,setup_slack_ns,0.091761
-acl_top,synth_cells,16054
+acl_top,power_mw,186.014
+acl_top,setup_slack_ns,0.057814
+acl_top,synth_cells,15811
 acl_top,timed_endpoints,63175
-acl_top,wire_length_um,326596
+acl_top,wire_length_um,341012
