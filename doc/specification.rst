@@ -31,15 +31,30 @@ The names in the table below are used unchanged in the RTL, the
 constraints, the sign-off configurations and the scripts.
 
 =======  ==============  ======================  ==================  ========================
-Level    Module          Instances               Cells (estimated)   SRAMs
+Level    Module          Instances               Cells (planned)     SRAMs
 =======  ==============  ======================  ==================  ========================
 Slice    ``acl_slice``   ``u_slice0`` to         27,000 each         13 x 256x128
                          ``u_slice3``
 Top      ``acl_top``     one                     13,000              1 x 256x256, 1 x 256x64
 =======  ==============  ======================  ==================  ========================
 
-The block has about 121,000 placed instances in all, of which 40,000 are
-unique, and 54 SRAMs.
+The plan gave the block about 121,000 placed instances in all, of which
+40,000 are unique, and 54 SRAMs. The measured counts, with
+``RULES_PER_SLICE`` at 64, its largest accepted value, are given below
+against the plan. Placed instances are counted by the sign-off placement
+check on the routed level, with its taps, clock tree and repair buffers
+(run R10).
+
+=======  ==================  ==================  ====================
+Level    Planned             Synthesized         Placed
+=======  ==================  ==================  ====================
+Slice    27,000 each         19,372 each         24,843 each
+Top      13,000              15,811              20,471
+Block    121,000             93,299              119,843
+=======  ==================  ==================  ====================
+
+The design was neither padded nor cut to meet the plan, and the block
+lies 1% below the planned instance count.
 
 The package ``acl_pkg`` sets the size through ``RULES_PER_SLICE``, which is
 planned at 64. Any value from 32 to 64 is accepted, and it changes the
@@ -457,17 +472,17 @@ Maringa-ACL interface specification, section 11.
 Chains must lie within 5% of the mean length over all chains. The table
 below gives the current counts against the estimated flop counts.
 
-===============  ========  ===================  ============================  ==================
-Partition        Chains    Flops (estimated)    Chain length (estimated)      Shift clock
-===============  ========  ===================  ============================  ==================
-Each slice       8         5,600                700                           ``shift_clk<k>``
-Top              6         3,850                642                           ``shift_clk0``
-===============  ========  ===================  ============================  ==================
+===============  ========  ===================  ==================  ============================  ==================
+Partition        Chains    Flops (estimated)    Flops (measured)    Chain length (measured)       Shift clock
+===============  ========  ===================  ==================  ============================  ==================
+Each slice       8         5,600                5,014               626 to 627                    ``shift_clk<k>``
+Top              9         3,850                5,692               632 to 633                    ``shift_clk0``
+===============  ========  ===================  ==================  ============================  ==================
 
-The mean over the 38 chains is 691 flops, and the top's chains are 7.1%
-below it. The counts are therefore settled at first synthesis, before the
-slice ports freeze. At these estimates nine chains per slice and six at the
-top would lie within 2.7% (622 and 642 against a mean of 625).
+At the planned estimates six chains at the top would have been 7.1% below
+the mean, so the counts were settled at first synthesis, before the slice
+ports froze. With the measured flops the 41 chains lie within 0.8% of their
+mean of 628 (run R10, target script ``scan_chains.py``).
 
 A chain that crosses from one phase to another gets a lockup latch, with a
 polarity that suits the phase distance. A negative-level latch on the
@@ -532,6 +547,11 @@ Outline                         191.3 x 214.4 um    core and a 1.08 um margin on
 The macros make up 81% of the occupied area. A 10% error in the cell
 estimate moves the core area by 675 um2 (1.7%) and the height by
 3.6 um.
+
+The floorplan script sizes the outline from the synthesized netlist, not
+from this estimate. With 19,372 cells measured against the planned 27,000,
+it gave a core of 189.108 x 206.280 um, 5.9 um lower than estimated, and
+the routed slice holds 3,799.5 um2 of cells (run R10).
 
 8.2 Slice arrangement
 ---------------------
@@ -737,21 +757,22 @@ Target                                 Limit                                    
 Slice starting utilization             56%                                        at the floorplan                met (R02)
 Channel between slices                 at most 10 um                              at the floorplan                met (R02)
 Block aspect ratio                     at most 1.5:1                              at the floorplan                met (R05)
-Adjacent shift phases at the flops     2.5 ns apart, within 150 ps                after the clock tree            met (R07)
-Chain balance                          within 5% of the mean                      after scan stitching            met (R07)
-Lockup latches                         one at each phase crossing                 after scan stitching            met (R07)
-Hold-buffer area                       under 8% of cell area                      after routing                   met (R07)
-SLVT cells                             at most 32% of cells                       after routing                   met (R07)
-Hold in ``shift`` and ``func``         met at SS and FF                           after routing, and sign-off     met (R07)
-Key-to-result latency                  at most 12 cycles                          testbench, lookup-only run      met (R07)
-Peak lookup rate                       100 per 100 cycles                         testbench, lookup-only run      met (R07)
-Lookup rate with updates               at least 75 per 100 cycles                 testbench, workload run         met (R07)
-Chain shift simulation                 passes through each chain                  routed slice, routed top        met (R07)
-Memory BIST simulation                 passes                                     routed top with its slices      met (R07)
-Four-state reset simulation            no control output unknown after reset      routed top with its slices      met (R07)
-Flat timing across the hierarchy       met in each mode                           routed slices in the top        met (R07)
-Shift workload power                   reported for the IR load                   netlist simulation              met (R07)
-SRAM power comparison                  reported                                   Liberty and section 9.3         met (R07)
+Port registers beside the windows      within 60 um (section 2.2)                 after global placement          met (R10)
+Adjacent shift phases at the flops     2.5 ns apart, within 150 ps                after the clock tree            met (R10)
+Chain balance                          within 5% of the mean                      after scan stitching            met (R10)
+Lockup latches                         one at each phase crossing                 after scan stitching            met (R10)
+Hold-buffer area                       under 8% of cell area                      after routing                   met (R10)
+SLVT cells                             at most 32% of cells                       after routing                   met (R10)
+Hold in ``shift`` and ``func``         met at SS and FF                           after routing, and sign-off     met (R10)
+Key-to-result latency                  at most 12 cycles                          testbench, lookup-only run      met (R10)
+Peak lookup rate                       100 per 100 cycles                         testbench, lookup-only run      met (R10)
+Lookup rate with updates               at least 75 per 100 cycles                 testbench, workload run         met (R10)
+Chain shift simulation                 passes through each chain                  routed slice, routed top        met (R10)
+Memory BIST simulation                 passes                                     routed top with its slices      met (R10)
+Four-state reset simulation            no control output unknown after reset      routed top with its slices      met (R10)
+Flat timing across the hierarchy       met in each mode                           routed slices in the top        met (R10)
+Shift workload power                   reported for the IR load                   netlist simulation              met (R10)
+SRAM power comparison                  reported                                   Liberty and section 9.3         met (R10)
 =====================================  =========================================  ==============================  ==========
 
 The testbench prints ``FIGURE latency_cycles N`` for the largest
