@@ -210,15 +210,17 @@ the reference model only, and are not bench runs.
        assumed.
      - minor
      - The broadcast and slice-result registers are duplicated beside each
-       slice's port window.
+       slice's port window, and the floorplan holds every register of a
+       slice's port unit in a region 20 um deep in front of its window.
      - Target script ``flat_timing.tcl`` (``make flat-timing``) times both
-       routed levels with extracted parasitics in all four modes (+54.5 ps
-       setup and +2.7 ps hold in run R06). The flow check
+       routed levels with extracted parasitics in all four modes (+48.5 ps
+       setup and +0.4 ps hold in run R10). The flow check
        ``check_floorplan.py`` (``make check-acl_top``, in CI) holds every
        broadcast copy, top copy and slice reset register of the placed top
        within 60 um of its slice's port window, as derived in the
        Maringa-ACL specification, section 2.2, and fails on a broadcast copy
-       moved to the die centre. The placed top fails it (section 2).
+       moved to the die centre. The placed top passes it, with the
+       farthest register 19.9 um from its window (run R10).
    * - C1
      - A lone ``trst_n`` after one BIST run clears the TAP's start toggle
        from 1 to 0, which the ``clk`` side took as a new start, so BIST ran
@@ -292,23 +294,22 @@ the reference model only, and are not bench runs.
 2. Open items
 =============
 
-The weaknesses below have no test, or a test that runs outside CI or has
-not run.
+The weaknesses below have no test, or a test that runs outside CI.
 
 * The gate-level checks of the routed levels (``make gates`` and
   ``make gates-bad``) and the four-state simulator run of the bench
   (``make bench-sim``) are outside CI. They alone see the clearing of the
   shift-clock divider (R5), the clearing of the SRAM models from X (R3) and
-  the copy of the BIST fail bits (R4).
-* The whole sign-off of the top has not run, so its timing in the four
-  modes (R5), its IR drop in function (R9) and its bench runs on the top's
-  netlists (R3, R4) are unchecked by sign-off.
+  the copy of the BIST fail bits (R4). They passed on the final netlists
+  in run R10.
+* The whole sign-off of the top covers its timing in the four modes (R5),
+  its IR drop in function (R9) and its bench runs on the top's netlists
+  (R3, R4), and passed in runs R07 and R10. It runs outside CI, in
+  ``make signoff``.
 * Hold into the table SRAMs at FF (R8) is an estimate, because the SRAM has
   a typical timing view only. The flow reports the 40 ps clock lead of each
   SRAM, but nothing checks it.
-* The placed top fails the port-register check of R11, which stands as a
-  listed miss in CI. The top copies and the reset register of ``u_slice2``
-  lie up to 146.1 um from its port window, the top copies of ``u_slice3``
-  up to 137.6 um, and 8 broadcast copies of ``u_slice1`` and 4 of
-  ``u_slice3`` up to 73.6 um, against 60 um. Timing of the routed top is
-  met with them there.
+* Flat hold in shift and capture at FF is +0.4 ps (run R10), from ``rst_n``
+  to the register inside ``u_slice1`` that takes the slice's reset. It is
+  met, but with no margin for the difference between flat timing and the
+  slice's own views.
