@@ -253,7 +253,7 @@ The recommended sequence at power-up is this:
 Scan uses the 41 ports ``scan_in`` and the 41 ports ``scan_out``, in the
 order given in the Maringa-ACL interface specification, section 11. Each
 slice has eight chains and the top nine of its own. The chains held 626 to
-633 flops at sign-off (run R07), so a load takes about 6.3 us at the
+633 flops at sign-off (run R10), so a load takes about 6.3 us at the
 100 MHz shift rate. The scan description of each level gives the chains
 and the tester frame.
 
