@@ -20,6 +20,7 @@ include $(PROJECT)/tools/flow.mk
 -include $(PROJECT)/tools/sim.mk
 -include $(PROJECT)/model/model.mk
 -include $(PROJECT)/tools/gates.mk
+-include $(PROJECT)/tools/mutants.mk
 -include $(PROJECT)/flow/test_views.mk
 
 .PHONY: all slice top images handoff ci-flow chain-counts early-slice early-top test clean-flow FORCE
