@@ -26,6 +26,7 @@ R07    top       first sign-off      +81.0       0          -22.7 (FF)  none    
 R07    slice     whole sign-off      +123.4      0          +8.2 (FF)   none         pass        3,800      r07
 R07    top       whole sign-off      +91.8       0          +7.3 (FF)   none         pass        3,611      r07
 R08    both      make signoff        +91.8       0          +7.3 (FF)   none         pass        3,611      r08
+R09    both      mutant proofs       n/a         n/a        n/a         n/a          n/a         n/a        r09
 R10    top       first sign-off      +57.8       0          +9.3 (FF)   none         pass        3,710      r10
 R10    slice     whole sign-off      +123.4      0          +8.2 (FF)   none         pass        3,800      r10
 R10    top       whole sign-off      +57.8       0          +9.3 (FF)   none         pass        3,710      r10
