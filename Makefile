@@ -534,6 +534,51 @@ $(foreach level,acl_slice acl_top,\
   $(eval $(call handoff_level,$(level))))
 
 # ----------------------------------------------------------------------------
+# Hand-off SPEF against sign-off's extraction
+# ----------------------------------------------------------------------------
+# Each corner's SPEF is compared with sign-off's of the same corner, as both
+# stand in the build, and the level is timed in the functional mode on each
+# file. The router's extraction reads 7 to 8% more capacitance than
+# sign-off's, for the reasons given in the Maringa-ACL integration notes,
+# section 1.7.
+SIGNOFF_SPEF_slow    := SS
+SIGNOFF_SPEF_typical := TT
+SIGNOFF_SPEF_fast    := FF
+SPEF_RATIO           := 0.97 1.12
+signoff_spef = $(BUILD)/signoff/$(1)/parasitics/$(SIGNOFF_SPEF_$(2)).spef
+
+.PHONY: handoff-spef
+handoff-spef: $(foreach level,acl_slice acl_top,\
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/$(level)/spef_compare_$(corner).txt))
+
+# The session's status goes into its log, and the comparison fails unless
+# it is 0.
+# $(1) level, $(2) corner, $(3) log, $(4) SPEF file
+define spef_timing
+$(3): FORCE
+	mkdir -p $$(@D)
+	$$(call handoff_session,$(1),$(PROJECT)/flow/spef_slack.tcl,MODE_SDC=$(PROJECT)/sdc/$(1)_func.sdc \
+	  SPEF_FILE=$(4) TIMING_LIBS="$$(call handoff_libs,$(1),$(2))" SLACK_LABEL=func_$(2)) \
+	  > $$@ 2>&1; echo "session exit $$$$?" >> $$@
+endef
+
+# $(1) level, $(2) corner
+define spef_compare
+$(call spef_timing,$(1),$(2),$(HANDOFF_WORK)/$(1)/spef_$(2)_handoff.log,$(HANDOFF)/$(1)/$(1)_$(2).spef)
+$(call spef_timing,$(1),$(2),$(HANDOFF_WORK)/$(1)/spef_$(2)_signoff.log,$(call signoff_spef,$(1),$(2)))
+
+$(HANDOFF_WORK)/$(1)/spef_compare_$(2).txt: $(HANDOFF_WORK)/$(1)/spef_$(2)_handoff.log \
+                                           $(HANDOFF_WORK)/$(1)/spef_$(2)_signoff.log FORCE
+	$(PYTHON) flow/compare_spef.py --level $(1) --corner $(2) --ratio $(SPEF_RATIO) \
+	  --handoff $(HANDOFF)/$(1)/$(1)_$(2).spef --signoff $(call signoff_spef,$(1),$(2)) \
+	  --handoff-timing $(HANDOFF_WORK)/$(1)/spef_$(2)_handoff.log \
+	  --signoff-timing $(HANDOFF_WORK)/$(1)/spef_$(2)_signoff.log --out $$@
+endef
+
+$(foreach level,acl_slice acl_top,\
+  $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call spef_compare,$(level),$(corner)))))
+
+# ----------------------------------------------------------------------------
 # Hand-off reports
 # ----------------------------------------------------------------------------
 # The release run signs off the views after they are written, so its
