@@ -584,8 +584,8 @@ $(foreach level,acl_slice acl_top,\
 # The release run signs off the views after they are written, so its
 # results are collected by a target of their own. A level's summary needs
 # every source, the sign-off must have judged the hand-off's own layout,
-# and every target result must postdate it. The slice's summary keeps the
-# target lines that name a slice.
+# and every target result and SPEF comparison must postdate it. The slice's
+# summary keeps the target lines that name a slice.
 HANDOFF_TARGET_RESULTS = $(addprefix $(TARGETS_OUT)/,floorplan/targets.txt phases/shift_phases_slow.txt \
   phases/shift_phases_fast.txt chains/scan_chains.txt cells/cell_mix.txt power/acl_slice.txt \
   power/acl_top.txt power/compare.txt sram/compare.txt \
@@ -596,7 +596,8 @@ project_relative = $(patsubst $(PROJECT)/%,%,$(1))
 handoff_report = $(PYTHON) flow/handoff_reports.py --level $(1) --report $(2) \
   --same $($(1)_RESULTS)/6_final.def $(call project_relative,$($(1)_RESULTS)/6_final.def) \
   --same $(HANDOFF)/$(1)/$(1).gds $(call project_relative,$($(1)_GDS)) \
-  --targets $(HANDOFF_TARGET_RESULTS) --newer-than $($(1)_RESULTS)/6_final.def --out $(3) $(4)
+  --targets $(HANDOFF_TARGET_RESULTS) --newer-than $($(1)_RESULTS)/6_final.def \
+  --spef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/$(1)/spef_compare_$(corner).txt) --out $(3) $(4)
 
 # The top's sign-off reads the slice's LEF and Liberty, which must be the
 # hand-off's.

@@ -54,6 +54,30 @@ def item_lines(check):
     return lines
 
 
+def spef_results(path):
+    """Result lines of one SPEF comparison, and its failures. The comparison
+    must be newer than both SPEF files that it names."""
+    with open(path, errors="replace") as handle:
+        text = handle.read().splitlines()
+    found = [line for line in text if line.startswith("SPEF ")]
+    verdict = [line for line in text if line.startswith("Result: ")]
+    failures = [f"{path}: {line}" for line in found if re.search(r"\bFAIL\b", line)]
+    if not found or not verdict:
+        failures.append(f"{path} holds no result")
+    elif verdict[-1] != "Result: PASS" and not failures:
+        failures.append(f"{path}: {verdict[-1]}")
+    for line in text:
+        match = re.match(r"^(Hand-off|Sign-off) SPEF: (\S+)$", line)
+        if not match:
+            continue
+        source = match.group(2)
+        if not os.path.isfile(source):
+            failures.append(f"{path} compared {source}, which is gone")
+        elif os.path.getmtime(source) > os.path.getmtime(path):
+            failures.append(f"{path} is older than {source}")
+    return found + verdict[-1:], failures
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True)
@@ -62,6 +86,7 @@ def main():
                         help="a file and the input of the sign-off run, as named there, that it must equal")
     parser.add_argument("--targets", nargs="*", default=[], help="result files of the target scripts")
     parser.add_argument("--select", help="keep only the target lines whose name matches")
+    parser.add_argument("--spef", nargs="*", default=[], help="SPEF comparisons with sign-off's extraction")
     parser.add_argument("--newer-than", help="layout that every target result must postdate")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
@@ -69,7 +94,7 @@ def main():
     # A summary is written only from a complete and current set of sources.
     if os.path.exists(arguments.out):
         os.remove(arguments.out)
-    missing = [path for path in [arguments.report, *arguments.targets] if not os.path.isfile(path)]
+    missing = [path for path in [arguments.report, *arguments.targets, *arguments.spef] if not os.path.isfile(path)]
     missing += [path for path, _ in arguments.same if not os.path.isfile(path)]
     if arguments.newer_than and not os.path.isfile(arguments.newer_than):
         missing.append(arguments.newer_than)
@@ -95,7 +120,7 @@ def main():
             failures.append(f"{path} differs from the {judged} that sign-off judged")
     if arguments.newer_than:
         layout_time = os.path.getmtime(arguments.newer_than)
-        failures += [f"{path} is older than {arguments.newer_than}" for path in arguments.targets
+        failures += [f"{path} is older than {arguments.newer_than}" for path in arguments.targets + arguments.spef
                      if os.path.getmtime(path) < layout_time]
 
     lines = [f"{arguments.level} sign-off summary", "=" * (len(arguments.level) + 17), ""]
@@ -141,6 +166,16 @@ def main():
             target_lines += found
     if not target_lines:
         lines.append("  none selected")
+    lines.append("")
+
+    lines.append("7. SPEF against sign-off's extraction")
+    for path in arguments.spef:
+        lines.append(f"  {path}")
+        spef_lines, spef_failures = spef_results(path)
+        lines += [f"    {line}" for line in spef_lines]
+        failures += spef_failures
+    if not arguments.spef:
+        lines.append("  none given")
     lines.append("")
 
     verdicts = [check.get("status") for check in checks.values()]
