@@ -425,6 +425,7 @@ $(foreach level,acl_slice acl_top,$(eval $(call picture,$(level))))
 # build/handoff/work.
 HANDOFF         := $(BUILD)/handoff
 HANDOFF_WORK    := $(HANDOFF)/work
+HANDOFF_BAD     := $(HANDOFF_WORK)/bad
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES   := func shift capture mbist
 
@@ -547,7 +548,7 @@ SIGNOFF_SPEF_fast    := FF
 SPEF_RATIO           := 0.97 1.12
 signoff_spef = $(BUILD)/signoff/$(1)/parasitics/$(SIGNOFF_SPEF_$(2)).spef
 
-.PHONY: handoff-spef
+.PHONY: handoff-spef handoff-spef-bad
 handoff-spef: $(foreach level,acl_slice acl_top,\
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/$(level)/spef_compare_$(corner).txt))
 
@@ -577,6 +578,49 @@ endef
 
 $(foreach level,acl_slice acl_top,\
   $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call spef_compare,$(level),$(corner)))))
+
+# The comparison must fail on the slice's slow SPEF with the clk net
+# deleted, with every capacitance doubled, and with its unit doubled. The
+# same file in nF and kohm must give the figures of the file itself. The
+# slice's summary must fail without a comparison, and with the failed one.
+SPEF_BAD_SOURCE  := $(HANDOFF)/acl_slice/acl_slice_slow.spef
+SPEF_BAD_COMPARE := $(PYTHON) flow/compare_spef.py --level acl_slice --corner slow --ratio $(SPEF_RATIO) \
+  --signoff $(call signoff_spef,acl_slice,slow)
+
+$(HANDOFF_BAD)/missing_net.spef: FORCE
+	mkdir -p $(@D)
+	index=$$(sed -n 's/^\*\([0-9]*\) clk$$/\1/p' $(SPEF_BAD_SOURCE)); test -n "$$index" && \
+	  sed "/^\*D_NET \*$$index /,/^\*END/d" $(SPEF_BAD_SOURCE) > $@
+
+$(eval $(call spef_timing,acl_slice,slow,$(HANDOFF_BAD)/missing_net.log,$(HANDOFF_BAD)/missing_net.spef))
+$(HANDOFF_BAD)/missing_net.log: $(HANDOFF_BAD)/missing_net.spef
+
+handoff-spef-bad: $(HANDOFF_BAD)/missing_net.log $(HANDOFF_WORK)/acl_slice/spef_slow_signoff.log
+	! $(SPEF_BAD_COMPARE) --handoff $(HANDOFF_BAD)/missing_net.spef --handoff-timing $(HANDOFF_BAD)/missing_net.log \
+	  --signoff-timing $(HANDOFF_WORK)/acl_slice/spef_slow_signoff.log --out $(HANDOFF_BAD)/missing_net.txt
+	grep -q "nets FAIL: .* 1 lost: clk " $(HANDOFF_BAD)/missing_net.txt
+	grep -q "annotation FAIL: no parasitics on clk " $(HANDOFF_BAD)/missing_net.txt
+	awk '/^\*D_NET/ { $$3 *= 2 } /^\*CAP/ { cap = 1; print; next } /^\*(RES|END|INDUC)/ { cap = 0 } \
+	  cap && NF >= 3 { $$NF *= 2 } { print }' $(SPEF_BAD_SOURCE) > $(HANDOFF_BAD)/doubled.spef
+	! $(SPEF_BAD_COMPARE) --handoff $(HANDOFF_BAD)/doubled.spef --out $(HANDOFF_BAD)/doubled.txt
+	grep -q "capacitance FAIL: .* ratio 2\." $(HANDOFF_BAD)/doubled.txt
+	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT 2 PF/' $(SPEF_BAD_SOURCE) > $(HANDOFF_BAD)/unit_doubled.spef
+	! $(SPEF_BAD_COMPARE) --handoff $(HANDOFF_BAD)/unit_doubled.spef --out $(HANDOFF_BAD)/unit_doubled.txt
+	grep -q "capacitance FAIL: .* ratio 2\." $(HANDOFF_BAD)/unit_doubled.txt
+	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT 0.001 NF/; s/^\*R_UNIT 1 OHM$$/*R_UNIT 0.001 KOHM/' $(SPEF_BAD_SOURCE) \
+	  > $(HANDOFF_BAD)/nanofarad.spef
+	$(SPEF_BAD_COMPARE) --handoff $(HANDOFF_BAD)/nanofarad.spef --out $(HANDOFF_BAD)/nanofarad.txt
+	$(SPEF_BAD_COMPARE) --handoff $(SPEF_BAD_SOURCE) --out $(HANDOFF_BAD)/picofarad.txt
+	sed '/^Hand-off SPEF:/d' $(HANDOFF_BAD)/nanofarad.txt > $(HANDOFF_BAD)/nanofarad_body.txt
+	sed '/^Hand-off SPEF:/d' $(HANDOFF_BAD)/picofarad.txt > $(HANDOFF_BAD)/picofarad_body.txt
+	cmp $(HANDOFF_BAD)/nanofarad_body.txt $(HANDOFF_BAD)/picofarad_body.txt
+	! $(call handoff_report,acl_slice,$(BUILD)/signoff/acl_slice/report.json,$(HANDOFF_BAD)/no_spef_signoff.txt,\
+	  --select slice --spef $(HANDOFF_BAD)/spef_compare_none.txt) > $(HANDOFF_BAD)/no_spef.txt
+	grep -q "missing source .*spef_compare_none.txt" $(HANDOFF_BAD)/no_spef.txt
+	! $(call handoff_report,acl_slice,$(BUILD)/signoff/acl_slice/report.json,$(HANDOFF_BAD)/lost_net_signoff.txt,\
+	  --select slice --spef $(HANDOFF_BAD)/missing_net.txt) > $(HANDOFF_BAD)/lost_net.txt
+	grep -q "FAIL .*missing_net.txt: SPEF acl_slice slow nets FAIL" $(HANDOFF_BAD)/lost_net.txt
+	@echo "6 passed, 0 failed"
 
 # ----------------------------------------------------------------------------
 # Hand-off reports
@@ -612,7 +656,6 @@ handoff-reports:
 # Each hand-off check must fail on one bad input: a pin that the slice
 # lacks, a budget held in a variable, the slow view given as the fast one,
 # and a sign-off report that is not there.
-HANDOFF_BAD := $(HANDOFF_WORK)/bad
 handoff-bad: handoff-acl_slice
 	mkdir -p $(HANDOFF_BAD)
 	sed '$$a set_false_path -to [get_pins {u_missing/D}]' $(HANDOFF)/acl_slice/acl_slice_func.sdc \
