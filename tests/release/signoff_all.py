@@ -24,6 +24,7 @@ STEPS = [
     ("build",          "make all", None),
     ("signoff_slice",  "signoff run signoff/acl_slice.toml -j 8 --out build/signoff/acl_slice", "acl_slice"),
     ("signoff_top",    "signoff run signoff/acl_top.toml -j 8 --out build/signoff/acl_top", "acl_top"),
+    ("spef",           "make handoff-spef handoff-spef-bad", None),
     ("targets",        "make targets", None),
     ("gates",          "make gates", None),
     ("proofs",         "make proofs proofs-bad", None),
