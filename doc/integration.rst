@@ -94,8 +94,9 @@ Netlist             The gate-level chain-shift, netlist BIST and four-state runs
                     its own netlist from the same routed DEF and proves it equal to the synthesized
                     netlist (``equiv``).
 SPEF                The hand-off SDC check reads each file at its corner, in every mode. Sign-off
-                    extracts its own parasitics from the same rules and does not read these files,
-                    and the two were not compared.
+                    extracts its own parasitics from the same rules and does not read these files.
+                    ``make handoff-spef`` compares each file with sign-off's extraction of its
+                    corner (section 1.7).
 SDC                 The hand-off SDC check of section 1.4. The committed constraints that it is
                     written from are judged by sign-off's ``sdc``, ``constrained`` and ``exceptions``.
 Scan description    Written from the routed netlist by ``make test-views``. The hand-off runs no
@@ -172,6 +173,92 @@ cases below.
   top, other slice views.
 * A target result is older than the level's routed DEF.
 * A verdict, a check or a target result is not a pass.
+* A SPEF comparison of section 1.7 is missing, failed, or is older than
+  the routed DEF or than either SPEF file that it read.
+
+1.7 Parasitics against sign-off's extraction
+--------------------------------------------
+
+``make handoff-spef`` compares each corner's SPEF with the one that the
+level's sign-off run extracted for itself (``SS``, ``TT`` and ``FF`` for
+slow, typical and fast), as both stand in the build. It also times the
+routed level in the functional mode on each file with the corner's
+libraries, one file a session, and reports the worst setup and hold slack
+with each. The result of each level and corner goes to
+``build/handoff/work/<level>/spef_compare_<corner>.txt``, and
+``make handoff-reports`` copies its result lines into the level's summary.
+Both files are read with their name maps and units, and names are compared
+with their escapes removed. The comparison fails in the cases below.
+
+================================  ===========================================================
+Rule                              Limit
+================================  ===========================================================
+Nets in one file only             none, except a net with fewer than two terminals and no
+                                  resistor, which has nothing to route
+Terminals of a net in both files  equal
+Total capacitance                 hand-off over sign-off from 0.97 to 1.12
+Total of each net                 the sum of its capacitors, within 0.1%
+Drivers without parasitics        in either timing session, only those of nets with fewer
+                                  than two terminals
+Worst setup and hold slack        reported, not judged
+================================  ===========================================================
+
+The only net in one file in run R12 is the slice's ``test_mode`` port,
+which no cell reads. The router's file gives it the capacitance of its pin
+shape, and sign-off's file leaves it out. Nets that neither file holds are
+seen in the timing sessions, which list every driver without parasitics.
+In R12 each of these drove a net of one terminal (unused full-adder carry
+outputs, spare tie cells and the slices' unused outputs at the top).
+
+The hand-off SPEF holds 6.8% more capacitance than sign-off's at the slice
+and 7.6% more at the top, the same at every corner, because both extract
+all three corners from the platform's one rules file. The two extractions
+read that file differently. The router puts capacitance on the pin shapes
+of cells and ports, about 0.01 fF a terminal, which sign-off's extraction
+does not count. A least-squares fit over the slice's nets gives about
+1.0 pF of its 3.9 pF excess to the terminals and the rest to wire
+capacitance about 5% above sign-off's. Neither file includes pin
+capacitance from the libraries (both are written with ``PIN_CAP NONE``),
+and total resistance agrees within 1.4%. The split between grounded and
+coupling capacitance differs far more than the total, because the router
+keeps fewer couplings. With a coupling threshold of zero the router's
+coupling came to 34.2 pF against sign-off's 34.8 pF at the slice, and its
+total did not change. The timing sessions of the comparison count
+couplings as ground, so the split does not move their slack.
+
+Almost every net reads higher in the hand-off (99.0% of the slice's and
+95.6% of the top's), so the ratio stays above 1 unless metal is missing.
+The lower limit of 0.97 still allows a layout with more of the nets that
+read lower, down to 0.71 at the top. The upper limit of 1.12 is one and a
+half times the larger excess seen, rounded up, which leaves room for
+another mix of pins and wire in a later layout. A file with every
+capacitance doubled reads 2.135.
+
+The totals of run R12 are given below. They are the same at every corner.
+
+=========  ==============  ==============  ===================  ===================  ======
+Level      Nets, hand-off  Nets, sign-off  Capacitance (pF),    Capacitance (pF),    Ratio
+                                           hand-off             sign-off
+=========  ==============  ==============  ===================  ===================  ======
+slice      26,836          26,835          61.694               57.794               1.0675
+top        21,096          21,096          55.304               51.393               1.0761
+=========  ==============  ==============  ===================  ===================  ======
+
+The worst functional slack of run R12 with each file is given below in ps.
+Setup at slow differs by at most 1.4 ps and hold at fast by at most
+1.2 ps between the two files.
+
+=========  =========  ==============  ==============  =============  =============
+Level      Corner     Setup,          Setup,          Hold,          Hold,
+                      hand-off        sign-off        hand-off       sign-off
+=========  =========  ==============  ==============  =============  =============
+slice      slow       122.2           123.6           38.3           36.1
+slice      typical    204.8           202.8           21.1           21.6
+slice      fast       244.9           245.0           9.5            10.2
+top        slow       59.5            58.5            34.3           34.3
+top        typical    184.0           188.2           19.3           19.3
+top        fast       237.5           234.3           10.0           11.3
+=========  =========  ==============  ==============  =============  =============
 
 2. Outline and pins
 ===================
@@ -304,7 +391,8 @@ The limits that the chip team should know are these:
 * ASAP7 has no LVS deck. Sign-off traced the GDS's metal and vias to the
   cells' pins and extracted no device, and ran the DRC deck on a sample of
   the die's windows.
-* The SPEF files were not compared with sign-off's own extraction.
+* The SPEF files hold 7 to 8% more capacitance than sign-off's own
+  extraction, and fewer coupling capacitors (section 1.7).
 * The hand-off SDC names the slow corner's reference pins, and its slack at
   the typical and fast corners may differ from sign-off's by a few ps.
 * The descriptor store and the action table are not covered by BIST, and
