@@ -34,6 +34,7 @@
       "rtl/common/acl_sync.sv",
       "rtl/top/acl_shift_divider.sv",
       "rtl/top/acl_reset_stretch.sv",
+      "rtl/top/acl_version.sv",
       "rtl/top/acl_tap.sv",
       "rtl/top/acl_bist_control.sv",
       "rtl/top/acl_ingress.sv",

@@ -465,11 +465,26 @@ selects BYPASS.
 ======  ===============  =======  =============================================
 Code    Instruction      Length   Register
 ======  ===============  =======  =============================================
-0001    IDCODE           32       ``0x1AC15001``, captured in Capture-DR
+0001    IDCODE           32       ``0x2AC15001`` in release 1.1, captured in Capture-DR
 1000    BIST_CTRL        1        Update-DR with 1 starts BIST; captures 0
 1001    BIST_STATUS      53       status (section 10.2), captured in Capture-DR
 1111    BYPASS           1        captures 0
 ======  ===============  =======  =============================================
+
+The IDCODE register holds the fields below, in the IEEE 1149.1 layout.
+
+=========  ============  ========  ==========================================================
+Bits       Field         Value     Meaning
+=========  ============  ========  ==========================================================
+[31:28]    Version       ``0x2``   revision of the layout, 2 in release 1.1
+[27:12]    Part number   ``0xAC15``
+[11:1]     Manufacturer  ``0x000`` no manufacturer code is assigned
+[0]        Marker        1         IEEE 1149.1 requires 1
+=========  ============  ========  ==========================================================
+
+Each version bit comes from a tie cell of its own, so that the version can
+change by rewiring in metal alone. Every metal-only revision increments the
+version by one, and a revision that changes the base layers sets it anew.
 
 10.2 BIST status
 ----------------

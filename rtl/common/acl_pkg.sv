@@ -72,6 +72,13 @@ package acl_pkg;
   parameter logic [3:0]  IR_BIST_CTRL    = 4'b1000;
   parameter logic [3:0]  IR_BIST_STATUS  = 4'b1001;
   parameter logic [3:0]  IR_BYPASS       = 4'b1111;
-  parameter logic [31:0] IDCODE          = 32'h1AC1_5001;
+
+  // IDCODE fields. The version comes from tie cells that a metal-only
+  // revision rewires, so it stays out of the constant below.
+  parameter logic [3:0]  IDCODE_VERSION  = 4'h2;
+  parameter logic [15:0] IDCODE_PART     = 16'hAC15;
+  parameter logic [10:0] IDCODE_MAKER    = 11'h000;
+  parameter logic [27:0] IDCODE_FIXED    = {IDCODE_PART, IDCODE_MAKER, 1'b1};
+  parameter logic [31:0] IDCODE          = {IDCODE_VERSION, IDCODE_FIXED};
 
 endpackage

@@ -47,6 +47,7 @@ module acl_tap
   logic                        done_tck;
   logic                        done_seen;
   logic [SLICES*KEY_BYTES-1:0] fail_tck;
+  logic [3:0]                  version;
 
   // --------------------------------------------------------------------------
   // State machine
@@ -105,6 +106,13 @@ module acl_tap
   end
 
   // --------------------------------------------------------------------------
+  // IDCODE version
+  // --------------------------------------------------------------------------
+  acl_version u_version (
+    .version (version)
+  );
+
+  // --------------------------------------------------------------------------
   // Data registers
   // --------------------------------------------------------------------------
   // One shift register serves every instruction. Serial data enters at the
@@ -123,7 +131,7 @@ module acl_tap
       data_shift <= '0;
     end else if (state == CAPTURE_DR) begin
       case (instruction)
-        IR_IDCODE:      data_shift <= STATUS_WIDTH'(IDCODE);
+        IR_IDCODE:      data_shift <= STATUS_WIDTH'({version, IDCODE_FIXED});
         IR_BIST_STATUS: data_shift <= {fail_tck, done_seen};
         default:        data_shift <= '0;
       endcase

@@ -81,7 +81,22 @@ def free_flop(design, name, root, inactive):
 # ----------------------------------------------------------------------------
 # Log
 # ----------------------------------------------------------------------------
-def check_log(text):
+def package_idcode(package):
+    """IDCODE from the package's field constants."""
+    text = open(package).read()
+    fields = []
+    for name in ('IDCODE_VERSION', 'IDCODE_PART', 'IDCODE_MAKER'):
+        match = re.search(r"parameter\s+logic\s+\[(\d+):0\]\s+%s\s*=\s*\d+'h([0-9A-Fa-f_]+)" % name, text)
+        if not match:
+            raise SystemExit('no %s in %s' % (name, package))
+        fields.append((int(match.group(1)) + 1, int(match.group(2).replace('_', ''), 16)))
+    value = 0
+    for width, field in fields:
+        value = (value << width) | field
+    return '%08x' % ((value << 1) | 1)
+
+
+def check_log(text, expected_idcode):
     faults = []
     start = re.search(r'^FOUR_STATE_START (\d+) of', text, re.M)
     ready = re.search(r'^FOUR_STATE_READY (\d+) cycles', text, re.M)
@@ -106,8 +121,8 @@ def check_log(text):
         faults.append('no result came out, so the result fields went unchecked')
     if int(result.group(2)):
         faults.append('%s samples of unknown result fields' % result.group(2))
-    if idcode.group(1).lower() != '1ac15001':
-        faults.append('IDCODE read %s' % idcode.group(1))
+    if idcode.group(1).lower() != expected_idcode:
+        faults.append('IDCODE read %s, expected %s' % (idcode.group(1), expected_idcode))
     return faults, counts
 
 
@@ -148,7 +163,7 @@ def main():
     sources = args.cells + [args.package, args.block, simulated] + args.testbench
     try:
         text, seconds = simulate.run(args.simulator, top, sources, [], args.out, 'four_state', args.timeout)
-        faults, counts = check_log(text)
+        faults, counts = check_log(text, package_idcode(args.package))
         for line in text.splitlines():
             if line.startswith('UNKNOWN') or line.startswith('FOUR_STATE'):
                 print(line)
