@@ -39,6 +39,11 @@ router_session = env PROJECT=$(PROJECT) DESIGN=$(1) RESULTS=$($(1)_RESULTS) STAG
   PLATFORM_DIR=$(PLATFORM_DIR) $(6) \
   $(ROUTER_EXE) -exit -no_init -threads $(THREADS) $(4)
 
+# A router script with no stage loaded
+# $(1) settings, $(2) script
+router_script = env PROJECT=$(PROJECT) PLATFORM_DIR=$(PLATFORM_DIR) $(1) \
+  $(ROUTER_EXE) -exit -no_init -threads $(THREADS) $(2)
+
 # ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
