@@ -143,6 +143,35 @@ $(eval $(call level,acl_slice,$(SLICE_SDC)))
 $(eval $(call level,acl_top,$(TOP_SDC)))
 
 # ----------------------------------------------------------------------------
+# Spares
+# ----------------------------------------------------------------------------
+# Spare groups go onto the globally placed level, before the first
+# legalization. The stage reads the bare copy of global placement, so it
+# can run again alone. Its area is the slice's core, or the top's spine.
+spare_area = $(PYTHON) -c "import json; plan = json.load(open('$(1)/floorplan.json')); \
+  core = plan['core_um']; band = plan.get('spine_um', core[1::2]); print(core[0], band[0], core[2], band[1])"
+
+define spares
+$$($(1)_STAMPS)/spares: $$($(1)_STAMPS)/global_place FORCE
+	@$$(STAMP) $$@ --log $(BUILD)/$(1)/logs/spares.log \
+	  --inputs $$($(1)_RESULTS)/3_3_place_gp_bare.odb $$($(1)_FLOORPLAN)/floorplan.json flow/spares.tcl \
+	  $$($(1)_SETTINGS) \
+	  -- $$(call router_script,IN_ODB=$$($(1)_RESULTS)/3_3_place_gp_bare.odb \
+	     OUT_ODB=$$($(1)_RESULTS)/3_3_place_gp.odb SPARE_AREA="$$(shell $$(call spare_area,$$($(1)_FLOORPLAN)))" \
+	     SPARE_PITCH=$$(call setting,$$($(1)_CONFIG),SPARE_PITCH) SPARE_HALO=$$(call setting,$$($(1)_CONFIG),SPARE_HALO),\
+	     $(PROJECT)/flow/spares.tcl)
+
+# The map of the routed spares is a hand-off view, and the metal-only ECO
+# stage reads it to tell spares from logic.
+$(1)_SPARE_MAP := $(BUILD)/$(1)/spares/$(1)_spares.csv
+$$($(1)_SPARE_MAP): $$($(1)_STAMPS)/finish
+	mkdir -p $$(@D)
+	$(PYTHON) flow/spare_map.py --def $$($(1)_RESULTS)/6_final.def --out $$@
+endef
+$(eval $(call spares,acl_slice))
+$(eval $(call spares,acl_top))
+
+# ----------------------------------------------------------------------------
 # Clock tree, routing and finish
 # ----------------------------------------------------------------------------
 # Both levels share these stages. The HB delay cells are free from the tree
@@ -211,7 +240,7 @@ $(eval $(call backend,acl_top,$(TOP_SDC),$(TOP_FUNC_SDC)))
 SLICE := $(BUILD)/acl_slice
 
 SLICE_CORNERS := slow fast typical
-slice: $(acl_slice_STAMPS)/timing $(acl_slice_STAMPS)/gds $(acl_slice_STAMPS)/routed_timing \
+slice: $(acl_slice_STAMPS)/timing $(acl_slice_STAMPS)/gds $(acl_slice_STAMPS)/routed_timing $(acl_slice_SPARE_MAP) \
        $(addprefix $(acl_slice_STAMPS)/abstract_,$(SLICE_CORNERS))
 
 $(acl_slice_STAMPS)/synth: FORCE
@@ -239,9 +268,10 @@ $(acl_slice_STAMPS)/global_place: $(acl_slice_STAMPS)/floorplan FORCE
 	@$(STAMP) $@ --log $(SLICE)/logs/global_place.log \
 	  --inputs $(acl_slice_RESULTS)/2_floorplan.odb $(acl_slice_SETTINGS) \
 	  $(acl_slice_FLOORPLAN)/pins.tcl flow/scan_stitch.tcl flow/hooks/post_global_place_skip_io.tcl \
-	  -- $(acl_slice_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	  -- sh -c '$(acl_slice_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp && \
+	            cp $(acl_slice_RESULTS)/3_3_place_gp.odb $(acl_slice_RESULTS)/3_3_place_gp_bare.odb'
 
-$(acl_slice_STAMPS)/detail_place: $(acl_slice_STAMPS)/global_place FORCE
+$(acl_slice_STAMPS)/detail_place: $(acl_slice_STAMPS)/spares FORCE
 	@$(STAMP) $@ --log $(SLICE)/logs/detail_place.log \
 	  --inputs $(acl_slice_RESULTS)/3_3_place_gp.odb $(acl_slice_SETTINGS) \
 	  -- $(acl_slice_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
@@ -272,7 +302,7 @@ $(acl_slice_STAMPS)/abstract_%: $(acl_slice_STAMPS)/finish FORCE
 TOP := $(BUILD)/acl_top
 SLICE_VIEWS := $(SLICE_ABSTRACT)/acl_slice.lef $(foreach corner,$(SLICE_CORNERS),$(SLICE_ABSTRACT)/acl_slice_$(corner).lib)
 
-top: $(acl_top_STAMPS)/timing $(acl_top_STAMPS)/gds $(acl_top_STAMPS)/routed_timing
+top: $(acl_top_STAMPS)/timing $(acl_top_STAMPS)/gds $(acl_top_STAMPS)/routed_timing $(acl_top_SPARE_MAP)
 
 $(acl_top_STAMPS)/synth: FORCE
 	@$(STAMP) $@ --log $(TOP)/synth/synth.log \
@@ -300,9 +330,10 @@ $(acl_top_STAMPS)/global_place: $(acl_top_STAMPS)/floorplan FORCE
 	@$(STAMP) $@ --log $(TOP)/logs/global_place.log \
 	  --inputs $(acl_top_RESULTS)/2_floorplan.odb $(acl_top_SETTINGS) \
 	  $(acl_top_FLOORPLAN)/pins.tcl flow/scan_stitch.tcl flow/hooks/post_global_place_skip_io.tcl \
-	  -- $(acl_top_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	  -- sh -c '$(acl_top_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp && \
+	            cp $(acl_top_RESULTS)/3_3_place_gp.odb $(acl_top_RESULTS)/3_3_place_gp_bare.odb'
 
-$(acl_top_STAMPS)/detail_place: $(acl_top_STAMPS)/global_place FORCE
+$(acl_top_STAMPS)/detail_place: $(acl_top_STAMPS)/spares FORCE
 	@$(STAMP) $@ --log $(TOP)/logs/detail_place.log \
 	  --inputs $(acl_top_RESULTS)/3_3_place_gp.odb $(acl_top_SETTINGS) \
 	  -- $(acl_top_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
@@ -324,13 +355,14 @@ ci-flow: check-acl_slice
 # The top's placed netlist against its RTL, with the slices as boxes. Clock
 # muxes pass clk while test_mode is low.
 .PHONY: equivalence-top
-equivalence-top: $(acl_top_STAMPS)/global_place
+equivalence-top: $(acl_top_STAMPS)/spares
 	$(call equivalence,acl_top,3_3_place_gp,$(TOP_RTL),--blackbox acl_slice \
 	  --clocks clk tck scan_clk --constants scan_en=0 test_mode=0)
 
 # Stage checks after global placement, and the floorplan check, which must
 # also be seen to fail on a moved macro and, at the top, on a port register
-# moved to the die centre. The failing runs go first, so that they are seen
+# moved to the die centre, and on a spare group moved into a macro's halo.
+# The failing runs go first, so that they are seen
 # even while the placed level itself fails. The top's action table stays in
 # the spine when moved by 5 um, so it is moved by 60 um.
 acl_slice_MOVED_MACRO := 0 5.0
@@ -341,7 +373,7 @@ acl_top_MOVED_REGISTER = ! $(call check_floorplan,acl_top,--move-register 0) \
 
 define level_checks
 .PHONY: check-$(1)
-check-$(1): $$($(1)_STAMPS)/global_place
+check-$(1): $$($(1)_STAMPS)/spares
 	mkdir -p $(BUILD)/$(1)/checks
 	$$(call router_session,$(1),3_3_place_gp,checks,$(PROJECT)/flow/checks.tcl,$(2)) \
 	  > $(BUILD)/$(1)/checks/3_3_place_gp.log 2>&1 || true
@@ -351,6 +383,8 @@ check-$(1): $$($(1)_STAMPS)/global_place
 	! $$(call check_floorplan,$(1),--move-macro $$($(1)_MOVED_MACRO)) > $(BUILD)/$(1)/checks/moved_macro.log 2>&1
 	grep -q "passed, [1-9][0-9]* failed" $(BUILD)/$(1)/checks/moved_macro.log
 	$$($(1)_MOVED_REGISTER)
+	! $$(call check_floorplan,$(1),--move-spare) > $(BUILD)/$(1)/checks/moved_spare.log 2>&1
+	grep -q "^FAIL  no spare group lies in a macro halo" $(BUILD)/$(1)/checks/moved_spare.log
 	$$(call check_floorplan,$(1),)
 endef
 $(eval $(call level_checks,acl_slice,$(SLICE_SDC)))
@@ -386,7 +420,7 @@ chain-counts: $(acl_slice_STAMPS)/synth $(acl_top_STAMPS)/synth
 	  --slice-exclude $(foreach p,$(SLICE_SCAN_EXCLUDE),'$(p)') --top-exclude $(foreach p,$(TOP_SCAN_EXCLUDE),'$(p)')
 
 # Early sign-off: the slice from its placed DEF, the top from its netlist
-early-slice: $(acl_slice_STAMPS)/global_place
+early-slice: $(acl_slice_STAMPS)/spares
 	mkdir -p $(SLICE)/early
 	$(call router_session,acl_slice,3_3_place_gp,early,$(PROJECT)/flow/write_def.tcl,) \
 	  > $(SLICE)/early/write_def.log 2>&1
@@ -516,12 +550,13 @@ endef
 # every output across the corners.
 # $(1) level
 define handoff_level
-handoff-$(1): $$($(1)_STAMPS)/gds $(addprefix $$($(1)_STAMPS)/abstract_,$(HANDOFF_CORNERS)) \
+handoff-$(1): $$($(1)_STAMPS)/gds $$($(1)_SPARE_MAP) $(addprefix $$($(1)_STAMPS)/abstract_,$(HANDOFF_CORNERS)) \
               $(addprefix handoff-sdc-$(1)-,$(HANDOFF_MODES))
 	cp $$($(1)_GDS) $(HANDOFF)/$(1)/$(1).gds
 	cp $(BUILD)/$(1)/abstract/$(1).lef $(HANDOFF)/$(1)/
 	cp $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(1)/abstract/$(1)_$(corner).lib) $(HANDOFF)/$(1)/
 	cp $$($(1)_RESULTS)/6_final.v $(HANDOFF)/$(1)/$(1).v
+	cp $$($(1)_SPARE_MAP) $(HANDOFF)/$(1)/
 	$(PYTHON) flow/check_views.py --lef $(HANDOFF)/$(1)/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),\
 	  --view $(corner) $(HANDOFF)/$(1)/$(1)_$(corner).lib $$(firstword $$(call handoff_libs,$(1),$(corner)))) \
 	  > $(HANDOFF_WORK)/$(1)/views_check.txt; status=$$$$?; cat $(HANDOFF_WORK)/$(1)/views_check.txt; \

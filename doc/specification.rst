@@ -657,6 +657,59 @@ Top      M1 to M7          M7 to M9, fed from bumps on M9 at a 50 um pitch
 Each rail's bumps lie on a 50 um pitch, and the two rails are offset by half
 a pitch in both directions.
 
+8.6 Spare cells
+---------------
+
+Both levels carry groups of spare cells, so that a late fix can be made in
+metal and vias alone. Every group holds the same twelve cells, chosen from
+those that the routed netlists of release 1.0 use most. The kit has no 2:1
+multiplexer, so the group's AO22 with one of its inverters takes that role.
+
+==========================  ======  ========================================================
+Cell                        Count   Reason
+==========================  ======  ========================================================
+``INVx1_ASAP7_75t_R``       2       the most used cell at both levels, and the mux select
+``BUFx3_ASAP7_75t_R``       1       the most used buffer at the top
+``NAND2x1_ASAP7_75t_R``     1       two-input gate, with the NOR any function of two inputs
+``NOR2x1_ASAP7_75t_R``      1       the most used two-input gate at the top
+``AOI21x1_ASAP7_75t_R``     1       inverting and-or, for a qualified enable
+``OAI21x1_ASAP7_75t_R``     1       inverting or-and, used by the top's control logic
+``AO22x1_ASAP7_75t_R``      1       2:1 multiplexer with an inverter; the slice's AO221 in part
+``DFFHQNx1_ASAP7_75t_R``    1       register without reset
+``DFFASRHQNx1_ASAP7_75t_R`` 1       register with asynchronous set and reset, as the top's
+                                    reset-domain registers
+``TIELOx1_ASAP7_75t_R``     1       ties every input low but the set and reset
+``TIEHIx1_ASAP7_75t_R``     1       ties the flop's set and reset inactive, and gives a 1 to
+                                    a metal fix
+==========================  ======  ========================================================
+
+The groups are placed on a grid of tiles no larger than 50 um on a side,
+one group in each tile at the free row position nearest the tile centre.
+The slice's tiles cover its whole core, so its logic columns and its port
+band all get groups. The top's tiles cover the spine. No group lies within
+2 um of a macro, in a port-register region or in the channel between two
+slices. A group is 6.1 um wide in one row.
+
+=======  ===========  ============  ======  ========================
+Level    Tiles        Tile          Groups  Cells
+=======  ===========  ============  ======  ========================
+Slice    4 x 5        47 x 41 um    20      240
+Top      8 x 2        49 x 46 um    16      192
+=======  ===========  ============  ======  ========================
+
+Each input is tied by the group's own tie cells, never to a rail, and each
+output is left open. The gates and tie cells are dont_touch, so that
+resizing and repair leave them. The flops are not, because the router's tree
+builder stops on a dont_touch flop. Their clock and data pins are tied low,
+so they never toggle and no clock tree reaches them. The spares are not
+scan flops and join no chain, so the chain lengths are those of release 1.0.
+They are inserted by a flow stage of their own after global placement, and
+legalized with the rest of the logic, so the outline, the 56% starting
+utilization and the die areas are unchanged.
+
+The routed positions of each level's spares are written to a map (cell,
+name, position), which is a hand-off view.
+
 9. Power and IR drop
 ====================
 

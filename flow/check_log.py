@@ -11,7 +11,6 @@ import sys
 FINDINGS = [
     (r"CHECK FAIL (.*)", "check"),
     (r"There (?:is|are) (\d+) unconstrained endpoints?", "unconstrained endpoints"),
-    (r"There (?:is|are) (\d+) unclocked register", "unclocked registers"),
     (r"There (?:is|are) (\d+) combinational loops?", "combinational loops"),
     (r"\[WARNING STA-\d+\].*\bnot found\b", "constraint that matches nothing"),
     (r"\[WARNING STA-\d+\].*\bmatch(?:es)? nothing\b", "constraint that matches nothing"),
@@ -19,6 +18,11 @@ FINDINGS = [
     (r"^Error: (.*)", "error"),
 ]
 DONE = re.compile(r"CHECKS DONE with (\d+) failures")
+
+# Spare flops have their clock pins tied, which the timer lists as
+# unclocked. checks.tcl proves the ties, so only other pins count.
+UNCLOCKED = re.compile(r"There (?:is|are) (\d+) unclocked register")
+SPARE_CLOCK_PIN = re.compile(r"^spare_\d+_\d+_dff\d+/CLK$")
 
 
 def main():
@@ -32,12 +36,25 @@ def main():
 
     failures = []
     finished = False
+    unclocked = 0
     for line in lines:
         if DONE.search(line):
             finished = True
+        if unclocked:
+            unclocked -= 1
+            pin = line.strip()
+            if not SPARE_CLOCK_PIN.match(pin):
+                failures.append(f"unclocked registers: {pin}")
+            continue
+        match = UNCLOCKED.search(line)
+        if match:
+            unclocked = int(match.group(1))
+            continue
         for pattern, kind in FINDINGS:
             if re.search(pattern, line):
                 failures.append(f"{kind}: {line.strip()}")
+    if unclocked:
+        failures.append(f"unclocked registers: {unclocked} pins not listed")
     if not finished:
         failures.append("the check script did not reach its end")
 

@@ -67,6 +67,45 @@ foreach net {VDD VSS} {
 }
 
 # ----------------------------------------------------------------------------
+# Spares
+# ----------------------------------------------------------------------------
+# Every input of a spare is tied by a tie cell of its own group, the gates
+# and ties are dont_touch, and the flops are free for the tree builder. The
+# flops' tied clock pins are the only unclocked ones that check_log.py
+# accepts.
+set spare_count 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![regexp {^(spare_[0-9]+_[0-9]+)_([a-z]+[0-9]*)$} $name -> prefix kind]} {
+    continue
+  }
+  incr spare_count
+  set is_flop [string match dff* $kind]
+  if {$is_flop == [$inst isDoNotTouch]} {
+    fail "spare $name has dont_touch [$inst isDoNotTouch]"
+  }
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    set tied 0
+    if {$net ne "NULL"} {
+      foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal] && [[$driver getInst] getName] in [list ${prefix}_tielo ${prefix}_tiehi]} {
+          set tied 1
+        }
+      }
+    }
+    if {!$tied} {
+      fail "spare input $name/[$mterm getName] is not tied by its group"
+    }
+  }
+}
+puts "checked $spare_count spare cells"
+
+# ----------------------------------------------------------------------------
 # Views for the floorplan check
 # ----------------------------------------------------------------------------
 write_def $::env(OUT)/$::env(STAGE).def

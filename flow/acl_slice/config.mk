@@ -60,6 +60,10 @@ export IO_PLACER_V                   =  M3 M5
 export PLACE_PINS_ARGS               =  -min_distance 1 -min_distance_in_tracks
 export PRE_IO_PLACEMENT_TCL          =  $(FLOORPLAN_DIR)/pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL =  $(PROJECT)/flow/hooks/post_global_place_skip_io.tcl
+
+# Spare groups at most 50 um apart, clear of the macros' halos
+export SPARE_PITCH                   =  50
+export SPARE_HALO                    =  2.0
 export TNS_END_PERCENT               =  100
 
 # Slews read about 5% worse in sign-off's extraction than in the router's

@@ -330,6 +330,91 @@ def move_port_register(block, index):
 
 
 # ----------------------------------------------------------------------------
+# Spares
+# ----------------------------------------------------------------------------
+SPARE_NAME = re.compile(r"^(spare_\d+_\d+)_(\w+)$")
+SPARE_KINDS = {"tielo", "tiehi", "inv0", "inv1", "buf", "nand2", "nor2", "aoi21", "oai21", "ao22", "dff0", "dff1"}
+SPARE_SHARE = (0.8, 1.5)
+SPARE_SPACING_TOLERANCE = 1.2
+
+
+def spare_groups(block):
+    groups = {}
+    for inst in block.getInsts():
+        match = SPARE_NAME.match(inst.getName())
+        if match:
+            groups.setdefault(match.group(1), {})[match.group(2)] = inst
+    return groups
+
+
+def group_box(members):
+    boxes = [inst.getBBox() for inst in members.values()]
+    return (min(b.xMin() for b in boxes), min(b.yMin() for b in boxes),
+            max(b.xMax() for b in boxes), max(b.yMax() for b in boxes))
+
+
+def overlap(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def check_spares(block, config):
+    groups = spare_groups(block)
+    pitch = float(config["SPARE_PITCH"])
+    halo = int(float(config["SPARE_HALO"]) * block.getDbUnitsPerMicron())
+
+    incomplete = [prefix for prefix, members in groups.items() if set(members) != SPARE_KINDS]
+    check(groups and not incomplete,
+          f"{len(groups)} spare groups, each with the full mix of {len(SPARE_KINDS)} cells"
+          f"{' (incomplete ' + ' '.join(sorted(incomplete)[:3]) + ')' if incomplete else ''}")
+
+    cells = sum(len(members) for members in groups.values())
+    instances = sum(1 for inst in block.getInsts()
+                    if not inst.getMaster().isBlock() and inst.getMaster().getType() != "CORE_WELLTAP")
+    share = 100.0 * cells / instances if instances else 0.0
+    check(SPARE_SHARE[0] <= share <= SPARE_SHARE[1],
+          f"spare cells {cells} are {share:.2f}% of {instances} placed instances "
+          f"(within {SPARE_SHARE[0]}% to {SPARE_SHARE[1]}%)")
+
+    centres = {prefix: ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+               for prefix, box in ((prefix, group_box(members)) for prefix, members in groups.items())}
+    farthest = (0.0, "")
+    for prefix, (x, y) in centres.items():
+        nearest = min((((x - ox) ** 2 + (y - oy) ** 2) ** 0.5 for other, (ox, oy) in centres.items()
+                       if other != prefix), default=float("inf"))
+        farthest = max(farthest, (um(block, nearest), prefix))
+    check(farthest[0] <= SPARE_SPACING_TOLERANCE * pitch,
+          f"every spare group has a neighbour within {SPARE_SPACING_TOLERANCE * pitch:.0f} um "
+          f"(grid pitch {pitch:.0f} um; farthest {farthest[1]} at {farthest[0]:.1f} um)")
+
+    keepouts = []
+    for inst in macros(block):
+        box = inst.getBBox()
+        keepouts.append((inst.getName(), (box.xMin() - halo, box.yMin() - halo, box.xMax() + halo, box.yMax() + halo)))
+    for region in block.getRegions():
+        for box in region.getBoundaries():
+            keepouts.append((region.getName(), (box.xMin(), box.yMin(), box.xMax(), box.yMax())))
+    inside = [(prefix, name) for prefix, members in groups.items()
+              for name, box in keepouts if overlap(group_box(members), box)]
+    check(not inside, f"no spare group lies in a macro halo of {config['SPARE_HALO']} um or a region"
+                      f"{' (' + ', '.join(f'{p} in {n}' for p, n in inside[:3]) + ')' if inside else ''}")
+
+
+def move_spare_group(block):
+    """Puts the first spare group against the first macro's edge, inside its halo."""
+    groups = spare_groups(block)
+    if not groups or not macros(block):
+        return None
+    prefix = sorted(groups)[0]
+    target = sorted(macros(block), key=lambda inst: inst.getName())[0].getBBox()
+    x = target.xMax()
+    for name in sorted(groups[prefix]):
+        inst = groups[prefix][name]
+        inst.setLocation(x, target.yMin())
+        x += inst.getMaster().getWidth()
+    return prefix
+
+
+# ----------------------------------------------------------------------------
 # Ports and layers
 # ----------------------------------------------------------------------------
 def check_slice_ports(block, config):
@@ -468,6 +553,8 @@ def main():
                         help="moves one macro up by DY um before the checks, to see them fail")
     parser.add_argument("--move-register", type=int, metavar="SLICE",
                         help="moves one broadcast register of a slice to the die centre, to see the check fail")
+    parser.add_argument("--move-spare", action="store_true",
+                        help="moves the first spare group into a macro's halo, to see the check fail")
     arguments = parser.parse_args(sys.argv[sys.argv.index("--") + 1:] if "--" in sys.argv
                                   else sys.argv[1:])
 
@@ -495,6 +582,9 @@ def main():
         moved = move_port_register(placed, arguments.move_register)
         print(f"moved {moved} to the die centre")
 
+    if arguments.move_spare:
+        print(f"moved spare group {move_spare_group(placed)} into a macro halo")
+
     if arguments.level == "acl_slice":
         check_slice_srams(placed, config)
         check_slice_ports(placed, config)
@@ -503,6 +593,7 @@ def main():
         check_top_ports(placed, config)
         check_port_registers(placed)
     check_chains(placed, config, arguments.chain_count, arguments.chain_first)
+    check_spares(placed, config)
 
     print(f"{len(passes)} passed, {len(failures)} failed")
     return 1 if failures else 0
