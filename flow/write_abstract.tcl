@@ -12,14 +12,16 @@ foreach lib $::env(ABSTRACT_LIBS) {
 read_db $::env(RESULTS)/$::env(STAGE).odb
 
 # The view is written from constraints without set_driving_cell, which
-# would count the clock port's driver into every arc. Derates are left to
-# the level that reads the view, so they are not counted twice.
+# would count the clock port's driver into every arc. The derates stay set.
+# They enter only the setup and hold arcs, which the level that reads the
+# view cannot derate (the slice's own tree and input logic, 12 to 17 ps at
+# FF), while the delay arcs are written underated, so that level derates
+# them once.
 rename set_driving_cell ""
 proc set_driving_cell {args} {}
 read_sdc $::env(ABSTRACT_SDC)
 set_propagated_clock [all_clocks]
 source $::env(PROJECT)/flow/parasitics.tcl
-unset_timing_derate
 source $::env(PROJECT)/flow/stage_parasitics.tcl
 set_clock_latency -source 0 [all_clocks]
 
