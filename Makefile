@@ -209,16 +209,21 @@ $$($(1)_STAMPS)/gds: $$($(1)_STAMPS)/finish $$($(1)_GDS_INPUTS) FORCE
 	  --inputs $$($(1)_RESULTS)/6_final.def $$($(1)_SETTINGS) $$($(1)_GDS_INPUTS) \
 	  -- $$($(1)_FLOW) do-gds
 
-# Timing of the routed level at both corners, from extracted wires
+# Timing of the routed level at both corners, from wires extracted in a
+# session of their own, so that both corners read them ahead of the SDC
 $$($(1)_STAMPS)/routed_timing: $$($(1)_STAMPS)/finish FORCE
 	@$$(STAMP) $$@ --log $(BUILD)/$(1)/reports/6_final.log \
-	  --inputs $$($(1)_RESULTS)/6_final.odb $(2) $(3) flow/report_timing.tcl flow/stage_parasitics.tcl \
+	  --inputs $$($(1)_RESULTS)/6_final.odb $(2) $(3) flow/report_timing.tcl flow/write_parasitics.tcl \
 	  flow/load_stage.tcl $$($(1)_SETTINGS) \
-	  -- sh -c '$$(call router_session,$(1),6_final,reports,$(PROJECT)/flow/report_timing.tcl,$(3),\
-	     CLOCK_TREE=1 PARASITICS=extraction REPORT_CORNER=slow) > $(BUILD)/$(1)/reports/6_final_slow.log 2>&1 && \
+	  -- sh -c '$$(call router_session,$(1),6_final,reports,$(PROJECT)/flow/write_parasitics.tcl,$(3),\
+	     EXTRACT_CORNER=X EXTRACT_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	     SPEF_FILE=$(BUILD)/$(1)/reports/6_final.spef) > $(BUILD)/$(1)/reports/6_final_extract.log 2>&1 && \
 	     $$(call router_session,$(1),6_final,reports,$(PROJECT)/flow/report_timing.tcl,$(3),\
-	     CLOCK_TREE=1 PARASITICS=extraction REPORT_CORNER=fast TIMING_LIBS="$$($(1)_FAST_LIBS)") \
-	     > $(BUILD)/$(1)/reports/6_final_fast.log 2>&1'
+	     CLOCK_TREE=1 STAGE_SPEF=$(BUILD)/$(1)/reports/6_final.spef REPORT_CORNER=slow) \
+	     > $(BUILD)/$(1)/reports/6_final_slow.log 2>&1 && \
+	     $$(call router_session,$(1),6_final,reports,$(PROJECT)/flow/report_timing.tcl,$(3),\
+	     CLOCK_TREE=1 STAGE_SPEF=$(BUILD)/$(1)/reports/6_final.spef REPORT_CORNER=fast \
+	     TIMING_LIBS="$$($(1)_FAST_LIBS)") > $(BUILD)/$(1)/reports/6_final_fast.log 2>&1'
 
 # Hold buffers, Vt mix and slack of the routed level
 .PHONY: check-routed-$(1)

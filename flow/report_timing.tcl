@@ -10,7 +10,11 @@ if {[info exists ::env(REPORT_CORNER)]} {
   append stage _$::env(REPORT_CORNER)
 }
 file mkdir $out
-source $::env(PROJECT)/flow/stage_parasitics.tcl
+
+# Estimated wires, unless a routed stage's SPEF was read
+if {![info exists ::env(STAGE_SPEF)]} {
+  source $::env(PROJECT)/flow/stage_parasitics.tcl
+}
 
 # ----------------------------------------------------------------------------
 # Summary
