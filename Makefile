@@ -132,6 +132,13 @@ floorplan_script = env DESIGN_NAME=$(1) FLOORPLAN_CONFIG=$($(1)_CONFIG) \
   FLOORPLAN_NETLIST=$($(1)_NETLIST) FLOORPLAN_LEFS="$(3)" FLOORPLAN_OUT=$($(1)_FLOORPLAN) \
   $(OPENROAD) -python -exit $(PROJECT)/flow/$(2)
 
+# The router's database cannot be read by OpenROAD, so a routed level is
+# extracted from its DEF.
+# $(1) level
+extract_routed = env EXTRACT_LEFS="$($(1)_LEFS)" EXTRACT_DEF=$($(1)_RESULTS)/6_final.def \
+  EXTRACT_SPEF=$(BUILD)/$(1)/reports/6_final.spef PLATFORM_DIR=$(PLATFORM_DIR) \
+  $(OPENROAD) -no_splash -no_init -threads $(THREADS) -exit $(PROJECT)/flow/extract_routed.tcl
+
 # $(1) level, $(2) options
 check_floorplan = $(OPENROAD) -python -exit $(PROJECT)/tests/flow/check_floorplan.py \
   --level $(1) --config $($(1)_CONFIG) --floorplan $($(1)_FLOORPLAN) \
@@ -209,15 +216,16 @@ $$($(1)_STAMPS)/gds: $$($(1)_STAMPS)/finish $$($(1)_GDS_INPUTS) FORCE
 	  --inputs $$($(1)_RESULTS)/6_final.def $$($(1)_SETTINGS) $$($(1)_GDS_INPUTS) \
 	  -- $$($(1)_FLOW) do-gds
 
-# Timing of the routed level at both corners, from wires extracted in a
-# session of their own, so that both corners read them ahead of the SDC
+# Timing of the routed level at both corners. OpenROAD extracts the wires
+# from the DEF with the kit's via resistances, as sign-off extracts them,
+# and both corner sessions read them ahead of the SDC. On the R10 top the
+# router's own extraction gave 7.6% more wire capacitance, and read hold up
+# to 6 ps better than sign-off near the worst path (run R12).
 $$($(1)_STAMPS)/routed_timing: $$($(1)_STAMPS)/finish FORCE
 	@$$(STAMP) $$@ --log $(BUILD)/$(1)/reports/6_final.log \
-	  --inputs $$($(1)_RESULTS)/6_final.odb $(2) $(3) flow/report_timing.tcl flow/write_parasitics.tcl \
-	  flow/load_stage.tcl $$($(1)_SETTINGS) \
-	  -- sh -c '$$(call router_session,$(1),6_final,reports,$(PROJECT)/flow/write_parasitics.tcl,$(3),\
-	     EXTRACT_CORNER=X EXTRACT_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
-	     SPEF_FILE=$(BUILD)/$(1)/reports/6_final.spef) > $(BUILD)/$(1)/reports/6_final_extract.log 2>&1 && \
+	  --inputs $$($(1)_RESULTS)/6_final.odb $$($(1)_RESULTS)/6_final.def $$($(1)_LEFS) $(2) $(3) \
+	  flow/report_timing.tcl flow/extract_routed.tcl flow/load_stage.tcl $$($(1)_SETTINGS) \
+	  -- sh -c '$$(call extract_routed,$(1)) > $(BUILD)/$(1)/reports/6_final_extract.log 2>&1 && \
 	     $$(call router_session,$(1),6_final,reports,$(PROJECT)/flow/report_timing.tcl,$(3),\
 	     CLOCK_TREE=1 STAGE_SPEF=$(BUILD)/$(1)/reports/6_final.spef REPORT_CORNER=slow) \
 	     > $(BUILD)/$(1)/reports/6_final_slow.log 2>&1 && \
