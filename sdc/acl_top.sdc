@@ -170,6 +170,16 @@ if {$sdc_mode in {func mbist}} {
   set_false_path -hold -from [get_ports rst_n]
 }
 
+# The flow times rst_n against scan_clk below, where its input delay of
+# 1000 ps also counts into a set_max_delay. The bound of func and mbist is
+# given here on top of that delay, so that hold repair on the wire that the
+# synchronizers share with the slices' rst_n pins keeps to it.
+if {$sdc_mode eq "flow"} {
+  # Asynchronous reset into the synchronizers, after the shift input delay
+  set_max_delay 2000 -ignore_clock_latency -from [get_ports rst_n] \
+    -to [get_pins {u_reset_sync/stages*/RESETN u_*/u_port_reset_sync/stages*/RESETN}]
+}
+
 # With test_mode high rst_n bypasses the synchronizers and reaches every
 # register of all four phases, so it is timed against scan_clk. The flow
 # times it the same way, so that hold repair sees the paths into the
