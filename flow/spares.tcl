@@ -41,7 +41,9 @@ foreach member $group {
 # ----------------------------------------------------------------------------
 # Keep-outs
 # ----------------------------------------------------------------------------
-# Macros with their halo, regions of port registers and hard blockages
+# Macros with their halo, regions of port registers and every blockage. The
+# soft blockages are the strips along the SRAM pins that hold their hold
+# buffers and clock buffers, which a group there pushes away.
 set halo [expr {round($::env(SPARE_HALO) * $dbu)}]
 set keepouts {}
 foreach inst [$block getInsts] {
@@ -57,10 +59,8 @@ foreach region [$block getRegions] {
   }
 }
 foreach blockage [$block getBlockages] {
-  if {![$blockage isSoft]} {
-    set box [$blockage getBBox]
-    lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
+  set box [$blockage getBBox]
+  lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
 proc overlaps {x0 y0 x1 y1 boxes} {

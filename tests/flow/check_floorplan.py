@@ -393,9 +393,12 @@ def check_spares(block, config):
     for region in block.getRegions():
         for box in region.getBoundaries():
             keepouts.append((region.getName(), (box.xMin(), box.yMin(), box.xMax(), box.yMax())))
+    for blockage in block.getBlockages():
+        box = blockage.getBBox()
+        keepouts.append(("a blockage", (box.xMin(), box.yMin(), box.xMax(), box.yMax())))
     inside = [(prefix, name) for prefix, members in groups.items()
               for name, box in keepouts if overlap(group_box(members), box)]
-    check(not inside, f"no spare group lies in a macro halo of {config['SPARE_HALO']} um or a region"
+    check(not inside, f"no spare group lies in a macro halo of {config['SPARE_HALO']} um, a region or a blockage"
                       f"{' (' + ', '.join(f'{p} in {n}' for p, n in inside[:3]) + ')' if inside else ''}")
 
 
