@@ -315,6 +315,10 @@ $(acl_slice_STAMPS)/abstract_%: $(acl_slice_STAMPS)/finish FORCE
 TOP := $(BUILD)/acl_top
 SLICE_VIEWS := $(SLICE_ABSTRACT)/acl_slice.lef $(foreach corner,$(SLICE_CORNERS),$(SLICE_ABSTRACT)/acl_slice_$(corner).lib)
 
+# Every stage of the top times the slices through their views, so a new
+# view redoes them all.
+acl_top_SETTINGS += $(SLICE_VIEWS)
+
 top: $(acl_top_STAMPS)/timing $(acl_top_STAMPS)/gds $(acl_top_STAMPS)/routed_timing $(acl_top_SPARE_MAP)
 
 $(acl_top_STAMPS)/synth: FORCE
