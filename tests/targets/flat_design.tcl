@@ -56,8 +56,41 @@ foreach slice $slices {
 # read first. The top's mode files time the slices too. The table SRAMs
 # take the same 10% derate as in the slice's own constraints, because their
 # view is typical only.
+#
+# At the top the slices are macros, which the mean clock arrival leaves out,
+# so the top's port budgets count from its own registers. Flat, the slices'
+# registers would join the mean and move it about 190 ps into the slices'
+# trees. Each time the SDC sources its helper, the helper's list of
+# registers is therefore filtered to the top's own.
+rename source source_unfiltered
+proc source {args} {
+  set result [uplevel 1 [list source_unfiltered {*}$args]]
+  if {[info commands ::clock_arrival::sinks] ne "" &&
+      [string first top_registers_only [info body ::clock_arrival::sinks]] < 0} {
+    catch {rename ::clock_arrival::sinks_with_slices ""}
+    rename ::clock_arrival::sinks ::clock_arrival::sinks_with_slices
+    proc ::clock_arrival::sinks {clock} {
+      # top_registers_only
+      set found {}
+      dict for {corner pins} [::clock_arrival::sinks_with_slices $clock] {
+        dict for {pin time} $pins {
+          if {![regexp {^u_slice[0-3]/} [get_full_name $pin]]} {
+            dict set found $corner $pin $time
+          }
+        }
+      }
+      return $found
+    }
+  }
+  return $result
+}
+
 set ::clock_tree_built 1
 read_sdc $::env(MODE_SDC)
+if {[info commands ::clock_arrival::sinks_with_slices] eq ""} {
+  puts "TARGET ERROR the SDC did not source the clock arrival helper"
+  exit 1
+}
 set_propagated_clock [all_clocks]
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
 set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
