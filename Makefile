@@ -220,24 +220,30 @@ $$($(1)_STAMPS)/gds: $$($(1)_STAMPS)/finish $$($(1)_GDS_INPUTS) FORCE
 # from the DEF with the kit's via resistances, as sign-off extracts them,
 # and both corner sessions read them ahead of the SDC. On the R10 top the
 # router's own extraction gave 7.6% more wire capacitance, and read hold up
-# to 6 ps better than sign-off near the worst path (run R12).
+# to 6 ps better than sign-off near the worst path (run R13). Shift hold is
+# also read at FF, where the top's paths into the slices' test pins are
+# tightest.
 $$($(1)_STAMPS)/routed_timing: $$($(1)_STAMPS)/finish FORCE
 	@$$(STAMP) $$@ --log $(BUILD)/$(1)/reports/6_final.log \
 	  --inputs $$($(1)_RESULTS)/6_final.odb $$($(1)_RESULTS)/6_final.def $$($(1)_LEFS) $(2) $(3) \
-	  flow/report_timing.tcl flow/extract_routed.tcl flow/load_stage.tcl $$($(1)_SETTINGS) \
+	  sdc/$(1)_shift.sdc flow/report_timing.tcl flow/extract_routed.tcl flow/load_stage.tcl $$($(1)_SETTINGS) \
 	  -- sh -c '$$(call extract_routed,$(1)) > $(BUILD)/$(1)/reports/6_final_extract.log 2>&1 && \
 	     $$(call router_session,$(1),6_final,reports,$(PROJECT)/flow/report_timing.tcl,$(3),\
 	     CLOCK_TREE=1 STAGE_SPEF=$(BUILD)/$(1)/reports/6_final.spef REPORT_CORNER=slow) \
 	     > $(BUILD)/$(1)/reports/6_final_slow.log 2>&1 && \
 	     $$(call router_session,$(1),6_final,reports,$(PROJECT)/flow/report_timing.tcl,$(3),\
 	     CLOCK_TREE=1 STAGE_SPEF=$(BUILD)/$(1)/reports/6_final.spef REPORT_CORNER=fast \
-	     TIMING_LIBS="$$($(1)_FAST_LIBS)") > $(BUILD)/$(1)/reports/6_final_fast.log 2>&1'
+	     TIMING_LIBS="$$($(1)_FAST_LIBS)") > $(BUILD)/$(1)/reports/6_final_fast.log 2>&1 && \
+	     $$(call router_session,$(1),6_final,reports,$(PROJECT)/flow/report_timing.tcl,sdc/$(1)_shift.sdc,\
+	     CLOCK_TREE=1 STAGE_SPEF=$(BUILD)/$(1)/reports/6_final.spef REPORT_CORNER=fast REPORT_MODE=shift \
+	     TIMING_LIBS="$$($(1)_FAST_LIBS)") > $(BUILD)/$(1)/reports/6_final_shift_fast.log 2>&1'
 
 # Hold buffers, Vt mix and slack of the routed level
 .PHONY: check-routed-$(1)
 check-routed-$(1): $$($(1)_STAMPS)/routed_timing
 	$$(PYTHON) tests/flow/check_routed.py --slow $(BUILD)/$(1)/reports/6_final_slow.log \
-	  --fast $(BUILD)/$(1)/reports/6_final_fast.log $$($(1)_HOLD_BUDGET)
+	  --fast $(BUILD)/$(1)/reports/6_final_fast.log --shift-fast $(BUILD)/$(1)/reports/6_final_shift_fast.log \
+	  $$($(1)_HOLD_BUDGET)
 endef
 
 # Hold buffers are budgeted at 300 um2 in each slice.

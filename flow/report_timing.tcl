@@ -6,6 +6,9 @@
 source $::env(PROJECT)/flow/load_stage.tcl
 set out $::env(OUT)
 set stage $::env(STAGE)
+if {[info exists ::env(REPORT_MODE)]} {
+  append stage _$::env(REPORT_MODE)
+}
 if {[info exists ::env(REPORT_CORNER)]} {
   append stage _$::env(REPORT_CORNER)
 }

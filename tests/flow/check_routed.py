@@ -45,6 +45,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--slow", required=True, help="routed timing log at the slow corner")
     parser.add_argument("--fast", required=True, help="routed timing log at the fast corner")
+    parser.add_argument("--shift-fast", required=True, help="routed timing log of shift mode at the fast corner")
     parser.add_argument("--hold-budget", type=float, help="hold-buffer area budget in um2")
     arguments = parser.parse_args()
 
@@ -56,6 +57,11 @@ def main():
             continue
         check(float(found["setup"][0]) >= 0, f"{corner} setup slack {found['setup'][0]} ps")
         check(float(found["hold"][0]) >= 0, f"{corner} hold slack {found['hold'][0]} ps")
+
+    shift = read_report(arguments.shift_fast)
+    check("hold" in shift, "shift report at the fast corner has its hold figure")
+    if "hold" in shift:
+        check(float(shift["hold"][0]) >= 0, f"shift hold slack at the fast corner {shift['hold'][0]} ps")
 
     slow = reports["slow"]
     if "hold_buffers" in slow and "slvt" in slow:
