@@ -346,7 +346,7 @@ $(acl_top_STAMPS)/floorplan: $(acl_top_STAMPS)/netlist FORCE
 	@$(STAMP) $@ --log $(TOP)/logs/floorplan.log \
 	  --inputs $(acl_top_RESULTS)/1_synth.odb $(acl_top_SETTINGS) \
 	  $(addprefix $(acl_top_FLOORPLAN)/,floorplan.mk macros.tcl) \
-	  flow/scan_swap.tcl flow/tapcell.tcl flow/pdn_top.tcl flow/hooks/post_floorplan.tcl \
+	  flow/scan_swap.tcl flow/tapcell.tcl flow/pdn_top.tcl flow/hooks/pre_floorplan.tcl flow/hooks/post_floorplan.tcl \
 	  -- $(acl_top_FLOW) do-floorplan
 
 $(acl_top_STAMPS)/global_place: $(acl_top_STAMPS)/floorplan FORCE

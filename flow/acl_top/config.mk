@@ -41,6 +41,7 @@ export MACRO_ROWS_HALO_Y             =  1.0
 export TAPCELL_TCL                   =  $(PROJECT)/flow/tapcell.tcl
 export PDN_TCL                       =  $(PROJECT)/flow/pdn_top.tcl
 export MACRO_PLACEMENT_TCL           =  $(FLOORPLAN_DIR)/macros.tcl
+export PRE_FLOORPLAN_TCL             =  $(PROJECT)/flow/hooks/pre_floorplan.tcl
 export POST_FLOORPLAN_TCL            =  $(PROJECT)/flow/hooks/post_floorplan.tcl
 -include $(FLOORPLAN_DIR)/floorplan.mk
 
