@@ -129,13 +129,19 @@ if {$sdc_mode eq "flow" && $tree_built} {
 set core_timed  [expr {$sdc_mode ni {shift capture}}]
 set shift_timed [expr {$sdc_mode ni {func mbist}}]
 
+# The flow picks each budget's reference register on the wires it
+# estimates, and the routed reference has been seen to arrive up to 15 ps
+# later, which took 15 ps of hold from the input paths. The flow alone
+# therefore holds inputs from 15 ps before the mean arrival.
+set input_hold [expr {$sdc_mode eq "flow" ? -15 : 0}]
+
 set stream_inputs  [get_ports {in_valid in_data* out_ready}]
 set stream_outputs [get_ports {in_ready out_valid out_kind* out_status* out_tag* out_hit out_index* out_action*}]
 
 if {$core_timed} {
   set outside [at_mean_arrival clk]
   set_input_delay  {*}$outside -max 450 $stream_inputs
-  set_input_delay  {*}$outside -min 0   $stream_inputs
+  set_input_delay  {*}$outside -min $input_hold $stream_inputs
   set_output_delay {*}$outside -max 500 $stream_outputs
   set_output_delay {*}$outside -min 0   $stream_outputs
 }
@@ -147,7 +153,7 @@ if {$shift_timed} {
   set add [expr {$sdc_mode eq "flow" ? "-add_delay" : ""}]
   set outside [at_mean_arrival shift_clk0]
   set_input_delay  {*}$outside -max 4000 {*}$add $stream_inputs
-  set_input_delay  {*}$outside -min 0    {*}$add $stream_inputs
+  set_input_delay  {*}$outside -min $input_hold {*}$add $stream_inputs
   set_output_delay {*}$outside -max 4000 {*}$add $stream_outputs
   set_output_delay {*}$outside -min 0    {*}$add $stream_outputs
 }
@@ -189,7 +195,7 @@ if {$sdc_mode eq "flow"} {
 if {$shift_timed} {
   set outside [at_mean_arrival scan_clk]
   set_input_delay {*}$outside -max 1000 [get_ports rst_n]
-  set_input_delay {*}$outside -min 0    [get_ports rst_n]
+  set_input_delay {*}$outside -min $input_hold [get_ports rst_n]
 
   # With test_mode high the bypass passes rst_n and blocks the stages, and
   # the stages are not scanned, so nothing reads them. Removal at their
@@ -224,7 +230,7 @@ set_false_path -hold -from [get_ports trst_n]
 # against one shift phase.
 set outside [at_mean_arrival scan_clk]
 set_input_delay {*}$outside -max 1000 [get_ports {scan_en test_mode}]
-set_input_delay {*}$outside -min 0    [get_ports {scan_en test_mode}]
+set_input_delay {*}$outside -min $input_hold [get_ports {scan_en test_mode}]
 
 if {$sdc_mode eq "flow"} {
   # test_mode changes only while the clocks are stopped, and every sign-off
@@ -255,7 +261,7 @@ if {$shift_timed} {
   foreach phase {0 1 2 3} {
     set outside [at_mean_arrival shift_clk$phase]
     set_input_delay  {*}$outside -max 4000 $chain_inputs($phase)
-    set_input_delay  {*}$outside -min 0    $chain_inputs($phase)
+    set_input_delay  {*}$outside -min $input_hold $chain_inputs($phase)
     set_output_delay {*}$outside -max 4000 $chain_outputs($phase)
     set_output_delay {*}$outside -min 0    $chain_outputs($phase)
   }
@@ -269,7 +275,7 @@ if {$core_timed} {
   set add [expr {$sdc_mode eq "flow" ? "-add_delay" : ""}]
   set outside [at_mean_arrival clk]
   set_input_delay  {*}$outside -max 400 {*}$add [get_ports scan_in*]
-  set_input_delay  {*}$outside -min 0   {*}$add [get_ports scan_in*]
+  set_input_delay  {*}$outside -min $input_hold {*}$add [get_ports scan_in*]
   set_output_delay {*}$outside -max 400 {*}$add [get_ports scan_out*]
   set_output_delay {*}$outside -min 0   {*}$add [get_ports scan_out*]
 
@@ -287,7 +293,7 @@ if {$core_timed} {
 # ============================================================================
 set outside [at_mean_arrival tck]
 set_input_delay  {*}$outside -max 8000 [get_ports {tms tdi}]
-set_input_delay  {*}$outside -min 0    [get_ports {tms tdi}]
+set_input_delay  {*}$outside -min $input_hold [get_ports {tms tdi}]
 set_output_delay {*}$outside -max 8000 [get_ports tdo]
 set_output_delay {*}$outside -min 0    [get_ports tdo]
 
