@@ -219,6 +219,9 @@ module acl_tb;
   longint              lookups_checked;
   longint              lookups_hit;
   longint              answers_checked;
+  longint              reads_checked;
+  longint              reads_wrong;
+  longint              lookups_wrong;
   longint              ready_low_run;
   longint              ready_high_run;
   longint              last_ready_cycle;
@@ -285,9 +288,11 @@ module acl_tb;
       expected = model.lookup(lookup.beat[KEY_WIDTH-1:0], lookup.beat[119:104]);
       lookups_checked++;
       if (expected.hit) lookups_hit++;
-      if (seen != expected)
+      if (seen != expected) begin
+        lookups_wrong++;
         fail($sformatf("lookup beat %032x accepted at cycle %0d: expected %s, seen %s", lookup.beat,
                        lookup.cycle, result_text(expected), result_text(seen)));
+      end
       if (lookup.timed && last_stall_cycle < longint'(lookup.cycle)) begin
         latency = int'(cycle - longint'(lookup.cycle));
         if (latency > max_latency) max_latency = latency;
@@ -309,9 +314,12 @@ module acl_tb;
       end
       expected = model.execute(packet.beat0, packet.beat1, packet.beat2);
       answers_checked++;
-      if (seen != expected)
+      if (expected.kind == KIND_READ) reads_checked++;
+      if (seen != expected) begin
+        if (expected.kind == KIND_READ) reads_wrong++;
         fail($sformatf("packet %032x accepted at cycle %0d: expected %s, seen %s", packet.beat0, packet.cycle,
                        result_text(expected), result_text(seen)));
+      end
     end
   endfunction
 
@@ -2128,6 +2136,18 @@ module acl_tb;
     end
   endtask
 
+  // Traffic in flight is lost at a reset that the bench gives in test mode
+  function automatic void drop_traffic();
+    if (log_enabled) $display("TXN RESET %0d", cycle);
+    model.reset();
+    beat_queue.delete();
+    lookup_queue.delete();
+    packet_queue.delete();
+    packets_sent     = 0;
+    packets_answered = 0;
+    insert_stage     = 0;
+  endfunction
+
   task automatic test_testmode();
     int waited;
     int slot;
@@ -2150,13 +2170,7 @@ module acl_tb;
     test_mode = 1'b1;
     shift_cycle();
     rst_n = 1'b0;
-    model.reset();
-    beat_queue.delete();
-    lookup_queue.delete();
-    packet_queue.delete();
-    packets_sent     = 0;
-    packets_answered = 0;
-    insert_stage     = 0;
+    drop_traffic();
     repeat (4) begin
       shift_cycle();
       strobe_handshake("rst_n low");
@@ -2208,6 +2222,174 @@ module acl_tb;
     wait_ready_after_reset();
     load_small_rules();
     cycles(200);
+    scan_exit_rounds();
+    end_run();
+  endtask
+
+  // ==========================================================================
+  // Test: leaving test mode after a shift during the clearing
+  // ==========================================================================
+  // Shift in the clearing, and the clearing's end
+  localparam int SCAN_ENTRY_EDGES   = 60;
+  localparam int SCAN_LOAD_VECTORS  = 634;
+  localparam int SCAN_CLEAR_CYCLES  = 30;
+  localparam int CLEAR_READY_EDGES  = 283;
+
+  // Without +exit_reset=0 the bench leaves test mode as the tester must
+  int scan_exit_reset = 1;
+
+  // test_mode moves only while clk and scan_clk are both low
+  task automatic wait_clocks_low();
+    do #0.05; while (clk !== 1'b0 || scan_clk !== 1'b0);
+  endtask
+
+  task automatic enter_test_mode();
+    test_mode_active  = 1'b1;
+    test_mode_driving = 1'b1;
+    waiting_for_ready = 1'b0;
+    in_valid          = 1'b0;
+    out_ready         = 1'b1;
+    wait_clocks_low();
+    test_mode = 1'b1;
+  endtask
+
+  // One load of the longest chain with random chain data
+  task automatic scan_load();
+    shift_cycle();
+    scan_en = 1'b1;
+    for (int i = 0; i < SCAN_LOAD_VECTORS; i++) begin
+      shift_cycle();
+      scan_in = SCAN_CHAINS'(model.random64());
+    end
+    shift_cycle();
+    scan_en = 1'b0;
+    scan_in = '0;
+  endtask
+
+  // scan_en and test_mode low, then an rst_n pulse. The first beat is offered from the release, and must be taken at the
+  // edge at which the clearing ends.
+  task automatic leave_test_mode(string when);
+    shift_cycle();
+    wait_clocks_low();
+    test_mode = 1'b0;
+    #(12.0);
+    test_mode_driving = 1'b0;
+    @(negedge clk);
+    if (scan_exit_reset) begin
+      #(period_ns * 0.3);
+      assert_reset();
+      #(period_ns * 2.0);
+      send_read(0, 3);
+      release_reset_offering();
+      wait_ready_after_reset();
+      check_first_beat($sformatf("first beat after leaving test mode, %s", when));
+      if (ready_edges != CLEAR_READY_EDGES)
+        fail($sformatf("%s: in_ready rose %0d edges after rst_n rose, expected %0d", when, ready_edges,
+                       CLEAR_READY_EDGES));
+    end else begin
+      test_mode_active = 1'b0;
+      cycles(CLEAR_READY_EDGES);
+    end
+  endtask
+
+  // Every free slot gets a rule, looked up in traffic. Returns a key inside
+  // every slot's piece.
+  task automatic fill_every_slot(output bit [KEY_WIDTH-1:0] keys [$]);
+    lookup_percent = 30;
+    for (int s = 0; s < SLOTS; s++) if (model.state[s] == SLOT_FREE) send_insert(walk_rule(s));
+    send_commit();
+    wait_answers(200000);
+    for (int s = 0; s < SLOTS; s += 3) send_lookup(model.key_near_slot(s, 1'b0));
+    wait_drain(200000);
+    lookup_percent = 0;
+    keys.delete();
+    for (int s = 0; s < SLOTS; s++) keys.push_back(model.key_near_slot(s, 1'b0));
+  endtask
+
+  // Rules inserted, deleted and inserted again, the keys of the rules held
+  // before the scan, and every descriptor word read back
+  task automatic check_after_scan(string when, bit [KEY_WIDTH-1:0] keys [$]);
+    rule_t  rules [4];
+    longint reads_start;
+    longint reads_wrong_start;
+    longint lookups_start;
+    longint lookups_wrong_start;
+    reads_start         = reads_checked;
+    reads_wrong_start   = reads_wrong;
+    lookups_start       = lookups_checked;
+    lookups_wrong_start = lookups_wrong;
+    lookup_percent      = 20;
+    rules[0] = model.random_rule(3, SHAPE_HOST);
+    rules[1] = model.make_rule(RPS - 2, 32'hCB00_7107, 32, 32'hCB00_7109, 32, 16'h01FF, 16'h0200, 16'h03FF,
+                               16'h0400, 17, 17);
+    rules[2] = model.random_rule(2 * RPS + 17, SHAPE_SUBNET);
+    rules[3] = model.make_rule(SLOTS - 1, 32'hC000_0201, 32, 32'hC000_0202, 32, 7, 7, 9, 9, 17, 17);
+
+    foreach (keys[i]) send_lookup(keys[i]);
+    foreach (rules[i]) send_insert(rules[i]);
+    send_commit();
+    wait_answers(200000);
+    foreach (rules[i]) lookups_at_slot(int'(rules[i].first), 6);
+    foreach (rules[i]) send_delete(int'(rules[i].first));
+    send_commit();
+    wait_answers(200000);
+    foreach (rules[i]) lookups_at_slot(int'(rules[i].first), 4);
+    foreach (rules[i]) send_insert(rules[i]);
+    send_commit();
+    wait_answers(200000);
+    foreach (rules[i]) lookups_at_slot(int'(rules[i].first), 6);
+    foreach (keys[i]) send_lookup(keys[i]);
+    for (int w = 0; w < 4; w++) for (int s = 0; s < SLOTS; s++) send_read(s, w);
+    wait_drain(200000);
+
+    $display("BENCH NOTE scan exit, %s: %0d of %0d read-back words and %0d of %0d lookups differ from the reference model",
+             when, reads_wrong - reads_wrong_start, reads_checked - reads_start, lookups_wrong - lookups_wrong_start,
+             lookups_checked - lookups_start);
+
+    // Printed past the cap on messages, which the mismatches above can fill
+    if (reads_wrong != reads_wrong_start || lookups_wrong != lookups_wrong_start) begin
+      error_count++;
+      $display("BENCH ERROR cycle %0d: stale state after leaving test mode, %s", cycle, when);
+    end
+  endtask
+
+  task automatic scan_exit_rounds();
+    bit [KEY_WIDTH-1:0] keys [$];
+    string              when;
+    void'($value$plusargs("exit_reset=%d", scan_exit_reset));
+    wait_drain(200000);
+
+    // rst_n on clk, and test_mode raised in the clearing that follows
+    when = scan_exit_reset ? "shift in the clearing on clk" : "shift in the clearing on clk, no rst_n after it";
+    fill_every_slot(keys);
+    pulse_reset(period_ns * 2.0);
+    cycles(SCAN_ENTRY_EDGES);
+    enter_test_mode();
+    scan_load();
+    leave_test_mode(when);
+    check_after_scan(when, keys);
+
+    // rst_n in test mode, which starts the clearing on the shift clocks
+    when = scan_exit_reset ? "shift in the clearing on shift_clk0" :
+                             "shift in the clearing on shift_clk0, no rst_n after it";
+    fill_every_slot(keys);
+    enter_test_mode();
+    shift_cycle();
+    rst_n = 1'b0;
+    drop_traffic();
+    repeat (4) shift_cycle();
+    rst_n = 1'b1;
+    repeat (SCAN_CLEAR_CYCLES) shift_cycle();
+    scan_load();
+    leave_test_mode(when);
+    check_after_scan(when, keys);
+  endtask
+
+  task automatic test_scanexit();
+    begin_run();
+    lookup_percent = 50;
+    load_small_rules();
+    scan_exit_rounds();
     end_run();
   endtask
 
@@ -2269,6 +2451,9 @@ module acl_tb;
     lookups_checked    = 0;
     lookups_hit        = 0;
     answers_checked    = 0;
+    reads_checked      = 0;
+    reads_wrong        = 0;
+    lookups_wrong      = 0;
     ready_low_run      = 0;
     ready_high_run     = 0;
     last_ready_cycle   = 0;
@@ -2300,6 +2485,7 @@ module acl_tb;
       "drain":        test_drain();
       "trst":         test_trst();
       "testmode":     test_testmode();
+      "scanexit":     test_scanexit();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         $display("BENCH FAIL %0d errors", error_count);
