@@ -174,7 +174,7 @@ define slice_run
 	else echo "FAIL  $(SLICE_TOP)  $(2)"; tail -n 5 $(2); exit 1; fi
 endef
 
-.PHONY: bench-slice bench-bad
+.PHONY: bench-slice bench-bad bench-bad-scan-exit-no-reset
 
 $(BENCH_BUILD)/slice/verilator/V$(SLICE_TOP): $(SLICE_RTL) $(BENCH_MODELS) $(SLICE_BENCH)
 	$(call bench_verilator_build,$(@D),$(SLICE_RTL) $(BENCH_MODELS) $(SLICE_BENCH),$(SLICE_TOP))
@@ -192,7 +192,7 @@ bench-slice: $(BENCH_BUILD)/slice/verilator/V$(SLICE_TOP)
 # second edge until the next update slot.
 BENCH_BAD := $(BENCH_BUILD)/bad
 
-bad_cases               := bist_element bist_element_stuck drain_stuck drain_start upd_valid_twice
+bad_cases               := bist_element bist_element_stuck drain_stuck drain_start upd_valid_twice clear_skip
 bad_file.bist_element       := rtl/slice/acl_bist_controller.sv
 bad_edit.bist_element       := s/(element != LAST_ELEMENT)/(element != 7)/
 bad_text.bist_element       := BIST done read
@@ -208,6 +208,13 @@ bad_text.drain_start        := BIST done read
 bad_file.upd_valid_twice    := rtl/top/acl_slice_port.sv
 bad_edit.upd_valid_twice    := s/upd_valid        <= command_valid;/upd_valid        <= command_valid | (upd_valid \& ~key_slot);/
 bad_text.upd_valid_twice    := high on two edges in a row
+
+# The descriptor store's clearing passes over word 151, which the scan-exit
+# run must see after its rst_n
+bad_file.clear_skip         := rtl/top/acl_rule_manager.sv
+bad_edit.clear_skip         := s/clear_address <= clear_address + 8.d1;/clear_address <= clear_address + ((clear_address == 150) ? 2 : 1);/
+bad_text.clear_skip         := stale state after leaving test mode
+bad_runs.clear_skip         := test=scanexit
 
 # The slice bench on its own: a longer march, and a clearing that stops one
 # entry short
@@ -254,5 +261,13 @@ endef
 
 $(foreach case,$(bad_cases),$(eval $(call bad_bench_rules,$(case))))
 $(foreach case,$(slice_bad_cases),$(eval $(call bad_slice_rules,$(case))))
+$(foreach case,$(bad_cases),$(if $(bad_runs.$(case)),$(eval bench-bad-$(case): BENCH_RUNS := $(bad_runs.$(case)))))
 
-bench-bad: $(addprefix bench-bad-,$(bad_cases)) $(addprefix bench-bad-slice-,$(slice_bad_cases))
+# The unedited RTL, left in test mode after a shift without the rst_n that
+# clears the store again
+bench-bad-scan-exit-no-reset: BENCH_RUNS := test=scanexit,exit_reset=0
+bench-bad-scan-exit-no-reset: bench-build
+	$(call bench_expect_failure,$(BENCH_BUILD)/verilator/V$(BENCH_TOP) $(VERILATOR_RUN),$(BENCH_BAD)/scan_exit_no_reset/logs,stale state after leaving test mode)
+
+bench-bad: $(addprefix bench-bad-,$(bad_cases)) $(addprefix bench-bad-slice-,$(slice_bad_cases)) \
+           bench-bad-scan-exit-no-reset
