@@ -570,6 +570,18 @@ through the reset gating alone. The tester must read either output no
 sooner than one ``shift_clk0`` period after it moves ``rst_n``, and the
 timing constraints allow that path the period.
 
+After scan the descriptor store and the tables must be taken as holding
+stale words. A shift loads chain data into every register, those of the
+clearing after reset included, and words that a clearing writes while
+``scan_en`` is high are lost, because the SRAMs are disabled. Before the
+first beat the tester therefore lowers ``scan_en`` and then ``test_mode``,
+and applies a pulse of ``rst_n`` with ``test_mode`` low. The block then
+clears the tables and the store again (section 9), and ``in_ready`` rises
+at the 283rd rising ``clk`` edge after ``rst_n`` rises, counting as the
+first the edge at which the synchronizer takes the rise. The tester offers
+the first beat at that edge or later. The 283 edges were measured by the
+testbench run ``+test=testmode``.
+
 Scan port ``k * SLICE_CHAINS + c`` is chain ``c`` of slice ``k``, and port
 ``SLICES * SLICE_CHAINS + j`` is the top's chain ``j``. The chains are
 stitched in the netlist, so in the RTL ``scan_out`` is 0.

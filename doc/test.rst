@@ -155,6 +155,9 @@ A chain shorter than the longest is padded at the start of its load. Its
 captured values leave in the first vectors of the unload. A load takes 634
 vectors, 6.34 us.
 
+After the last test the block is returned to function mode by the sequence
+of the interface specification, section 11, before any beat is offered.
+
 2.6 Scan description file
 -------------------------
 
