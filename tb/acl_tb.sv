@@ -720,10 +720,17 @@ module acl_tb;
     end
   endtask
 
+  // Each field is checked on its own, so that the message names the field
+  function automatic void check_idcode_value(bit [31:0] value, string when);
+    string errors;
+    errors = idcode_errors(value);
+    if (errors != "") fail($sformatf("%s read IDCODE %08x, wrong fields: %s", when, value, errors));
+  endfunction
+
   task automatic check_idcode();
     bit [63:0] data;
     tap_data(32, 64'h0, data);
-    if (data[31:0] !== IDCODE) fail($sformatf("IDCODE read %08x, expected %08x", data[31:0], IDCODE));
+    check_idcode_value(data[31:0], "IDCODE scan");
   endtask
 
   task automatic read_bist_status(output bit done, output bit [51:0] fail_bits);
@@ -1329,16 +1336,17 @@ module acl_tb;
 
     // Test-Logic-Reset by tms alone, then IDCODE through Pause-DR and Exit2-DR
     tap_raw("111110100000000000000000100010000000000000000110", "");
-    if (tap_shifted_count != 32 || tap_shifted[31:0] !== IDCODE)
-      fail($sformatf("IDCODE with a pause shifted %0d bits %08x", tap_shifted_count, tap_shifted[31:0]));
+    if (tap_shifted_count != 32) fail($sformatf("IDCODE with a pause shifted %0d bits", tap_shifted_count));
+    check_idcode_value(tap_shifted[31:0], "IDCODE scan with a pause");
 
     // Select-IR to Test-Logic-Reset, then two IDCODE scans with Update-DR to Select-DR
     tap_instruction(IR_BYPASS);
     tap_raw("1110", "");
     tap_raw("1000000000000000000000000000000000111000000000000000000000000000000000110", "");
-    if (tap_shifted_count != 64 || tap_shifted[31:0] !== IDCODE || tap_shifted[63:32] !== IDCODE)
-      fail($sformatf("two IDCODE scans through Select-DR shifted %0d bits %016x", tap_shifted_count,
-                     tap_shifted[63:0]));
+    if (tap_shifted_count != 64)
+      fail($sformatf("two IDCODE scans through Select-DR shifted %0d bits", tap_shifted_count));
+    check_idcode_value(tap_shifted[31:0], "first of two IDCODE scans through Select-DR");
+    check_idcode_value(tap_shifted[63:32], "second of two IDCODE scans through Select-DR");
 
     // BIST_CTRL through Exit2-IR, then written with 0 without a shift and through a pause
     tap_raw("110000010110", "000000010000");

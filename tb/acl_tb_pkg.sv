@@ -43,6 +43,30 @@ package acl_tb_pkg;
     bit [ACTION_WIDTH-1:0] action;
   } result_t;
 
+  // --------------------------------------------------------------------------
+  // IDCODE fields
+  // --------------------------------------------------------------------------
+  // A metal-only revision raises the version, and changes this constant alone
+  localparam bit [3:0]  EXPECTED_VERSION      = 4'h2;
+  localparam bit [15:0] EXPECTED_PART         = 16'hAC15;
+  localparam bit [10:0] EXPECTED_MANUFACTURER = 11'h000;
+
+  // The wrong fields of a value read, or an empty string
+  function automatic string idcode_errors(bit [31:0] value);
+    string fields [$];
+    string text;
+    if (value[31:28] != EXPECTED_VERSION)
+      fields.push_back($sformatf("version %x, expected %x", value[31:28], EXPECTED_VERSION));
+    if (value[27:12] != EXPECTED_PART)
+      fields.push_back($sformatf("part number %04x, expected %04x", value[27:12], EXPECTED_PART));
+    if (value[11:1] != EXPECTED_MANUFACTURER)
+      fields.push_back($sformatf("manufacturer %03x, expected %03x", value[11:1], EXPECTED_MANUFACTURER));
+    if (value[0] != 1'b1) fields.push_back("bit 0 is 0, expected 1");
+    text = "";
+    foreach (fields[i]) text = i == 0 ? fields[i] : {text, "; ", fields[i]};
+    return text;
+  endfunction
+
   localparam int SHAPE_HOST   = 0;
   localparam int SHAPE_SUBNET = 1;
   localparam int SHAPE_RANGES = 2;
