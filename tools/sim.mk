@@ -185,14 +185,16 @@ bench-slice: $(BENCH_BUILD)/slice/verilator/V$(SLICE_TOP)
 # ----------------------------------------------------------------------------
 # Checks seen to fail
 # ----------------------------------------------------------------------------
-# Each case copies one RTL file with one edit, and the bench must then fail
-# with the message given. The first four change only the length of BIST,
+# Each case copies one RTL or bench file with one edit, which takes the
+# original's place in the file list, and the bench must then fail with the
+# message given. The first four change only the length of BIST,
 # which the sign-off bench sees through the TAP alone, so the message is
 # that of the status captures. upd_valid_twice holds a slice command for a
 # second edge until the next update slot.
 BENCH_BAD := $(BENCH_BUILD)/bad
 
-bad_cases               := bist_element bist_element_stuck drain_stuck drain_start upd_valid_twice clear_skip
+bad_cases               := bist_element bist_element_stuck drain_stuck drain_start upd_valid_twice clear_skip \
+                           idcode_expected idcode_version
 bad_file.bist_element       := rtl/slice/acl_bist_controller.sv
 bad_edit.bist_element       := s/(element != LAST_ELEMENT)/(element != 7)/
 bad_text.bist_element       := BIST done read
@@ -216,6 +218,17 @@ bad_edit.clear_skip         := s/clear_address <= clear_address + 8.d1;/clear_ad
 bad_text.clear_skip         := stale state after leaving test mode
 bad_runs.clear_skip         := test=scanexit
 
+# A bench that expects IDCODE version 3, and RTL that gives version 3 with a
+# bench that still expects 2, as after a metal-only revision
+bad_file.idcode_expected    := tb/acl_tb_pkg.sv
+bad_edit.idcode_expected    := s/EXPECTED_VERSION      = 4.h2;/EXPECTED_VERSION      = 3;/
+bad_text.idcode_expected    := version 2, expected 3
+bad_runs.idcode_expected    := test=bist
+bad_file.idcode_version     := rtl/common/acl_pkg.sv
+bad_edit.idcode_version     := s/IDCODE_VERSION  = 4.h2;/IDCODE_VERSION  = 4'"'"'h3;/
+bad_text.idcode_version     := version 3, expected 2
+bad_runs.idcode_version     := test=bist
+
 # The slice bench on its own: a longer march, and a clearing that stops one
 # entry short
 slice_bad_cases             := bist_element clear_short
@@ -237,8 +250,8 @@ $(call bad_copy_rules,$(1),$(BENCH_BAD))
 
 $(BENCH_BAD)/$(1)/verilator/V$(BENCH_TOP): $(BENCH_BAD)/$(1)/$(notdir $(bad_file.$(1))) $(BENCH_RTL) $(BENCH_MODELS) \
                                        $(BENCH_TB) $(BENCH_PROBES)
-	$$(call bench_verilator_build,$$(@D),$(filter-out $(bad_file.$(1)),$(BENCH_RTL)) $$< $(BENCH_MODELS) \
-	  $(BENCH_TB) $(BENCH_PROBES))
+	$$(call bench_verilator_build,$$(@D),$(patsubst $(bad_file.$(1)),$(BENCH_BAD)/$(1)/$(notdir $(bad_file.$(1))), \
+	  $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB)) $(BENCH_PROBES))
 
 bench-bad-$(1): $(BENCH_BAD)/$(1)/verilator/V$(BENCH_TOP)
 	$$(call bench_expect_failure,$$< $(VERILATOR_RUN),$(BENCH_BAD)/$(1)/logs,$(bad_text.$(1)))
