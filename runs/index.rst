@@ -33,4 +33,5 @@ R10    top       whole sign-off      +57.8       0          +9.3 (FF)   none    
 R11    both      release sign-off    +57.8       0          +9.3 (FF)   none         pass        3,710      r11
 R12    both      SPEF comparison     n/a         n/a        n/a         n/a          n/a         n/a        r12
 R13    top       routed, re-timed    +58.5       0          +11.3 (FF)  n/a          n/a         3,710      r13
+R14    top       RTL bench, scan     n/a         n/a        n/a         n/a          n/a         n/a        r14
 =====  ========  ==================  ==========  =========  ==========  ===========  ==========  =========  ===========
