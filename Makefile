@@ -762,3 +762,7 @@ clean-flow:
 # The target scripts name the levels' results in their rules, so they are
 # read once the levels are defined.
 -include $(PROJECT)/tools/targets.mk
+
+# Metal-only ECOs on a released database
+include $(PROJECT)/tools/eco.mk
+include $(PROJECT)/flow/eco.mk
