@@ -1,0 +1,7 @@
+# ============================================================================
+# eco.mk
+# Release and level of the IDCODE trial
+# ============================================================================
+
+ECO_RELEASE := 1.1
+ECO_LEVEL   := acl_top

@@ -1,0 +1,8 @@
+# ============================================================================
+# releases
+# Commit of each named release
+# ============================================================================
+
+# release  commit
+1.0        ad13027
+1.1        8a92dba
