@@ -21,4 +21,5 @@ Document                               Contents
 `Design review <design_review.rst>`_   review findings, fixes and the tests that cover them
 `Protocol models <protocol.rst>`_      the update protocol's models and what they found
 `Test description <test.rst>`_         scan chains, shift timing and memory BIST for the tester
+`Metal-only ECOs <eco.rst>`_           changes to a released level on its spares, and the IDCODE trial
 =====================================  =============================================================

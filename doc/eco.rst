@@ -1,0 +1,231 @@
+..
+   ===========================================================================
+   eco.rst
+   Metal-only changes to a released level
+   ===========================================================================
+
+###########################
+Maringa-ACL metal-only ECOs
+###########################
+
+A released level of Maringa-ACL can be changed in metal and vias alone. The
+change is drawn from the spare cells that both levels carry (Maringa-ACL
+specification, section 8.6) and from the cells already in the logic, whose
+inputs may move to other nets. No cell is added, removed, resized or moved,
+so the base layers of the release stay as they were signed off. The IDCODE
+version bits come from tie cells of their own, and every metal-only
+revision raises the version by one (Maringa-ACL interface specification,
+section 10.1).
+
+The released RTL and scripts stay untouched. An ECO is a netlist patch
+applied by a flow stage to the release's own routed database, which make
+rebuilds from the release's commit, with any RTL or testbench change kept
+as a patch that make applies to a copy of the release's sources.
+
+1. Running an ECO
+=================
+
+1.1 Files
+---------
+
+Each ECO has a folder ``eco/<name>``, and ``eco/releases`` gives the commit
+of each named release. The files are listed below.
+
+==================================  ====================================================================
+File                                Content
+==================================  ====================================================================
+``eco/releases``                    release names and their commits
+``eco/<name>/eco.mk``               the release that the ECO starts from (``ECO_RELEASE``) and the
+                                    level (``ECO_LEVEL``, ``acl_top`` or ``acl_slice``)
+``eco/<name>/rtl.patch``            unified diff of the RTL and testbench, applied with ``patch -p1``,
+                                    and left out when neither changes
+``eco/<name>/netlist.patch``        the netlist patch (section 2)
+``eco/<name>/bad/*.patch``          patches that the stage's checks must refuse
+``signoff/<level>_<name>.toml``     the ECO's sign-off configuration (section 4)
+==================================  ====================================================================
+
+1.2 Commands
+------------
+
+The commands below are run from the project's root. ``ECO`` defaults to
+``idcode_trial``.
+
+==========================================================  ===========================================
+Command                                                     Result
+==========================================================  ===========================================
+``make eco ECO=<name>``                                     the whole stage and its report
+``make eco-bad ECO=<name>``                                 each check of the stage failing once
+``make eco-release ECO=<name>``                             the release's database alone
+``signoff run signoff/<level>_<name>.toml``                 sign-off of the ECO's layout
+==========================================================  ===========================================
+
+The release is rebuilt in ``build/eco/<release>`` from ``git archive`` of
+its commit, by its own make with the project's fixed 8 threads and seed.
+The archive is taken again only when the commit in ``eco/releases``
+changes, and the release's make redoes only the stages whose inputs
+changed, so a second ECO on the same release starts at once.
+
+1.3 Outputs
+-----------
+
+The stage writes the files below into ``build/eco/<name>``.
+
+==========================  ==================================================================
+File                        Content
+==========================  ==================================================================
+``src/``                    the release's sources with ``rtl.patch`` applied
+``<level>.json``            design description of ``src/``, with paths from the project's root
+``synth/<level>.v``         the patched RTL, synthesized by the copy's own make
+``6_final.odb``             the routed ECO, with ``.def``, ``.v``, ``.sdc`` and ``.gds``
+``timing/``                 slack of the release and of the ECO in each mode and corner
+``eco_report.txt``          spares used, nets rerouted, cells compared, times and slack
+``logs/``, ``times/``       the log and the wall time of each step
+==========================  ==================================================================
+
+2. Netlist patch
+================
+
+A patch holds one command a line, and ``#`` starts a comment. A pin is
+named by its instance and pin, split at the last ``/``. A net that does
+not exist is made.
+
+.. code-block:: text
+
+   disconnect INSTANCE/PIN
+   connect    INSTANCE/PIN NET
+
+The commands are followed in order. The router session checks the whole
+patch before it edits anything, and stops on the first failing patch with
+every failing line listed. The rules are given below.
+
+====  ========================================================================================
+Rule  Check
+====  ========================================================================================
+1     Every instance exists, is not a filler, decap or tap cell, and has the named pin, which
+      carries a signal.
+2     A pin is disconnected only while it is on a net, and connected only while it is on none.
+3     An output that changes net, or a pin that had no net in the release, belongs to a spare
+      of the level's map (``build/<level>/spares/<level>_spares.csv`` of the release).
+4     A spare is used when the patch names one of its pins or connects to a net that it
+      drives. In the release it drives nothing but other spares.
+5     After the edit every changed net has exactly one driver, and no input of the logic is
+      left open.
+6     After routing, every instance has the master, place, orientation and status of the
+      release, fill included, and the router's violation report is empty.
+====  ========================================================================================
+
+The spares and their tie nets are dont_touch, which the database also
+applies to connections, so the session lifts the hold for each edit and
+sets it again.
+
+3. Stage
+========
+
+The stage runs the steps below in order. Each step is redone only when the
+content of its inputs changes.
+
+=============  =======================================================================================
+Step           Work
+=============  =======================================================================================
+Release        ``git archive`` of the release's commit and its own ``make top`` (or ``slice``)
+Sources        copy of the release's sources, ``rtl.patch`` and the design description
+Synthesis      the copy's own synthesis target, as the release was synthesized
+Route          one router session on the release's ``6_final.odb``: the checks of section 2, the
+               edits, the wires of the changed nets removed, incremental global route, detailed
+               route, fill, and the final database, DEF, netlist and SDC
+Stream         the flow's own GDS step in the ECO's folder, with the slices merged at the top
+Timing         report sessions on the release and on the ECO, from extracted wires, one mode and
+               one corner a session, in the four modes at the slow and fast corners
+Equivalence    the routed ECO against a reference synthesized from the patched RTL, with the
+               placed levels' equivalence script
+Gate level     at the top, the four-state run of the routed ECO, which reads IDCODE through the
+               TAP and compares it with the patched package
+Report         the figures of ``eco_report.txt``
+=============  =======================================================================================
+
+The report compares the release's and the ECO's DEF cell by cell and net by
+net, so it counts every net whose wires changed, including any that the
+router moved beside the patch. It also compares the vias in the GDS with
+those in the DEF, because a DEF streamed away from its LEFs loses its
+signal vias with warnings only. Slack that the release already misses is
+noted, and slack that the ECO makes negative or worse fails the report.
+
+A detailed route on a routed block can stop on a pin without an access
+point on a net that the patch did not touch. The session then removes the
+wires of the nets named in the error as well and routes once more.
+
+4. Sign-off configuration
+=========================
+
+Each ECO has a sign-off configuration of its own. It includes the level's
+locked limits unchanged and the settings shared with the level
+(``signoff/acl_top.common.toml`` at the top), and points at the ECO's
+outputs: the final DEF and GDS, the resynthesized patched RTL as
+``files.synth``, and the design description of the patched copy, whose
+testbench reads the patched package. The release's slices are the macros.
+
+The ``[frozen]`` table starts from the release's final DEF and keeps the
+base layers, the pins and the outline. Sign-off holds every layer that
+``layers`` lists unchanged, so the list names the layers above the
+router's top layer (V7, M8, V8 and M9 at the top), and leaves out M1 to M7
+and their vias, which the rerouted nets use. Goals bound the cells added,
+removed, resized and moved at 0.
+
+5. IDCODE trial
+===============
+
+The trial ECO ``idcode_trial`` raises the IDCODE version of release 1.1
+from 2 to 3. ``rtl.patch`` changes ``IDCODE_VERSION`` in the package, which
+the testbench reads as well. Version bit 0 reaches the IDCODE capture
+through two pins of one AO32 gate, and layout gave one of them a tie-low of
+its own, so both pins move to the high net of the nearest spare group,
+which ``spare_01_05_tiehi`` drives 15 um from the TAP.
+
+The figures below come from ``make eco`` on release 1.1 at commit
+``8a92dba``, run from an empty ECO folder after ``make eco-release`` had
+rebuilt the release.
+
+======================================  =========================================
+Figure                                  Trial
+======================================  =========================================
+Spares used                             1 (``spare_01_05_tiehi``)
+Nets rerouted                           3, all changed by the patch
+Cells moved, resized, added, removed    0 of 134,795
+GDS vias against the DEF                +3 and +3
+Equivalence with the patched RTL        proved
+IDCODE read at gate level               ``0x3AC15001``
+Router session                          2.6 s, of which detailed route 1.0 s
+Stage from an empty ECO folder          179 s, the release already built
+Release 1.1 rebuilt from its commit     228 s
+======================================  =========================================
+
+Slack in ps, from the project's own timing sessions, is given below for the
+release and the ECO. The setup miss at the slow corner in the functional
+and BIST modes is the release's own (``rst_n`` into the result buffer's
+port reset synchronizer), and the ECO leaves it as it was.
+
+========  ======  ============  ===========  ===========  ==========
+Mode      Corner  Setup before  Setup after  Hold before  Hold after
+========  ======  ============  ===========  ===========  ==========
+func      slow    -159.9        -159.9       33.8         33.8
+func      fast    255.5         255.5        10.2         10.2
+shift     slow    280.9         280.9        31.8         31.8
+shift     fast    775.5         775.4        0.9          0.9
+capture   slow    68.9          68.9         31.8         31.8
+capture   fast    775.5         775.4        0.9          0.9
+mbist     slow    -159.9        -159.9       33.8         33.8
+mbist     fast    255.5         255.5        10.2         10.2
+========  ======  ============  ===========  ===========  ==========
+
+``make eco-bad`` shows the checks failing. A patch that moves the output
+of a tie-high of the logic stops with "is not a spare of the map", one with
+pin A4 of the AO32 stops with "has no pin A4", and one that rewires only
+one of the two pins of bit 0 is found not equivalent to the patched RTL and
+reads ``0x2AC15001`` at gate level. The report fails on a DEF with a moved
+cell and on the release's GDS given as the ECO's.
+
+The sign-off command's frozen, equivalence and structure checks passed on
+the trial, with ``nets_rerouted`` at 3 and every cell count at 0. Its other
+checks, and a whole sign-off, were not run on the trial. The session's
+retry after an access-point error has not been needed yet, so it is
+untried.
