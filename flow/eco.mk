@@ -130,21 +130,29 @@ $(ECO_STAMPS)/gds: $(ECO_STAMPS)/route FORCE
 # ----------------------------------------------------------------------------
 # Timing
 # ----------------------------------------------------------------------------
-# The release and the ECO are timed alike, from extracted wires, one corner
-# and one mode a session, as the routed levels are.
+# The release and the ECO are timed alike, as the routed levels are: wires
+# extracted from the DEF, then one session for each mode and corner that
+# reads them ahead of the constraints. The top reads the release's slice.
 ECO_MODES   := func shift capture mbist
 ECO_CORNERS := slow fast
+ECO_LEFS     = $(subst $(SLICE_ABSTRACT),$(RELEASE_BUILD)/acl_slice/abstract,$($(ECO_LEVEL)_LEFS))
+
+# $(1) release or eco, $(2) results folder
+eco_extract = env EXTRACT_LEFS="$(ECO_LEFS)" EXTRACT_DEF=$(2)/6_final.def \
+  EXTRACT_SPEF=$(ECO_OUT)/timing/$(1).spef PLATFORM_DIR=$(PLATFORM_DIR) \
+  $(OPENROAD) -no_splash -no_init -threads $(THREADS) -exit $(PROJECT)/flow/extract_routed.tcl \
+  > $(ECO_OUT)/timing/$(1)_extract.log 2>&1
 
 # $(1) release or eco, $(2) results folder, $(3) mode, $(4) corner
 eco_timing_session = $(call eco_session,$(PROJECT)/flow/report_timing.tcl,$(2),$(ECO_OUT)/timing/$(1)_$(3),\
-  $(ECO_SDC)_$(3).sdc,$(ECO_$(call uppercase,$(4))_LIBS),CLOCK_TREE=1 PARASITICS=extraction REPORT_CORNER=$(4)) \
-  > $(ECO_OUT)/timing/$(1)_$(3)_$(4).log 2>&1
+  $(ECO_SDC)_$(3).sdc,$(ECO_$(call uppercase,$(4))_LIBS),CLOCK_TREE=1 STAGE_SPEF=$(ECO_OUT)/timing/$(1).spef \
+  REPORT_CORNER=$(4)) > $(ECO_OUT)/timing/$(1)_$(3)_$(4).log 2>&1
 
 # $(1) release or eco, $(2) results folder
 eco_timing = $(STAMP) $(ECO_STAMPS)/timing_$(1) --log $(ECO_OUT)/logs/timing_$(1).log \
-  --inputs $(2)/6_final.odb $(foreach mode,$(ECO_MODES),$(ECO_SDC)_$(mode).sdc) \
-  flow/report_timing.tcl flow/load_stage.tcl flow/stage_parasitics.tcl flow/parasitics.tcl \
-  -- $(call ECO_TIME,timing_$(1)) sh -c 'mkdir -p $(ECO_OUT)/timing && \
+  --inputs $(2)/6_final.odb $(2)/6_final.def $(ECO_LEFS) $(foreach mode,$(ECO_MODES),$(ECO_SDC)_$(mode).sdc) \
+  flow/report_timing.tcl flow/extract_routed.tcl flow/load_stage.tcl flow/parasitics.tcl \
+  -- $(call ECO_TIME,timing_$(1)) sh -c 'mkdir -p $(ECO_OUT)/timing && $(call eco_extract,$(1),$(2)) && \
   $(foreach mode,$(ECO_MODES),$(foreach corner,$(ECO_CORNERS),$(call eco_timing_session,$(1),$(2),$(mode),$(corner)) &&)) true'
 
 $(ECO_STAMPS)/timing_release: $(ECO_STAMPS)/route FORCE
