@@ -5,4 +5,4 @@
 
 # release  commit
 1.0        ad13027
-1.1        8a92dba
+1.1        17661fd

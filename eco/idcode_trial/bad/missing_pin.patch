@@ -7,5 +7,5 @@
 # stop before any edit.
 disconnect _23373_/A2
 disconnect _23373_/A3
-connect    _23373_/A2 spare_01_05_high
-connect    _23373_/A4 spare_01_05_high
+connect    _23373_/A2 spare_01_04_high
+connect    _23373_/A4 spare_01_04_high
