@@ -134,8 +134,9 @@ Route          one router session on the release's ``6_final.odb``: the checks o
                edits, the wires of the changed nets removed, incremental global route, detailed
                route, fill, and the final database, DEF, netlist and SDC
 Stream         the flow's own GDS step in the ECO's folder, with the slices merged at the top
-Timing         report sessions on the release and on the ECO, from extracted wires, one mode and
-               one corner a session, in the four modes at the slow and fast corners
+Timing         wires of the release and of the ECO extracted from their DEF, then report sessions
+               that read them ahead of the constraints, one mode and one corner a session, in the
+               four modes at the slow and fast corners, as the routed levels are timed
 Equivalence    the routed ECO against a reference synthesized from the patched RTL, with the
                placed levels' equivalence script
 Gate level     at the top, the four-state run of the routed ECO, which reads IDCODE through the
@@ -178,43 +179,41 @@ The trial ECO ``idcode_trial`` raises the IDCODE version of release 1.1
 from 2 to 3. ``rtl.patch`` changes ``IDCODE_VERSION`` in the package, which
 the testbench reads as well. Version bit 0 reaches the IDCODE capture
 through two pins of one AO32 gate, and layout gave one of them a tie-low of
-its own, so both pins move to the high net of the nearest spare group,
-which ``spare_01_05_tiehi`` drives 15 um from the TAP.
+its own, so both pins move to the high net of the spare group nearest the
+version ties, which ``spare_01_04_tiehi`` drives 23 um away.
 
 The figures below come from ``make eco`` on release 1.1 at commit
-``8a92dba``, run from an empty ECO folder after ``make eco-release`` had
+``17661fd``, run from an empty ECO folder after ``make eco-release`` had
 rebuilt the release.
 
 ======================================  =========================================
 Figure                                  Trial
 ======================================  =========================================
-Spares used                             1 (``spare_01_05_tiehi``)
+Spares used                             1 (``spare_01_04_tiehi``)
 Nets rerouted                           3, all changed by the patch
-Cells moved, resized, added, removed    0 of 134,795
+Cells moved, resized, added, removed    0 of 135,889
 GDS vias against the DEF                +3 and +3
 Equivalence with the patched RTL        proved
 IDCODE read at gate level               ``0x3AC15001``
-Router session                          2.6 s, of which detailed route 1.0 s
-Stage from an empty ECO folder          179 s, the release already built
-Release 1.1 rebuilt from its commit     228 s
+Router session                          3.4 s, of which detailed route 1.0 s
+Stage from an empty ECO folder          239 s, the release already built
+Release 1.1 rebuilt from its commit     247 s
 ======================================  =========================================
 
 Slack in ps, from the project's own timing sessions, is given below for the
-release and the ECO. The setup miss at the slow corner in the functional
-and BIST modes is the release's own (``rst_n`` into the result buffer's
-port reset synchronizer), and the ECO leaves it as it was.
+release and the ECO.
 
 ========  ======  ============  ===========  ===========  ==========
 Mode      Corner  Setup before  Setup after  Hold before  Hold after
 ========  ======  ============  ===========  ===========  ==========
-func      slow    -159.9        -159.9       33.8         33.8
-func      fast    255.5         255.5        10.2         10.2
-shift     slow    280.9         280.9        31.8         31.8
-shift     fast    775.5         775.4        0.9          0.9
-capture   slow    68.9          68.9         31.8         31.8
-capture   fast    775.5         775.4        0.9          0.9
-mbist     slow    -159.9        -159.9       33.8         33.8
-mbist     fast    255.5         255.5        10.2         10.2
+func      slow    80.9          80.9         38.7         38.7
+func      fast    245.5         245.5        8.2          8.2
+shift     slow    438.8         438.8        36.7         36.7
+shift     fast    752.8         752.8        6.2          6.2
+capture   slow    81.2          81.2         36.7         36.7
+capture   fast    752.8         752.8        6.2          6.2
+mbist     slow    80.9          80.9         38.7         38.7
+mbist     fast    245.5         245.5        8.2          8.2
 ========  ======  ============  ===========  ===========  ==========
 
 ``make eco-bad`` shows the checks failing. A patch that moves the output
@@ -224,8 +223,9 @@ one of the two pins of bit 0 is found not equivalent to the patched RTL and
 reads ``0x2AC15001`` at gate level. The report fails on a DEF with a moved
 cell and on the release's GDS given as the ECO's.
 
-The sign-off command's frozen, equivalence and structure checks passed on
-the trial, with ``nets_rerouted`` at 3 and every cell count at 0. Its other
-checks, and a whole sign-off, were not run on the trial. The session's
+The sign-off command's design, bench, structure, equivalence and frozen
+checks passed on the trial, with ``nets_rerouted`` at 3 and every cell
+count at 0. Its other checks, and a whole sign-off, were not run on the
+trial. The session's
 retry after an access-point error has not been needed yet, so it is
 untried.
