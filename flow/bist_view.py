@@ -106,7 +106,12 @@ def description(package_path, bist_package_path, control_path):
     ir_length = required(package_value(package, 'IR_WIDTH'), 'IR_WIDTH', package_path)
     codes = {name: required(package_value(package, 'IR_' + name, 'logic'), 'IR_' + name, package_path)
              for name in ('IDCODE', 'BIST_CTRL', 'BIST_STATUS', 'BYPASS')}
-    idcode = required(package_value(package, 'IDCODE', 'logic'), 'IDCODE', package_path)
+    # The IDCODE is the version, part number and manufacturer fields, with 1
+    # in bit 0.
+    version = required(package_value(package, 'IDCODE_VERSION', 'logic'), 'IDCODE_VERSION', package_path)
+    part = required(package_value(package, 'IDCODE_PART', 'logic'), 'IDCODE_PART', package_path)
+    maker = required(package_value(package, 'IDCODE_MAKER', 'logic'), 'IDCODE_MAKER', package_path)
+    idcode = (version << 28) | (part << 12) | (maker << 1) | 1
     polynomial = required(package_value(bist_package, 'MISR_POLYNOMIAL', 'logic'), 'MISR_POLYNOMIAL',
                           bist_package_path)
     signature = required(package_value(bist_package, 'BIST_SIGNATURE', 'logic'), 'BIST_SIGNATURE',
