@@ -152,18 +152,26 @@ $(eval $(call level,acl_top,$(TOP_SDC)))
 # ----------------------------------------------------------------------------
 # Spares
 # ----------------------------------------------------------------------------
-# Spare groups go onto the globally placed level, before the first
-# legalization. The stage reads the bare copy of global placement, so it
-# can run again alone. Its area is the slice's core, or the top's spine.
+# Port buffers that placement's repair took out are put back, and spare
+# groups go onto the globally placed level, before the first legalization.
+# The stages read the bare copy of global placement, so they can run again
+# alone. The spares' area is the slice's core, or the top's spine.
 spare_area = $(PYTHON) -c "import json; plan = json.load(open('$(1)/floorplan.json')); \
   core = plan['core_um']; band = plan.get('spine_um', core[1::2]); print(core[0], band[0], core[2], band[1])"
 
 define spares
-$$($(1)_STAMPS)/spares: $$($(1)_STAMPS)/global_place FORCE
-	@$$(STAMP) $$@ --log $(BUILD)/$(1)/logs/spares.log \
-	  --inputs $$($(1)_RESULTS)/3_3_place_gp_bare.odb $$($(1)_FLOORPLAN)/floorplan.json flow/spares.tcl \
-	  $$($(1)_SETTINGS) \
+$$($(1)_STAMPS)/port_buffers: $$($(1)_STAMPS)/global_place FORCE
+	@$$(STAMP) $$@ --log $(BUILD)/$(1)/logs/port_buffers.log \
+	  --inputs $$($(1)_RESULTS)/3_3_place_gp_bare.odb flow/port_buffers.tcl $(2) $$($(1)_SETTINGS) \
 	  -- $$(call router_script,IN_ODB=$$($(1)_RESULTS)/3_3_place_gp_bare.odb \
+	     OUT_ODB=$$($(1)_RESULTS)/3_3_place_gp_ports.odb TIMING_LIBS="$$($(1)_SLOW_LIBS)" STAGE_SDC=$(abspath $(2)) \
+	     PORT_BUFFER_CELL=BUFx3_ASAP7_75t_SL,$(PROJECT)/flow/port_buffers.tcl)
+
+$$($(1)_STAMPS)/spares: $$($(1)_STAMPS)/port_buffers FORCE
+	@$$(STAMP) $$@ --log $(BUILD)/$(1)/logs/spares.log \
+	  --inputs $$($(1)_RESULTS)/3_3_place_gp_ports.odb $$($(1)_FLOORPLAN)/floorplan.json flow/spares.tcl \
+	  $$($(1)_SETTINGS) \
+	  -- $$(call router_script,IN_ODB=$$($(1)_RESULTS)/3_3_place_gp_ports.odb \
 	     OUT_ODB=$$($(1)_RESULTS)/3_3_place_gp.odb SPARE_AREA="$$(shell $$(call spare_area,$$($(1)_FLOORPLAN)))" \
 	     SPARE_PITCH=$$(call setting,$$($(1)_CONFIG),SPARE_PITCH) SPARE_HALO=$$(call setting,$$($(1)_CONFIG),SPARE_HALO),\
 	     $(PROJECT)/flow/spares.tcl)
@@ -175,8 +183,8 @@ $$($(1)_SPARE_MAP): $$($(1)_STAMPS)/finish
 	mkdir -p $$(@D)
 	$(PYTHON) flow/spare_map.py --def $$($(1)_RESULTS)/6_final.def --out $$@
 endef
-$(eval $(call spares,acl_slice))
-$(eval $(call spares,acl_top))
+$(eval $(call spares,acl_slice,$(SLICE_SDC)))
+$(eval $(call spares,acl_top,$(TOP_SDC)))
 
 # ----------------------------------------------------------------------------
 # Clock tree, routing and finish
