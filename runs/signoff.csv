@@ -3,33 +3,33 @@ acl_slice,bench_cycles,38134
 acl_slice,bench_latency_cycles,12
 acl_slice,bench_lookup_rate_pct,75
 acl_slice,bench_peak_lookup_rate_pct,100
-acl_slice,cell_area_um2,3799.52
+acl_slice,cell_area_um2,4215.02
 acl_slice,core_area_um2,39009.2
 acl_slice,die_area_um2,39867.9
 acl_slice,excepted_endpoints,0
 acl_slice,exceptions,3
-acl_slice,hold_slack_ns,0.008162
+acl_slice,hold_slack_ns,0.008547
 acl_slice,period_ns,1
-acl_slice,power_mw,42.7613
-acl_slice,setup_slack_ns,0.123429
+acl_slice,power_mw,45.7079
+acl_slice,setup_slack_ns,0.134845
 acl_slice,synth_cells,19372
 acl_slice,timed_endpoints,56627
-acl_slice,wire_length_um,348895
+acl_slice,wire_length_um,352832
 acl_top,bench_cycles,38134
 acl_top,bench_latency_cycles,12
 acl_top,bench_lookup_rate_pct,75
 acl_top,bench_peak_lookup_rate_pct,100
-acl_top,cell_area_um2,3709.6
+acl_top,cell_area_um2,3730.98
 acl_top,core_area_um2,118972
 acl_top,die_area_um2,204958
 acl_top,excepted_endpoints,1562
 acl_top,exceptions,19
-acl_top,hold_slack_ns,0.009301
+acl_top,hold_slack_ns,0.007567
 acl_top,max_delays_ns,1
 acl_top,multicycles,2
 acl_top,period_ns,1
-acl_top,power_mw,186.014
-acl_top,setup_slack_ns,0.057814
-acl_top,synth_cells,15811
+acl_top,power_mw,197.889
+acl_top,setup_slack_ns,0.057561
+acl_top,synth_cells,15697
 acl_top,timed_endpoints,63175
-acl_top,wire_length_um,341012
+acl_top,wire_length_um,341677
