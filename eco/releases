@@ -5,4 +5,3 @@
 
 # release  commit
 1.0        ad13027
-1.1        17661fd
