@@ -11,7 +11,8 @@ Maringa-ACL design review
 The plan was reviewed before design work by reviewers who had no part in it.
 They worked concrete cases through it and recomputed its budgets, and each
 fault below was shown with its failing case. Rows R1 to R11 come from that
-review of the plan, and rows C1 to C5 from a second review. Every fix is now
+review of the plan, rows C1 to C5 from a second review, and rows D1 to D4
+from the review of release 1.0. Every fix is now
 in the plan or in the interface specification.
 
 1. Findings
@@ -291,6 +292,71 @@ the reference model only, and are not bench runs.
        ``acl_messages`` and ``acl_pipeline`` FAULT=2 show the counterexamples.
        The time to the answer is not measured.
 
+   * - D1
+     - After a scan shift during the clearing after ``rst_n``, the
+       descriptor store and the tables kept stale words, because a shift
+       disables the SRAMs while the clearing goes on counting. Without a
+       reset after scan, 828 of 1,024 read-back words and 211 of 1,805
+       lookups came out wrong (run R14).
+     - moderate
+     - The Maringa-ACL interface specification, section 11, gives the
+       return from scan: ``scan_en`` low, then ``test_mode`` low, a pulse of
+       ``rst_n``, and the first beat from the 283rd edge after it. The RTL
+       was not changed, because that sequence clears both memories.
+     - In ``+test=testmode``, the scan-exit step fills every slot, shifts a
+       full chain load into the clearing after ``rst_n`` (once with the
+       pulse on ``clk``, once in test mode), follows the sequence, then
+       inserts, deletes and re-inserts rules and reads back all 256 slots
+       against the reference model: no word or lookup is wrong (run R14).
+       ``make bench-bad`` shows the step failing without the pulse and on
+       an RTL copy whose clearing skips one word. Gate-level runs do not
+       cover the sequence.
+   * - D2
+     - Flat hold in shift and capture at FF was +0.4 ps (run R10), where
+       the top's sign-off on the slice views read +9.3 ps. The views were
+       written with the derates unset, so their check arcs left out the 5%
+       OCV of the slice's own tree and input logic: 12.3 ps on ``rst_n``
+       into ``u_slice1`` (run R13).
+     - moderate
+     - The views are written with the derates set, which raises the setup
+       and hold arcs by 12 to 17 ps at FF and leaves the delay arcs as they
+       were. The top's flow then repairs hold into the slices, bounds
+       ``rst_n`` into its synchronizers in the flow too, holds its inputs
+       15 ps early in the flow alone, and reports shift hold at FF.
+     - Target script ``flat_timing.tcl`` (``make flat-timing``), which now
+       counts the top's port budgets from its own registers, reads flat
+       hold of +8.8 ps or more in every mode at both corners (run R15). The
+       routed check ``make check-routed-acl_top`` holds shift hold at FF to
+       zero.
+   * - D3
+     - On the routed top of R10 the flow read worst setup +53.0 ps against
+       sign-off's +57.8 ps (an earlier layout gave the +85.3 ps first
+       quoted). The flow picked its port-budget reference register before
+       it read the wires, and the router's extraction gave 7.6% more
+       capacitance than sign-off's (run R13). The flow's report timed the
+       functional mode alone, and missed a 4.9 ps hold violation in shift.
+     - moderate
+     - The routed reports read wires that OpenROAD extracts from the DEF
+       with the kit's via resistances, as sign-off does, and read them
+       before the constraints. A third session times shift hold at FF.
+     - Run R13 re-timed the R10 databases: every setup and hold figure of
+       the flow is within 1.0 ps of sign-off's on register and input paths,
+       and output paths read 9 to 56 ps worse, on the safe side. The
+       closure runs of R15 compare the routed reports with sign-off again.
+   * - D4
+     - The hand-off SPEF files had not been compared with sign-off's own
+       extraction, and an earlier look had seen about 7% more capacitance.
+     - minor
+     - ``make handoff-spef`` compares each level's SPEF with sign-off's at
+       every corner: nets in one file only, terminals per net, the total
+       capacitance against a ratio band of 0.97 to 1.12, and the functional
+       slack of a timing session on each. Its lines enter the hand-off
+       summary, which fails without them.
+     - Run R12: ratios 1.0675 (slice) and 1.0761 (top), no net missing but
+       the slice's unwired ``test_mode``, slack within 4.2 ps between the
+       files. ``make handoff-spef-bad`` shows the comparison failing on a
+       deleted net, doubled capacitance and a doubled unit.
+
 2. Open items
 =============
 
@@ -309,7 +375,8 @@ The weaknesses below have no test, or a test that runs outside CI.
 * Hold into the table SRAMs at FF (R8) is an estimate, because the SRAM has
   a typical timing view only. The flow reports the 40 ps clock lead of each
   SRAM, but nothing checks it.
-* Flat hold in shift and capture at FF is +0.4 ps (run R10), from ``rst_n``
-  to the register inside ``u_slice1`` that takes the slice's reset. It is
-  met, but with no margin for the difference between flat timing and the
-  slice's own views.
+* No gate-level run follows the return from scan of D1. The RTL bench shows
+  the lost SRAM writes, but not a shift's chain data in the clearing's
+  counters or a capture that writes the SRAMs from it.
+* The hand-off SPEF files are compared with sign-off's in totals, nets and
+  slack, but not coupling by coupling (D4).

@@ -39,6 +39,7 @@ File                            Content                                         
                                                                                             mbist
 ``<level>.stil``                scan chains and the tester frame                            shift, capture
 ``acl_top_bist.json``           memory BIST description, top only                           mbist
+``<level>_spares.csv``          spare cells: cell, name, position and orientation           none
 ``<level>_signoff.txt``         summary of the release sign-off and the target scripts      every mode and corner
 ==============================  ==========================================================  ======================
 
@@ -103,6 +104,10 @@ Scan description    Written from the routed netlist by ``make test-views``. The 
                     check of its own on it.
 BIST description    Written from the BIST packages and control by ``make test-views``. The hand-off
                     runs no check of its own on it.
+Spare map           Written from the routed DEF by ``flow/spare_map.py``, which fails on a spare
+                    without a placement. The metal-only ECO stage reads it and refuses a patch that
+                    changes the net of any output but a listed spare's. The floorplan check holds the
+                    placed groups to their mix, share, spacing and keep-outs.
 Sign-off summary    Written by ``make handoff-reports``, which fails on a missing source (section 1.6).
 ==================  ====================================================================================
 
@@ -355,6 +360,10 @@ A scan test runs as follows:
 3. For capture, lower ``scan_en``. With ``test_mode`` high ``rst_n``
    reaches the registers directly, and in capture both are timed against
    ``scan_clk``.
+4. Before traffic, lower ``scan_en``, then ``test_mode``, and pulse
+   ``rst_n`` with ``test_mode`` low, as the interface specification,
+   section 11, gives. The clearing after that reset rewrites the descriptor
+   store and the tables, which a shift leaves stale.
 
 The SRAMs are disabled while ``scan_en`` is high and are not on any chain.
 Capture runs on the 100 MHz shift clocks and is not an at-speed test.

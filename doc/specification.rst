@@ -41,20 +41,21 @@ Top      ``acl_top``     one                     13,000              1 x 256x256
 The plan gave the block about 121,000 placed instances in all, of which
 40,000 are unique, and 54 SRAMs. The measured counts, with
 ``RULES_PER_SLICE`` at 64, its largest accepted value, are given below
-against the plan. Placed instances are counted by the sign-off placement
-check on the routed level, with its taps, clock tree and repair buffers
-(run R10).
+against the plan. Placed instances are counted in the routed netlist,
+with the clock tree, the repair buffers and the spare cells, and without
+taps and fill (run R15).
 
 =======  ==================  ==================  ====================
 Level    Planned             Synthesized         Placed
 =======  ==================  ==================  ====================
-Slice    27,000 each         19,372 each         24,843 each
-Top      13,000              15,811              20,471
-Block    121,000             93,299              119,843
+Slice    27,000 each         19,372 each         25,545 each
+Top      13,000              15,697              20,733
+Block    121,000             93,185              122,913
 =======  ==================  ==================  ====================
 
 The design was neither padded nor cut to meet the plan, and the block
-lies 1% below the planned instance count.
+lies 1.6% above the planned instance count. Of the placed instances, 240
+in each slice and 192 at the top are spare cells (section 8.6).
 
 The package ``acl_pkg`` sets the size through ``RULES_PER_SLICE``, which is
 planned at 64. Any value from 32 to 64 is accepted, and it changes the
@@ -687,15 +688,18 @@ The groups are placed on a grid of tiles no larger than 50 um on a side,
 one group in each tile at the free row position nearest the tile centre.
 The slice's tiles cover its whole core, so its logic columns and its port
 band all get groups. The top's tiles cover the spine. No group lies within
-2 um of a macro, in a port-register region or in the channel between two
-slices. A group is 6.1 um wide in one row.
+2 um of a macro, in a blockage (the strips along the SRAM pins that hold
+their hold and clock buffers), in a port-register region or in the channel
+between two slices. A group is 6.1 um wide in one row.
 
-=======  ===========  ============  ======  ========================
-Level    Tiles        Tile          Groups  Cells
-=======  ===========  ============  ======  ========================
-Slice    4 x 5        47 x 41 um    20      240
-Top      8 x 2        49 x 46 um    16      192
-=======  ===========  ============  ======  ========================
+=======  ===========  ============  ======  =====  ==========================
+Level    Tiles        Tile          Groups  Cells  Share of placed instances
+=======  ===========  ============  ======  =====  ==========================
+Slice    4 x 5        47 x 41 um    20      240    0.94%
+Top      8 x 2        49 x 46 um    16      192    0.93%
+=======  ===========  ============  ======  =====  ==========================
+
+The shares are those of the routed levels of run R15.
 
 Each input is tied by the group's own tie cells, never to a rail, and each
 output is left open. The gates and tie cells are dont_touch, so that
@@ -793,6 +797,15 @@ outputs 470 ps for the path inside the block, after the 30 ps uncertainty.
 Crossings are bounded as given in section 5.4. Slice ports are registered
 on both sides, and the paths between the
 levels are checked in flat timing across the hierarchy.
+
+The top reads each slice through its timing views. These are written with
+the 5% derates set, so that their setup and hold arcs carry the OCV of the
+slice's own tree and input logic, 12 to 17 ps at FF, which the top cannot
+apply to a view. Their delay arcs are written underated, and the top derates
+them once. Every hold minimum above is 0 ps. The flow alone holds the top's
+inputs from 15 ps before the mean clock arrival, because it picks each
+budget's reference register on estimated wires, and the routed reference
+has been seen to arrive up to 15 ps later.
 
 11. Targets and their checks
 ============================
