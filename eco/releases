@@ -5,3 +5,4 @@
 
 # release  commit
 1.0        ad13027
+1.1        0da235f

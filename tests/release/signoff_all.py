@@ -28,6 +28,9 @@ STEPS = [
     ("targets",        "make targets", None),
     ("gates",          "make gates", None),
     ("proofs",         "make proofs proofs-bad", None),
+    ("eco",            "make eco eco-bad ECO=idcode_trial", None),
+    ("signoff_eco",    "signoff run signoff/acl_top_idcode_trial.toml -j 8 --out build/signoff/acl_top_idcode_trial",
+     "acl_top_idcode_trial"),
 ]
 
 
