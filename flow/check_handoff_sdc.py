@@ -109,7 +109,9 @@ def main():
                         help="logs of the project's constraints and of the hand-off SDC at one corner")
     parser.add_argument("--exact", default="slow", help="corner at which the SDC was written")
     parser.add_argument("--tolerance", type=float, default=2.0,
-                        help="ps by which slack may differ at the other corners")
+                        help="ps by which slack may read better at the other corners")
+    parser.add_argument("--pessimism", type=float, default=None,
+                        help="ps by which slack may read worse at the other corners (default: the tolerance)")
     parser.add_argument("--allow", nargs="*", default=[], help="warning codes that do not fail")
     arguments = parser.parse_args()
 
@@ -142,11 +144,18 @@ def main():
         if project is None or handoff is None:
             failures.append(f"{corner}: no slack line in {project_log if project is None else handoff_log}")
             continue
-        limit = 0.1 if corner == arguments.exact else arguments.tolerance
+        # The SDC is written with the reference registers of the exact
+        # corner, which the project's constraints pick afresh at the others.
+        # A slack that reads worse there errs on the safe side.
+        if corner == arguments.exact:
+            better, worse = 0.1, 0.1
+        else:
+            better = arguments.tolerance
+            worse = arguments.tolerance if arguments.pessimism is None else arguments.pessimism
         for check, ours, theirs in zip(("setup", "hold"), handoff, project):
-            verdict = "PASS" if abs(ours - theirs) <= limit else "FAIL"
+            verdict = "PASS" if -worse <= ours - theirs <= better else "FAIL"
             print(f"{verdict} {corner} {check}: {ours:.1f} ps alone, {theirs:.1f} ps from the project's "
-                  f"constraints (within {limit} ps)")
+                  f"constraints (at most {better} ps better and {worse} ps worse)")
             if verdict == "FAIL":
                 failures.append(f"{corner} {check} slack differs by {ours - theirs:.1f} ps")
 
