@@ -178,26 +178,26 @@ removed, resized and moved at 0.
 The trial ECO ``idcode_trial`` raises the IDCODE version of release 1.1
 from 2 to 3. ``rtl.patch`` changes ``IDCODE_VERSION`` in the package, which
 the testbench reads as well. Version bit 0 reaches the IDCODE capture
-through two pins of one AO32 gate, and layout gave one of them a tie-low of
-its own, so both pins move to the high net of the spare group nearest the
-version ties, which ``spare_01_04_tiehi`` drives 23 um away.
+through pins A2 and A3 of one AO32 gate, both on the net of the bit's own
+tie-low cell, and both pins move to the high net of the spare group nearest
+the version ties, which ``spare_01_04_tiehi`` drives.
 
 The figures below come from ``make eco`` on release 1.1 at commit
-``17661fd``, run from an empty ECO folder after ``make eco-release`` had
-rebuilt the release.
+``0da235f`` (run R17). The release's routed top, rebuilt from that commit
+in a folder of its own, was identical to the project build's.
 
 ======================================  =========================================
 Figure                                  Trial
 ======================================  =========================================
 Spares used                             1 (``spare_01_04_tiehi``)
-Nets rerouted                           3, all changed by the patch
-Cells moved, resized, added, removed    0 of 135,889
-GDS vias against the DEF                +3 and +3
+Nets rerouted                           2, both changed by the patch
+Cells moved, resized, added, removed    0 of 135,751
+GDS vias against the DEF                -4 and -4
 Equivalence with the patched RTL        proved
 IDCODE read at gate level               ``0x3AC15001``
-Router session                          3.4 s, of which detailed route 1.0 s
-Stage from an empty ECO folder          239 s, the release already built
-Release 1.1 rebuilt from its commit     247 s
+Router session                          2.2 s, of which detailed route 0.8 s
+Stage, the release already built        149 s
+Stage with the release rebuild          356 s
 ======================================  =========================================
 
 Slack in ps, from the project's own timing sessions, is given below for the
@@ -206,26 +206,24 @@ release and the ECO.
 ========  ======  ============  ===========  ===========  ==========
 Mode      Corner  Setup before  Setup after  Hold before  Hold after
 ========  ======  ============  ===========  ===========  ==========
-func      slow    80.9          80.9         38.7         38.7
-func      fast    245.5         245.5        8.2          8.2
-shift     slow    438.8         438.8        36.7         36.7
-shift     fast    752.8         752.8        6.2          6.2
-capture   slow    81.2          81.2         36.7         36.7
-capture   fast    752.8         752.8        6.2          6.2
-mbist     slow    80.9          80.9         38.7         38.7
-mbist     fast    245.5         245.5        8.2          8.2
+func      slow    59.8          59.8         32.4         32.4
+func      fast    257.4         257.4        9.6          9.6
+shift     slow    156.7         156.7        30.4         30.4
+shift     fast    772.7         772.7        7.6          7.6
+capture   slow    77.6          77.6         30.4         30.4
+capture   fast    742.0         742.0        7.6          7.6
+mbist     slow    59.8          59.8         32.4         32.4
+mbist     fast    257.4         257.4        9.6          9.6
 ========  ======  ============  ===========  ===========  ==========
 
-``make eco-bad`` shows the checks failing. A patch that moves the output
-of a tie-high of the logic stops with "is not a spare of the map", one with
-pin A4 of the AO32 stops with "has no pin A4", and one that rewires only
-one of the two pins of bit 0 is found not equivalent to the patched RTL and
-reads ``0x2AC15001`` at gate level. The report fails on a DEF with a moved
-cell and on the release's GDS given as the ECO's.
+``make eco-bad`` shows the checks failing (4 of 4 in run R17). A patch that
+moves the output of version bit 1's tie-high, a cell of the logic, stops
+with "is not a spare of the map", one with pin A4 of the AO32 stops with
+"has no pin A4", and one that rewires only one of the two pins of bit 0 is
+found not equivalent to the patched RTL and reads ``0x2AC15001`` at gate
+level. The report fails on a DEF with a moved cell and on the release's GDS
+given as the ECO's.
 
-The sign-off command's design, bench, structure, equivalence and frozen
-checks passed on the trial, with ``nets_rerouted`` at 3 and every cell
-count at 0. Its other checks, and a whole sign-off, were not run on the
-trial. The session's
-retry after an access-point error has not been needed yet, so it is
-untried.
+The whole sign-off of the trial's variant configuration is given in run
+R17. The session's retry after an access-point error has not been needed
+yet, so it is untried.

@@ -34,4 +34,7 @@ R11    both      release sign-off    +57.8       0          +9.3 (FF)   none    
 R12    both      SPEF comparison     n/a         n/a        n/a         n/a          n/a         n/a        r12
 R13    top       routed, re-timed    +58.5       0          +11.3 (FF)  n/a          n/a         3,710      r13
 R14    top       RTL bench, scan     n/a         n/a        n/a         n/a          n/a         n/a        r14
+R15    slice     whole sign-off      +134.8      0          +8.5 (FF)   none         pass        4,215      r15
+R15    top       first sign-off      +44.4       0          +8.6 (FF)   none         pass        3,688      r15
+R15    top       main figures        +57.6       0          +7.6 (FF)   none         n/a         3,731      r15
 =====  ========  ==================  ==========  =========  ==========  ===========  ==========  =========  ===========

@@ -120,6 +120,19 @@ capture +8.3 ps at FF). The gate-level runs passed 4 of 4 and their planted
 faults 5 of 5. The CI floorplan check holds both levels' spares to their
 mix, share, spacing and keep-outs, and fails on a group moved into a halo.
 
-The sign-off figures of the final layout are given in the run table and the
-README. Not run in this record: the hand-off views and their reports, which
+The final slice passed its whole sign-off with ``--record`` in 19 minutes.
+The top, whose whole run of section 4 had passed all else, was signed off
+with ``--record`` on the checks that give the main figures, electrical
+included, and its whole sign-off was left to the release run R16.
+
+.. code-block:: text
+
+   SIGNOFF PASS acl_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   figures: ... cell_area_um2=4215 power_mw=45.708 setup_slack_ns=0.13484 hold_slack_ns=0.008547
+   SIGNOFF PARTIAL acl_top (not signed off): 12 passed; not applicable: record
+   figures: ... cell_area_um2=3731 power_mw=197.89 setup_slack_ns=0.057561 hold_slack_ns=0.007567
+
+The target scripts passed 7 of 7 on the final layout, with hold cells at
+4.87% of the slice's cell area and 3.40% of the top's and SLVT at 1.2% and
+4.1%. Not run in this record: the hand-off views and their reports, which
 the release run writes.
