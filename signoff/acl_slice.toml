@@ -6,10 +6,15 @@
 include = "signoff/acl_slice.limits.toml"
 design  = "designs/acl_slice.json"
 
+# The slice's build folder. A metal-only ECO at the top signs off the
+# release's own slice with -D slice_build=<release build>/acl_slice.
+[vars]
+slice_build = "build/acl_slice"
+
 [files]
-synth = "build/acl_slice/synth/acl_slice.v"
-def   = "build/acl_slice/orfs/results/asap7/acl_slice/base/6_final.def"
-gds   = "build/acl_slice/orfs/results/asap7/acl_slice/base/6_final.gds"
+synth = "$slice_build/synth/acl_slice.v"
+def   = "$slice_build/orfs/results/asap7/acl_slice/base/6_final.def"
+gds   = "$slice_build/orfs/results/asap7/acl_slice/base/6_final.gds"
 
 # ============================================================================
 # Modes

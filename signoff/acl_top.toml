@@ -8,9 +8,10 @@ design  = "designs/acl_top.json"
 
 # The slice's abstract and timing views, as its flow writes them
 [vars]
-sdc_dir     = "sdc"
-slice_build = "build/acl_slice"
-slice_views = "build/acl_slice/abstract"
+sdc_dir      = "sdc"
+slice_build  = "build/acl_slice"
+slice_views  = "build/acl_slice/abstract"
+slice_report = "build/signoff/acl_slice/report.json"
 
 [files]
 synth = "build/acl_top/synth/acl_top.v"

@@ -6,14 +6,16 @@
 include = ["signoff/acl_top.limits.toml", "signoff/acl_top.common.toml"]
 design  = "build/eco/idcode_trial/acl_top.json"
 
-# The release's own slice, rebuilt with the release, and the patched
-# copy's constraints
+# The release's own slice, rebuilt with the release and signed off with
+# -D slice_build=build/eco/1.1/build/acl_slice into that build's signoff
+# folder, and the patched copy's constraints
 [vars]
 eco         = "build/eco/idcode_trial"
 release     = "build/eco/1.1/build"
 sdc_dir     = "$eco/src/sdc"
 slice_build = "$release/acl_slice"
 slice_views = "$release/acl_slice/abstract"
+slice_report = "$release/signoff/acl_slice/report.json"
 
 [files]
 synth = "$eco/synth/acl_top.v"

@@ -29,6 +29,8 @@ STEPS = [
     ("gates",          "make gates", None),
     ("proofs",         "make proofs proofs-bad", None),
     ("eco",            "make eco eco-bad ECO=idcode_trial", None),
+    ("signoff_eco_slice", "signoff run signoff/acl_slice.toml -D slice_build=build/eco/1.1/build/acl_slice -j 8 "
+     "--out build/eco/1.1/build/signoff/acl_slice", "acl_slice"),
     ("signoff_eco",    "signoff run signoff/acl_top_idcode_trial.toml -j 8 --out build/signoff/acl_top_idcode_trial",
      "acl_top_idcode_trial"),
 ]
