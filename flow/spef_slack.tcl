@@ -28,8 +28,9 @@ foreach line [split $annotation \n] {
   if {$driver eq ""} {
     set driver [get_ports -quiet $name]
   }
+  # A spare's output has no net at all.
   set net [get_nets -quiet -of_objects $driver]
-  if {$net eq ""} {
+  if {$net eq "" || $net eq "NULL"} {
     puts "bare $name net none terminals 1"
     continue
   }
