@@ -897,6 +897,16 @@ A run that does not end within its time limit is stopped and fails.
        of the reset on, ``in_ready`` does not rise within the bound of the
        Maringa-ACL interface specification, section 9, no result comes out or
        a result field is unknown, or IDCODE is wrong
+   * - ``make gates-scan-exit``
+     - ``tests/gates/scan_exit.py`` runs the sign-off bench's scan-exit run
+       (``+test=scanexit``) on the routed top with the routed slices, so that
+       each shift loads random chain data into every chained register, the
+       clearing's counters and the slot states among them. Each round leaves
+       test mode by the sequence of the Maringa-ACL interface specification,
+       section 11.
+     - the bench reports an error or no verdict, either round's summary is
+       missing, or a read-back word or lookup after the return differs from
+       the bench's reference model
 
 ``make gates-bad`` runs each target again on a copy of the netlist or model
 with the fault below planted. It fails unless every target fails, and for
@@ -907,8 +917,11 @@ Target                        Planted fault                                     
 ============================  =======================================================  ===================================
 ``make gates-chain-slice``    scan input of one flop of slice chain 3 tied low         chain 3 wrong
 ``make gates-chain-top``      scan input of one top flop of chain 36 tied low          chain 36 wrong
+``make gates-chain-top``      two neighbouring cells of chain 21 swapped in the        chain 21 wrong, two cells wrong
+                              description
 ``make gates-bist``           word 90, bit 70 of table 5 in ``u_slice2`` stuck at 1    fail bit of that table
 ``make gates-four-state``     reset taken out of the flop behind ``out_valid``         ``out_valid`` unknown after reset
+``make gates-scan-exit``      test mode left without the ``rst_n`` pulse               bench errors
 ============================  =======================================================  ===================================
 
 12. References
