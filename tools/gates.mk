@@ -7,6 +7,7 @@ GATES_OUT      ?= $(BUILD)/gates
 GATES_SCRIPTS  := $(PROJECT)/tests/gates
 GATES_TIMEOUT  := 900
 GATES_SIM_TIME := 600
+GATES_EXIT_TIME := 840
 GATES_SEED     := 1
 
 # The routed levels as the flow leaves them. Point these at a copy to
@@ -52,9 +53,9 @@ gates_run = mkdir -p $(GATES_OUT); \
   fi; \
   cat $(GATES_OUT)/$(1).txt; test $$status -eq 0 && grep -qE '^TARGET $(1) PASS' $(GATES_OUT)/$(1).txt
 
-.PHONY: gates gates-bad gates-chain-slice gates-chain-top gates-bist gates-four-state
+.PHONY: gates gates-bad gates-chain-slice gates-chain-top gates-bist gates-four-state gates-scan-exit
 
-GATES_ALL := gates-chain-slice gates-chain-top gates-bist gates-four-state
+GATES_ALL := gates-chain-slice gates-chain-top gates-bist gates-four-state gates-scan-exit
 gates:
 	@mkdir -p $(GATES_OUT); rm -f $(GATES_OUT)/gates.failed; \
 	for target in $(GATES_ALL); do \
@@ -109,13 +110,26 @@ gates-four-state: $(GATES_CELLS)
 	  $(GATES_FOUR_STATE_OPTIONS))
 
 # ----------------------------------------------------------------------------
+# Return from scan
+# ----------------------------------------------------------------------------
+# The sign-off bench's scan-exit run on the routed top with the routed slices,
+# so that the shifts load chain data into every chained register.
+gates-scan-exit: $(GATES_CELLS)
+	@$(call gates_run,gates-scan-exit,$(PYTHON) $(GATES_SCRIPTS)/scan_exit.py --target gates-scan-exit \
+	  --netlist $(GATES_TOP_NETLIST) --block $(GATES_SLICE_NETLIST) \
+	  --cells $(GATES_CELLS) $(GATES_MODELS) --package $(GATES_PACKAGE) \
+	  --testbench $(PROJECT)/tb/acl_tb_pkg.sv $(PROJECT)/tb/acl_tb.sv \
+	  --simulator "$(GATES_SIMULATOR)" --timeout $(GATES_EXIT_TIME) --out $(GATES_OUT)/scan_exit \
+	  $(GATES_SCAN_EXIT_OPTIONS))
+
+# ----------------------------------------------------------------------------
 # Bad inputs
 # ----------------------------------------------------------------------------
 # Each check must fail on its bad input, and for its own reason: a flop of
 # slice chain 3 and one of top chain 36 with the scan input tied low, two
 # neighbouring cells of top chain 21 swapped in the description, cell 90/70
-# of table 5 in u_slice2 stuck at 1, and the reset taken out of the flop
-# behind out_valid.
+# of table 5 in u_slice2 stuck at 1, the reset taken out of the flop
+# behind out_valid, and the return from scan without its rst_n pulse.
 # $(1) target, $(2) settings, $(3) pattern of the reason on its FAIL line
 gates_bad_case = cases=$$((cases + 1)); echo '== $(1) $(2)'; \
   if $(MAKE) --no-print-directory GATES_OUT=$(GATES_OUT)/bad $(1) $(2); then \
@@ -133,6 +147,8 @@ gates-bad: $(GATES_CELLS)
 	  $(call gates_bad_case,gates-bist,GATES_BIST_OPTIONS="--fault 2 5 90 70 1",stuck at 1. s2t5 failed) \
 	  $(call gates_bad_case,gates-four-state,GATES_FOUR_STATE_OPTIONS="--free-flop u_result_buffer/output_valid",\
 	    after reset in_ready [0-9]+ out_valid [1-9]) \
+	  $(call gates_bad_case,gates-scan-exit,GATES_SCAN_EXIT_OPTIONS="--no-exit-reset",\
+	    [1-9][0-9]* bench errors) \
 	  verdict=PASS; [ $$failed -eq 0 ] || verdict=FAIL; \
 	  echo "TARGET gates-bad $$verdict $$((cases - failed)) of $$cases bad inputs failed their check as planted"; \
 	  echo "$$((cases - failed)) passed, $$failed failed"; test $$failed -eq 0; } 2>&1 | tee $(GATES_OUT)/bad.log; \
