@@ -163,7 +163,7 @@ locked limits unchanged and the settings shared with the level
 (``signoff/acl_top.common.toml`` at the top), and points at the ECO's
 outputs: the final DEF and GDS, the resynthesized patched RTL as
 ``files.synth``, and the design description of the patched copy, whose
-testbench reads the patched package. The release's slices are the macros.
+testbench is the patched copy's. The release's slices are the macros.
 
 The ``[frozen]`` table starts from the release's final DEF and keeps the
 base layers, the pins and the outline. Sign-off holds every layer that
@@ -176,8 +176,10 @@ removed, resized and moved at 0.
 ===============
 
 The trial ECO ``idcode_trial`` raises the IDCODE version of release 1.1
-from 2 to 3. ``rtl.patch`` changes ``IDCODE_VERSION`` in the package, which
-the testbench reads as well. Version bit 0 reaches the IDCODE capture
+from 2 to 3. ``rtl.patch`` changes ``IDCODE_VERSION`` in the package and
+``EXPECTED_VERSION``, the version that the testbench checks, in the
+testbench package: the bench holds the specified IDCODE fields apart from
+the RTL, so a revision changes both. Version bit 0 reaches the IDCODE capture
 through pins A2 and A3 of one AO32 gate, both on the net of the bit's own
 tie-low cell, and both pins move to the high net of the spare group nearest
 the version ties, which ``spare_01_04_tiehi`` drives.
