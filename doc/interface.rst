@@ -473,14 +473,14 @@ Code    Instruction      Length   Register
 
 The IDCODE register holds the fields below, in the IEEE 1149.1 layout.
 
-=========  ============  ========  ==========================================================
-Bits       Field         Value     Meaning
-=========  ============  ========  ==========================================================
-[31:28]    Version       ``0x2``   revision of the layout, 2 in release 1.1
+=========  ============  ==========  ==========================================================
+Bits       Field         Value       Meaning
+=========  ============  ==========  ==========================================================
+[31:28]    Version       ``0x2``     revision of the layout, 2 in release 1.1
 [27:12]    Part number   ``0xAC15``
-[11:1]     Manufacturer  ``0x000`` no manufacturer code is assigned
-[0]        Marker        1         IEEE 1149.1 requires 1
-=========  ============  ========  ==========================================================
+[11:1]     Manufacturer  ``0x000``   no manufacturer code is assigned
+[0]        Marker        1           IEEE 1149.1 requires 1
+=========  ============  ==========  ==========================================================
 
 Each version bit comes from a tie cell of its own, so that the version can
 change by rewiring in metal alone. Every metal-only revision increments the

@@ -666,23 +666,23 @@ metal and vias alone. Every group holds the same twelve cells, chosen from
 those that the routed netlists of release 1.0 use most. The kit has no 2:1
 multiplexer, so the group's AO22 with one of its inverters takes that role.
 
-==========================  ======  ========================================================
-Cell                        Count   Reason
-==========================  ======  ========================================================
-``INVx1_ASAP7_75t_R``       2       the most used cell at both levels, and the mux select
-``BUFx3_ASAP7_75t_R``       1       the most used buffer at the top
-``NAND2x1_ASAP7_75t_R``     1       two-input gate, with the NOR any function of two inputs
-``NOR2x1_ASAP7_75t_R``      1       the most used two-input gate at the top
-``AOI21x1_ASAP7_75t_R``     1       inverting and-or, for a qualified enable
-``OAI21x1_ASAP7_75t_R``     1       inverting or-and, used by the top's control logic
-``AO22x1_ASAP7_75t_R``      1       2:1 multiplexer with an inverter; the slice's AO221 in part
-``DFFHQNx1_ASAP7_75t_R``    1       register without reset
-``DFFASRHQNx1_ASAP7_75t_R`` 1       register with asynchronous set and reset, as the top's
-                                    reset-domain registers
-``TIELOx1_ASAP7_75t_R``     1       ties every input low but the set and reset
-``TIEHIx1_ASAP7_75t_R``     1       ties the flop's set and reset inactive, and gives a 1 to
-                                    a metal fix
-==========================  ======  ========================================================
+===========================  ======  ========================================================
+Cell                         Count   Reason
+===========================  ======  ========================================================
+``INVx1_ASAP7_75t_R``        2       the most used cell at both levels, and the mux select
+``BUFx3_ASAP7_75t_R``        1       the most used buffer at the top
+``NAND2x1_ASAP7_75t_R``      1       two-input gate, with the NOR any function of two inputs
+``NOR2x1_ASAP7_75t_R``       1       the most used two-input gate at the top
+``AOI21x1_ASAP7_75t_R``      1       inverting and-or, for a qualified enable
+``OAI21x1_ASAP7_75t_R``      1       inverting or-and, used by the top's control logic
+``AO22x1_ASAP7_75t_R``       1       2:1 multiplexer with an inverter; the slice's AO221 in part
+``DFFHQNx1_ASAP7_75t_R``     1       register without reset
+``DFFASRHQNx1_ASAP7_75t_R``  1       register with asynchronous set and reset, as the top's
+                                     reset-domain registers
+``TIELOx1_ASAP7_75t_R``      1       ties every input low but the set and reset
+``TIEHIx1_ASAP7_75t_R``      1       ties the flop's set and reset inactive, and gives a 1 to
+                                     a metal fix
+===========================  ======  ========================================================
 
 The groups are placed on a grid of tiles no larger than 50 um on a side,
 one group in each tile at the free row position nearest the tile centre.
