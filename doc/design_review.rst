@@ -309,8 +309,11 @@ the reference model only, and are not bench runs.
        inserts, deletes and re-inserts rules and reads back all 256 slots
        against the reference model: no word or lookup is wrong (run R14).
        ``make bench-bad`` shows the step failing without the pulse and on
-       an RTL copy whose clearing skips one word. Gate-level runs do not
-       cover the sequence.
+       an RTL copy whose clearing skips one word. On the routed top and
+       slices, whose shifts load chain data into every chained register,
+       the same run passed from three bench seeds, and failed without the
+       pulse with answers for packets never offered and a stalled input
+       (``make gates-scan-exit``, run R18).
    * - D2
      - Flat hold in shift and capture at FF was +0.4 ps (run R10), where
        the top's sign-off on the slice views read +9.3 ps. The views were
@@ -375,8 +378,10 @@ The weaknesses below have no test, or a test that runs outside CI.
 * Hold into the table SRAMs at FF (R8) is an estimate, because the SRAM has
   a typical timing view only. The flow reports the 40 ps clock lead of each
   SRAM, but nothing checks it.
-* No gate-level run follows the return from scan of D1. The RTL bench shows
-  the lost SRAM writes, but not a shift's chain data in the clearing's
-  counters or a capture that writes the SRAMs from it.
+* The return from scan of D1 runs on the routed netlists
+  (``make gates-scan-exit``, run R18) from three bench seeds' chain data
+  only, with cell models that have no delays. Each load is followed by one
+  capture cycle before the exit; more captures, or a capture at another
+  point of the clearing, were not tried.
 * The hand-off SPEF files are compared with sign-off's in totals, nets and
   slack, but not coupling by coupling (D4).
