@@ -226,6 +226,10 @@ found not equivalent to the patched RTL and reads ``0x2AC15001`` at gate
 level. The report fails on a DEF with a moved cell and on the release's GDS
 given as the ECO's.
 
-The whole sign-off of the trial's variant configuration is given in run
-R17. The session's retry after an access-point error has not been needed
+The trial's variant configuration passed its whole sign-off (run R17):
+``frozen`` found no change in the base layers, pins, outline or the layers
+V7 to M9, with 0 cells added, removed, resized or moved and 2 nets
+rerouted, and setup, hold, power and IR drop equalled the release's. Its
+first run failed the bench on the IDCODE version until the RTL patch also
+changed the testbench's expected version. The session's retry after an access-point error has not been needed
 yet, so it is untried.

@@ -57,12 +57,42 @@ sign-off with ``-D slice_build=build/eco/1.1/build/acl_slice`` (29 passed,
 
 The whole sign-off of the trial's variant configuration
 (``signoff/acl_top_idcode_trial.toml``, with ``[frozen]`` on the release's
-routed DEF) was started and stopped before it finished, because the session
-ran out of time, so its ``[frozen]`` figures and its record row are not
-available. On an earlier candidate of release 1.1 its design, bench,
-structure, equiv and frozen checks passed, with ``nets_rerouted`` at 3 and
-every cell count at 0. Until the whole run is made with ``--record``, the
-ECO steps of ``make signoff`` fail at ``record``.
+routed DEF) first failed its bench, gatesim, coverage and mutants checks:
+the bench expected IDCODE version 2, because the RTL patch raised the
+package's version but not the testbench's own expected value. The patch now
+changes both (commit ``63e248c``); the router's output is unchanged, since
+synthesis does not read the testbench. The second run, at commit
+``63e248c`` with ``-j 8 --record``, passed in 35.2 minutes with 13.7 GB at
+most, and wrote the variant's record row to ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 75 s
+   PASS  equiv        6 of 6 items passed, 296 s
+   PASS  gatesim      24 of 24 items passed, 797 s
+   PASS  drc          3 of 3 items passed, 2085 s
+   SIGNOFF PASS acl_top_idcode_trial: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+=================================  ==========================================
+Sign-off figure                    Variant
+=================================  ==========================================
+``frozen``: base layers            0 changes
+``frozen``: pins, outline          0 changes, 0 changes
+``frozen``: V7, M8, V8, M9         0 changes each
+``cells_added``, ``_removed``      0, 0
+``cells_resized``, ``_moved``      0, 0
+``nets_rerouted``                  2
+Setup, func SS / hold, shift FF    +57.6 ps / +7.6 ps
+Power                              197.9 mW
+Static IR drop                     1.71%
+Bench                              latency 12, rates 100% and 75%; the
+                                   IDCODE checks read version 3
+=================================  ==========================================
+
+Setup, hold, power and IR drop equal those of the release's own sign-off
+(run R16), as the two rerouted nets are constants. The ``record`` check
+wrote 18 figures to ``runs/signoff.csv`` and, as its note says, compared
+none. DRC ran on 416 of the die's 2,080 windows.
 
 Release 1.0 was also rebuilt by ``make eco-release ECO_RELEASE=1.0
 ECO_LEVEL=acl_top`` in 3.2 minutes, and its routed top DEF equalled that of
