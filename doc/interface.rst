@@ -465,7 +465,7 @@ selects BYPASS.
 ======  ===============  =======  =============================================
 Code    Instruction      Length   Register
 ======  ===============  =======  =============================================
-0001    IDCODE           32       ``0x2AC15001`` in release 1.1, captured in Capture-DR
+0001    IDCODE           32       ``0x4AC15001`` in release 1.2, captured in Capture-DR
 1000    BIST_CTRL        1        Update-DR with 1 starts BIST; captures 0
 1001    BIST_STATUS      53       status (section 10.2), captured in Capture-DR
 1111    BYPASS           1        captures 0
@@ -476,15 +476,30 @@ The IDCODE register holds the fields below, in the IEEE 1149.1 layout.
 =========  ============  ==========  ==========================================================
 Bits       Field         Value       Meaning
 =========  ============  ==========  ==========================================================
-[31:28]    Version       ``0x2``     revision of the layout, 2 in release 1.1
+[31:28]    Version       ``0x4``     revision of the layout, 4 in release 1.2
 [27:12]    Part number   ``0xAC15``
 [11:1]     Manufacturer  ``0x000``   no manufacturer code is assigned
 [0]        Marker        1           IEEE 1149.1 requires 1
 =========  ============  ==========  ==========================================================
 
 Each version bit comes from a tie cell of its own, so that the version can
-change by rewiring in metal alone. Every metal-only revision increments the
-version by one, and a revision that changes the base layers sets it anew.
+change by rewiring in metal alone. The version counts every layout revision
+of the block in the order in which the revisions are made, whether a
+revision changes the base layers or only the metal, so that no two
+revisions read the same value and a tester that chooses its patterns by
+IDCODE cannot load another revision's set. The values so far are these.
+
+=========  ==========================================================
+Version    Layout revision
+=========  ==========================================================
+1          release 1.0
+2          release 1.1
+3          trial metal-only ECO on release 1.1 (not released)
+4          release 1.2
+5          trial metal-only ECO on release 1.2 (not released)
+=========  ==========================================================
+
+The next revision of either kind takes 6.
 
 10.2 BIST status
 ----------------

@@ -26,3 +26,17 @@ uncertainty_ns = [0.010, 0.075]
 [[goal]]
 figure = "die_area_um2"
 max = 39868
+
+# Release 1.2, power recovery: 10% below release 1.1's 45.7 mW (run R16) on
+# the sign-off workload, with the timing margin kept
+[[goal]]
+figure = "power_mw"
+max = 41.1
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.030
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005

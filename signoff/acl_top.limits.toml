@@ -62,3 +62,17 @@ min = 75
 [[goal]]
 figure = "die_area_um2"
 max = 204959
+
+# Release 1.2, power recovery: 10% below release 1.1's 197.9 mW (run R16) on
+# the sign-off workload, slices included, with the timing margin kept
+[[goal]]
+figure = "power_mw"
+max = 178.1
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.030
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005
