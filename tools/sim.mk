@@ -22,7 +22,8 @@ BENCH_TB      := $(call bench_list,d['bench']['files'])
 BENCH_MODELS  := $(sort $(wildcard models/*.sv))
 BENCH_CELLS   := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/, \
                    asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
-                   asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v)
+                   asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v \
+                   asap7sc7p5t_SEQ_RVT_TT_220101.v)
 
 # The slice-port checks reach inside the design, which the sign-off bench
 # may not, so they are bound into the bench by these runs alone.
