@@ -234,7 +234,8 @@ $$($(1)_STAMPS)/gds: $$($(1)_STAMPS)/finish $$($(1)_GDS_INPUTS) FORCE
 $$($(1)_STAMPS)/routed_timing: $$($(1)_STAMPS)/finish FORCE
 	@$$(STAMP) $$@ --log $(BUILD)/$(1)/reports/6_final.log \
 	  --inputs $$($(1)_RESULTS)/6_final.odb $$($(1)_RESULTS)/6_final.def $$($(1)_LEFS) $(2) $(3) \
-	  sdc/$(1)_shift.sdc flow/report_timing.tcl flow/extract_routed.tcl flow/load_stage.tcl $$($(1)_SETTINGS) \
+	  sdc/$(1)_shift.sdc flow/report_timing.tcl flow/sram_clocks.tcl flow/extract_routed.tcl flow/load_stage.tcl \
+	  $$($(1)_SETTINGS) \
 	  -- sh -c '$$(call extract_routed,$(1)) > $(BUILD)/$(1)/reports/6_final_extract.log 2>&1 && \
 	     $$(call router_session,$(1),6_final,reports,$(PROJECT)/flow/report_timing.tcl,$(3),\
 	     CLOCK_TREE=1 STAGE_SPEF=$(BUILD)/$(1)/reports/6_final.spef REPORT_CORNER=slow) \
@@ -251,7 +252,19 @@ $$($(1)_STAMPS)/routed_timing: $$($(1)_STAMPS)/finish FORCE
 check-routed-$(1): $$($(1)_STAMPS)/routed_timing
 	$$(PYTHON) tests/flow/check_routed.py --slow $(BUILD)/$(1)/reports/6_final_slow.log \
 	  --fast $(BUILD)/$(1)/reports/6_final_fast.log --shift-fast $(BUILD)/$(1)/reports/6_final_shift_fast.log \
-	  $$($(1)_HOLD_BUDGET)
+	  --sram-clocks $(BUILD)/$(1)/reports/6_final_fast_sram_clocks.txt $$($(1)_HOLD_BUDGET)
+
+# The same check must fail once the first SRAM's lead is set 5 ps below its
+# hold need.
+.PHONY: check-routed-bad-$(1)
+check-routed-bad-$(1): $$($(1)_STAMPS)/routed_timing
+	mkdir -p $(BUILD)/$(1)/checks
+	awk 'NR == 2 { $$$$5 = $$$$7 - 5 } { print }' $(BUILD)/$(1)/reports/6_final_fast_sram_clocks.txt \
+	  > $(BUILD)/$(1)/checks/sram_clocks_bad.txt
+	! $$(PYTHON) tests/flow/check_routed.py --slow $(BUILD)/$(1)/reports/6_final_slow.log \
+	  --fast $(BUILD)/$(1)/reports/6_final_fast.log --shift-fast $(BUILD)/$(1)/reports/6_final_shift_fast.log \
+	  --sram-clocks $(BUILD)/$(1)/checks/sram_clocks_bad.txt > $(BUILD)/$(1)/checks/sram_clocks_bad.log
+	grep -q "^FAIL .* clock lead" $(BUILD)/$(1)/checks/sram_clocks_bad.log
 endef
 
 # Hold buffers are budgeted at 300 um2 in each slice.

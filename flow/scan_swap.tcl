@@ -61,8 +61,24 @@ foreach inst [$block getInsts] {
 # Clock gates
 # ----------------------------------------------------------------------------
 # Inferred gates come with SE tied low. In shift the gated clock must run,
-# so SE takes scan_en.
+# so SE takes scan_en. A gate in front of an SRAM's clock keeps SE low,
+# because no memory may be clocked while the chains shift random values
+# into its pins, and its enable already falls with scan_en.
+proc drives_macro {inst} {
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set gates 0
+set memory_gates 0
 set clock_gates {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -71,6 +87,10 @@ foreach inst [$block getInsts] {
 }
 set spare_ties {}
 foreach inst $clock_gates {
+  if {[drives_macro $inst]} {
+    incr memory_gates
+    continue
+  }
   set test_enable [$inst findITerm SE]
   set net [$test_enable getNet]
   set tied 0
@@ -98,7 +118,7 @@ foreach net [lsort -unique $spare_ties] {
   odb::dbNet_destroy $net
 }
 
-puts "scan swap: $swapped flops replaced, $gates clock gates on scan_en"
+puts "scan swap: $swapped flops replaced, $gates clock gates on scan_en, $memory_gates memory clock gates left with SE low"
 puts "scan swap: [llength $kept] flops left unscanned"
 set report [open $::env(REPORTS_DIR)/scan_unscanned.txt w]
 puts $report [join $kept \n]

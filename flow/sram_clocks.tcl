@@ -52,8 +52,11 @@ proc feeding_registers {inst} {
   return [lsort -unique $clocks]
 }
 
+# The hold need is the least lead at which every input pin of the SRAM
+# meets its hold time on the present data paths, the lead less the worst
+# hold slack at those pins. A table whose lead falls below it misses hold.
 set report [open $sram_clock_report w]
-puts $report [format "%-30s %9s %9s %9s %9s" sram registers mean sram lead]
+puts $report [format "%-30s %9s %9s %9s %9s %9s %9s" sram registers mean sram lead hold need]
 foreach inst [$block getInsts] {
   if {![string match fakeram* [[$inst getMaster] getName]]} {
     continue
@@ -68,6 +71,26 @@ foreach inst [$block getInsts] {
   }
   set sram [get_property [get_pins $name/clk] arrival_max_rise]
   set mean [expr {$count ? $total / $count : $sram}]
-  puts $report [format "%-30s %9d %9.1f %9.1f %9.1f" $name $count $mean $sram [expr {$mean - $sram}]]
+  set lead [expr {$mean - $sram}]
+  set hold ""
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm isClocked] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set slack [get_property [get_pins "$name/[[$iterm getMTerm] getName]"] slack_min]
+    # Unconstrained pins, as in shift, read INF
+    if {![string is double -strict $slack] || abs($slack) > 1e6} {
+      continue
+    }
+    if {$hold eq "" || $slack < $hold} {
+      set hold $slack
+    }
+  }
+  if {$hold eq ""} {
+    puts $report [format "%-30s %9d %9.1f %9.1f %9.1f %9s %9s" $name $count $mean $sram $lead - -]
+  } else {
+    puts $report [format "%-30s %9d %9.1f %9.1f %9.1f %9.1f %9.1f" $name $count $mean $sram $lead \
+      $hold [expr {$lead - $hold}]]
+  }
 }
 close $report

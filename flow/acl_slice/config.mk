@@ -77,7 +77,8 @@ export CAP_MARGIN                    =  10
 # Timing is repaired in the post-tree hook, after the constraints are read
 # again against the built tree. The table SRAMs are clocked SRAM_CLOCK_LEAD
 # ps ahead of their channel registers, which saves most of the hold buffers
-# on their 50 ps pins.
+# on their 50 ps pins. The tree builder balances each macro pin through
+# the SRAM's own clock gate, so the lead is asked at the macro pin.
 export CTS_MAX_SKEW                  =  25
 export CTS_ARGS                      =  -root_buf BUFx12f_ASAP7_75t_L -buf_list BUFx12f_ASAP7_75t_L \
                                         -sink_clustering_size 24 -sink_clustering_max_diameter 40 \

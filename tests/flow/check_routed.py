@@ -41,12 +41,37 @@ def read_report(path):
     return found
 
 
+# One row per SRAM: name, registers, mean register arrival, SRAM arrival,
+# lead, worst hold slack at its inputs and the lead that hold needs (ps)
+SRAM_ROW = re.compile(r"^(\S+)\s+(\d+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)$")
+
+
+def check_sram_leads(path):
+    try:
+        lines = open(path, errors="replace").read().splitlines()
+    except OSError as error:
+        check(False, f"SRAM clock report {path} cannot be read: {error}")
+        return
+    rows = []
+    for line in lines[1:]:
+        match = SRAM_ROW.match(line.strip())
+        if not match:
+            check(False, f"SRAM clock report line not understood: {line.strip()}")
+            continue
+        rows.append(match.groups())
+    check(bool(rows) and lines[0].split()[:7] == ["sram", "registers", "mean", "sram", "lead", "hold", "need"],
+          f"SRAM clock report has its header and {len(rows)} SRAMs")
+    for name, _, _, _, lead, _, need in rows:
+        check(float(lead) >= float(need), f"{name} clock lead {lead} ps at FF, hold needs {need} ps")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--slow", required=True, help="routed timing log at the slow corner")
     parser.add_argument("--fast", required=True, help="routed timing log at the fast corner")
     parser.add_argument("--shift-fast", required=True, help="routed timing log of shift mode at the fast corner")
     parser.add_argument("--hold-budget", type=float, help="hold-buffer area budget in um2")
+    parser.add_argument("--sram-clocks", required=True, help="SRAM clock lead report at the fast corner")
     arguments = parser.parse_args()
 
     reports = {"slow": read_report(arguments.slow), "fast": read_report(arguments.fast)}
@@ -73,6 +98,8 @@ def main():
                   f"hold-buffer area {area} um2 within {arguments.hold_budget} um2")
         check(float(slow["slvt"][0]) <= SLVT_SHARE_PCT,
               f"SLVT {slow['slvt'][0]}% of cells (at most {SLVT_SHARE_PCT}%)")
+
+    check_sram_leads(arguments.sram_clocks)
 
     print(f"{len(passes)} passed, {len(failures)} failed")
     return 1 if failures else 0
