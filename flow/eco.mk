@@ -21,26 +21,45 @@ ECO_TIME    = /usr/bin/time -f %e -o $(ECO_OUT)/times/$(1).txt
 # The release is rebuilt from its own commit in a folder of its own, so
 # that the start database does not depend on the checkout. The archive is
 # taken again only when the release's commit changes. Its make runs every
-# time and redoes only the stages whose inputs changed.
+# time and redoes only the stages whose inputs changed. A release that is
+# not yet in eco/releases is this checkout, because a release commit
+# cannot hold its own hash, and its own build is the start database.
 release_commit  = $(shell awk '$$1 == "$(1)" { print $$2 }' $(PROJECT)/eco/releases)
 RELEASE_COMMIT  = $(call release_commit,$(ECO_RELEASE))
+ECO_CHECKOUT    = $(if $(RELEASE_COMMIT),,1)
+RELEASE_LABEL   = $(or $(RELEASE_COMMIT),$(shell git -C $(PROJECT) rev-parse --short HEAD))
 RELEASE_ROOT    = $(BUILD)/eco/$(ECO_RELEASE)
-RELEASE_BUILD   = $(RELEASE_ROOT)/build
+RELEASE_BUILD   = $(if $(ECO_CHECKOUT),$(BUILD),$(RELEASE_ROOT)/build)
 RELEASE_RESULTS = $(RELEASE_BUILD)/$(ECO_LEVEL)/orfs/results/asap7/$(ECO_LEVEL)/base
 RELEASE_TARGET  = $(if $(filter acl_slice,$(ECO_LEVEL)),slice,top)
 
 # The release's own make must not see this make's command line.
 release_make = cd $(1) && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) --no-print-directory
 
+# The ECO's folder links to the release's build, so that its sign-off
+# configuration names one path whichever release it is.
 eco-release:
 	@test -n "$(ECO_RELEASE)" -a -n "$(ECO_LEVEL)" || { echo "eco: $(ECO_SOURCE)/eco.mk names no release or level"; exit 1; }
-	@test -n "$(RELEASE_COMMIT)" || { echo "eco: release $(ECO_RELEASE) is not in eco/releases"; exit 1; }
+ifeq ($(ECO_CHECKOUT),1)
+	@$(MAKE) --no-print-directory $(RELEASE_TARGET) > $(BUILD)/eco_release.log 2>&1 \
+	  || { tail -30 $(BUILD)/eco_release.log; echo "eco: this checkout failed to build"; exit 1; }
+	@echo "eco: release $(ECO_RELEASE) is not in eco/releases, so it is this checkout ($(RELEASE_LABEL))"
+else
 	@$(STAMP) $(RELEASE_ROOT)/archive.stamp \
 	  -- sh -c 'rm -rf $(RELEASE_ROOT) && mkdir -p $(RELEASE_ROOT) && \
 	            git -C $(PROJECT) archive $(RELEASE_COMMIT) | tar -x -C $(RELEASE_ROOT)'
 	@$(call release_make,$(RELEASE_ROOT)) $(RELEASE_TARGET) > $(RELEASE_ROOT)/make.log 2>&1 \
 	  || { tail -30 $(RELEASE_ROOT)/make.log; echo "eco: release $(ECO_RELEASE) failed to build"; exit 1; }
 	@echo "eco: release $(ECO_RELEASE) ($(RELEASE_COMMIT)) built in $(RELEASE_ROOT)"
+endif
+	@mkdir -p $(ECO_OUT)
+	@ln -sfn $(abspath $(RELEASE_BUILD)) $(ECO_OUT)/release
+
+# The release's build folder from the project's root, for the release
+# run's sign-off of the release's own slice
+.PHONY: eco-release-build
+eco-release-build:
+	@echo $(patsubst $(PROJECT)/%,%,$(RELEASE_BUILD))
 
 # ----------------------------------------------------------------------------
 # Patched sources
@@ -49,13 +68,16 @@ eco-release:
 # description is rewritten with paths from the project's root, for the
 # sign-off configuration.
 ECO_RTL_PATCH := $(wildcard $(ECO_SOURCE)/rtl.patch)
+ECO_TRACKED    = $(if $(ECO_CHECKOUT),$(addprefix $(PROJECT)/,$(shell git -C $(PROJECT) ls-files)))
+ECO_ARCHIVE    = $(if $(ECO_CHECKOUT),git -C $(PROJECT) ls-files -z | tar -C $(PROJECT) --null -T - -cf -,\
+                   git -C $(PROJECT) archive $(RELEASE_COMMIT))
 ECO_DESIGN     = $(ECO_OUT)/$(ECO_LEVEL).json
 
 $(ECO_STAMPS)/source: eco-release FORCE
 	@mkdir -p $(ECO_OUT)/times
-	@$(STAMP) $@ --log $(ECO_OUT)/logs/source.log --inputs $(ECO_RTL_PATCH) flow/eco_design.py \
+	@$(STAMP) $@ --log $(ECO_OUT)/logs/source.log --inputs $(ECO_RTL_PATCH) flow/eco_design.py $(ECO_TRACKED) \
 	  -- sh -c 'rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC) && \
-	            git -C $(PROJECT) archive $(RELEASE_COMMIT) | tar -x -C $(ECO_SRC) && \
+	            $(ECO_ARCHIVE) | tar -x -C $(ECO_SRC) && \
 	            $(if $(ECO_RTL_PATCH),patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $(ECO_RTL_PATCH) &&) \
 	            $(PYTHON) flow/eco_design.py --design $(ECO_SRC)/designs/$(ECO_LEVEL).json \
 	              --prefix $(patsubst $(PROJECT)/%,%,$(ECO_SRC)) --out $(ECO_DESIGN)'
@@ -195,7 +217,7 @@ $(ECO_STAMPS)/gates: $(ECO_STAMPS)/route FORCE
 # Whole stage
 # ----------------------------------------------------------------------------
 eco: $(ECO_STAMPS)/gds $(ECO_STAMPS)/timing_release $(ECO_STAMPS)/timing_eco $(ECO_STAMPS)/equivalence $(ECO_GATES)
-	$(PYTHON) flow/eco_report.py --eco $(ECO) --release $(ECO_RELEASE) --commit $(RELEASE_COMMIT) \
+	$(PYTHON) flow/eco_report.py --eco $(ECO) --release $(ECO_RELEASE) --commit $(RELEASE_LABEL) \
 	  --patch $(ECO_SOURCE)/netlist.patch $(if $(ECO_SPARES),--spares $(ECO_SPARES)) \
 	  --session $(ECO_OUT)/logs/eco.log --equivalence $(ECO_OUT)/logs/equivalence.log \
 	  $(if $(ECO_GATES),--gates $(ECO_OUT)/gates/gates-four-state.txt) \
@@ -238,7 +260,7 @@ eco-bad: $(ECO_STAMPS)/synth $(ECO_STAMPS)/gds $(ECO_STAMPS)/timing_release $(EC
 	mkdir -p $(ECO_BAD)/report
 	awk '/^COMPONENTS/ { inside = 1 } inside && !done && sub(/PLACED \( [0-9]+/, "&0") { done = 1 } { print }' \
 	  $(ECO_OUT)/6_final.def > $(ECO_BAD)/report/6_final.def
-	! $(PYTHON) flow/eco_report.py --eco $(ECO) --release $(ECO_RELEASE) --commit $(RELEASE_COMMIT) \
+	! $(PYTHON) flow/eco_report.py --eco $(ECO) --release $(ECO_RELEASE) --commit $(RELEASE_LABEL) \
 	  --patch $(ECO_SOURCE)/netlist.patch $(if $(ECO_SPARES),--spares $(ECO_SPARES)) \
 	  --session $(ECO_OUT)/logs/eco.log --equivalence $(ECO_OUT)/logs/equivalence.log \
 	  --before $(RELEASE_RESULTS)/6_final.def --after $(ECO_BAD)/report/6_final.def \

@@ -6,12 +6,12 @@
 include = ["signoff/acl_top.limits.toml", "signoff/acl_top.common.toml"]
 design  = "build/eco/idcode_trial/acl_top.json"
 
-# The release's own slice, rebuilt with the release and signed off with
-# -D slice_build=build/eco/1.1/build/acl_slice into that build's signoff
-# folder, and the patched copy's constraints
+# The release's own slice, signed off into its build's signoff folder, and
+# the patched copy's constraints. The ECO stage links the release's build
+# folder into its own.
 [vars]
 eco         = "build/eco/idcode_trial"
-release     = "build/eco/1.1/build"
+release     = "$eco/release"
 sdc_dir     = "$eco/src/sdc"
 slice_build = "$release/acl_slice"
 slice_views = "$release/acl_slice/abstract"
@@ -31,7 +31,7 @@ gds   = "$eco/6_final.gds"
 start  = "$release/acl_top/orfs/results/asap7/acl_top/base/6_final.def"
 keep   = ["base_layers", "pins", "outline"]
 layers = ["V7", "M8", "V8", "M9"]
-reason = "metal-only ECO on release 1.1: the cells, their places, the pins and the outline stay as released, and only signal wires on M1 to M7 change"
+reason = "metal-only ECO on a release: the cells, their places, the pins and the outline stay as released, and only signal wires on M1 to M7 change"
 
 # ============================================================================
 # ECO targets

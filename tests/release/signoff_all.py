@@ -29,8 +29,8 @@ STEPS = [
     ("gates",          "make gates", None),
     ("proofs",         "make proofs proofs-bad", None),
     ("eco",            "make eco eco-bad ECO=idcode_trial", None),
-    ("signoff_eco_slice", "signoff run signoff/acl_slice.toml -D slice_build=build/eco/1.1/build/acl_slice -j 8 "
-     "--out build/eco/1.1/build/signoff/acl_slice", "acl_slice"),
+    ("signoff_eco_slice", "signoff run signoff/acl_slice.toml -D slice_build={release}/acl_slice -j 8 "
+     "--out {release}/signoff/acl_slice", "acl_slice"),
     ("signoff_eco",    "signoff run signoff/acl_top_idcode_trial.toml -j 8 --out build/signoff/acl_top_idcode_trial",
      "acl_top_idcode_trial"),
 ]
@@ -47,6 +47,13 @@ def verdict(log):
     return lines[-1].split()[1] if lines else "none"
 
 
+def eco_release_build():
+    """The trial ECO's release build folder, from the project's root."""
+    found = subprocess.run(["make", "-s", "--no-print-directory", "eco-release-build", "ECO=idcode_trial"],
+                           cwd=ROOT, capture_output=True, text=True)
+    return found.stdout.strip() if found.returncode == 0 else None
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--only", nargs="*", help="names of the steps to run")
@@ -60,9 +67,22 @@ def main():
         print(f"unknown or no steps: {sorted(unknown)}")
         return 2
 
+    # The release's own slice needs a sign-off of its own only when the
+    # release is rebuilt from its commit. A release that is this checkout
+    # has it from the signoff_slice step.
+    release = eco_release_build()
+    if release is None:
+        print("eco-release-build failed: the trial's release build is unknown")
+        return 2
+    if release == "build":
+        chosen = [step for step in chosen if step[0] != "signoff_eco_slice"]
+        print("SKIP signoff_eco_slice: the trial's release is this checkout, whose slice the signoff_slice step "
+              "signs off", flush=True)
+
     rows = []
     started = time.time()
     for name, command, level in chosen:
+        command = command.format(release=release)
         if level and arguments.release:
             command += " --release"
         log_path = OUT / f"{name}.log"
