@@ -252,7 +252,8 @@ $$($(1)_STAMPS)/routed_timing: $$($(1)_STAMPS)/finish FORCE
 check-routed-$(1): $$($(1)_STAMPS)/routed_timing
 	$$(PYTHON) tests/flow/check_routed.py --slow $(BUILD)/$(1)/reports/6_final_slow.log \
 	  --fast $(BUILD)/$(1)/reports/6_final_fast.log --shift-fast $(BUILD)/$(1)/reports/6_final_shift_fast.log \
-	  --sram-clocks $(BUILD)/$(1)/reports/6_final_fast_sram_clocks.txt $$($(1)_HOLD_BUDGET)
+	  --sram-clocks $(BUILD)/$(1)/reports/6_final_slow_sram_clocks.txt \
+	  $(BUILD)/$(1)/reports/6_final_fast_sram_clocks.txt $$($(1)_HOLD_BUDGET)
 
 # The same check must fail once the first SRAM's lead is set 5 ps below its
 # hold need.

@@ -52,11 +52,33 @@ proc feeding_registers {inst} {
   return [lsort -unique $clocks]
 }
 
+# Setup and hold slack of the enable of the SRAM's own clock gate, the
+# cell that drives its clock pin
+proc gate_enable_slacks {inst} {
+  set clock_net [[$inst findITerm clk] getNet]
+  foreach iterm [$clock_net getITerms] {
+    set gate [$iterm getInst]
+    if {[$iterm isOutputSignal] && [string match ICG* [[$gate getMaster] getName]]} {
+      set enable [get_pins "[$gate getName]/ENA"]
+      return [list [get_property $enable slack_max] [get_property $enable slack_min]]
+    }
+  }
+  return {- -}
+}
+
+proc slack_text {slack} {
+  if {![string is double -strict $slack] || abs($slack) > 1e6} {
+    return -
+  }
+  return [format %.1f $slack]
+}
+
 # The hold need is the least lead at which every input pin of the SRAM
 # meets its hold time on the present data paths, the lead less the worst
 # hold slack at those pins. A table whose lead falls below it misses hold.
 set report [open $sram_clock_report w]
-puts $report [format "%-30s %9s %9s %9s %9s %9s %9s" sram registers mean sram lead hold need]
+puts $report [format "%-30s %9s %9s %9s %9s %9s %9s %13s %12s" sram registers mean sram lead hold need \
+  enable_setup enable_hold]
 foreach inst [$block getInsts] {
   if {![string match fakeram* [[$inst getMaster] getName]]} {
     continue
@@ -86,11 +108,13 @@ foreach inst [$block getInsts] {
       set hold $slack
     }
   }
+  lassign [gate_enable_slacks $inst] enable_setup enable_hold
+  set gate_text [format "%13s %12s" [slack_text $enable_setup] [slack_text $enable_hold]]
   if {$hold eq ""} {
-    puts $report [format "%-30s %9d %9.1f %9.1f %9.1f %9s %9s" $name $count $mean $sram $lead - -]
+    puts $report [format "%-30s %9d %9.1f %9.1f %9.1f %9s %9s %s" $name $count $mean $sram $lead - - $gate_text]
   } else {
-    puts $report [format "%-30s %9d %9.1f %9.1f %9.1f %9.1f %9.1f" $name $count $mean $sram $lead \
-      $hold [expr {$lead - $hold}]]
+    puts $report [format "%-30s %9d %9.1f %9.1f %9.1f %9.1f %9.1f %s" $name $count $mean $sram $lead \
+      $hold [expr {$lead - $hold}] $gate_text]
   }
 }
 close $report

@@ -5,6 +5,7 @@
 # ============================================================================
 
 import argparse
+from pathlib import Path
 import re
 import sys
 
@@ -42,11 +43,14 @@ def read_report(path):
 
 
 # One row per SRAM: name, registers, mean register arrival, SRAM arrival,
-# lead, worst hold slack at its inputs and the lead that hold needs (ps)
-SRAM_ROW = re.compile(r"^(\S+)\s+(\d+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)$")
+# lead, worst hold slack at its inputs, the lead that hold needs, and the
+# setup and hold slack of its clock gate's enable (ps)
+NUMBER = r"(-?[\d.]+)"
+SRAM_ROW = re.compile(r"^(\S+)\s+(\d+)" + r"\s+" + r"\s+".join([NUMBER] * 7) + "$")
 
 
 def check_sram_leads(path):
+    corner = Path(path).stem.replace("_sram_clocks", "")
     try:
         lines = open(path, errors="replace").read().splitlines()
     except OSError as error:
@@ -59,10 +63,12 @@ def check_sram_leads(path):
             check(False, f"SRAM clock report line not understood: {line.strip()}")
             continue
         rows.append(match.groups())
-    check(bool(rows) and lines[0].split()[:7] == ["sram", "registers", "mean", "sram", "lead", "hold", "need"],
-          f"SRAM clock report has its header and {len(rows)} SRAMs")
-    for name, _, _, _, lead, _, need in rows:
-        check(float(lead) >= float(need), f"{name} clock lead {lead} ps at FF, hold needs {need} ps")
+    header = ["sram", "registers", "mean", "sram", "lead", "hold", "need", "enable_setup", "enable_hold"]
+    check(bool(rows) and lines[0].split() == header, f"SRAM clock report has its header and {len(rows)} SRAMs")
+    for name, _, _, _, lead, _, need, enable_setup, enable_hold in rows:
+        check(float(lead) >= float(need), f"{corner} {name} clock lead {lead} ps, hold needs {need} ps")
+        check(float(enable_setup) >= 0 and float(enable_hold) >= 0,
+              f"{corner} {name} clock gate enable slack {enable_setup} ps setup, {enable_hold} ps hold")
 
 
 def main():
@@ -71,7 +77,7 @@ def main():
     parser.add_argument("--fast", required=True, help="routed timing log at the fast corner")
     parser.add_argument("--shift-fast", required=True, help="routed timing log of shift mode at the fast corner")
     parser.add_argument("--hold-budget", type=float, help="hold-buffer area budget in um2")
-    parser.add_argument("--sram-clocks", required=True, help="SRAM clock lead report at the fast corner")
+    parser.add_argument("--sram-clocks", required=True, nargs="+", help="SRAM clock lead reports, slow and fast")
     arguments = parser.parse_args()
 
     reports = {"slow": read_report(arguments.slow), "fast": read_report(arguments.fast)}
@@ -99,7 +105,8 @@ def main():
         check(float(slow["slvt"][0]) <= SLVT_SHARE_PCT,
               f"SLVT {slow['slvt'][0]}% of cells (at most {SLVT_SHARE_PCT}%)")
 
-    check_sram_leads(arguments.sram_clocks)
+    for path in arguments.sram_clocks:
+        check_sram_leads(path)
 
     print(f"{len(passes)} passed, {len(failures)} failed")
     return 1 if failures else 0
