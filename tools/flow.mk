@@ -13,11 +13,13 @@ EQUIVALENCE_WALL_S := 900
 # copies the netlist in. The router's tree builder bounds skew itself
 # (-max_skew), and builds the negative latency that the pre-tree hook sets
 # on the SRAM clock pins as skew on purpose (-latency_as_skew), which gives
-# the SRAMs their lead.
+# the SRAMs their lead. CTS_LEAF_SLEW, where a level sets it, is the slew
+# that the leaves aim at (-max_slew).
 # $(1) level's config.mk
 YOSYS_PATH := $(shell command -v yosys)
 router_flow_args = OPENROAD_EXE=$(ROUTER_EXE) YOSYS_EXE=$(YOSYS_PATH) \
-  ROUTER_CTS_ARGS="-max_skew $(call setting,$(1),CTS_MAX_SKEW) -latency_as_skew"
+  ROUTER_CTS_ARGS="-max_skew $(call setting,$(1),CTS_MAX_SKEW) -latency_as_skew \
+  $(if $(call setting,$(1),CTS_LEAF_SLEW),-max_slew $(call setting,$(1),CTS_LEAF_SLEW))"
 
 # ----------------------------------------------------------------------------
 # Synthesis

@@ -195,7 +195,7 @@ bench-slice: $(BENCH_BUILD)/slice/verilator/V$(SLICE_TOP)
 BENCH_BAD := $(BENCH_BUILD)/bad
 
 bad_cases               := bist_element bist_element_stuck drain_stuck drain_start upd_valid_twice clear_skip \
-                           idcode_expected idcode_version
+                           idcode_expected idcode_version sram_gate_open sram_output_cleared
 bad_file.bist_element       := rtl/slice/acl_bist_controller.sv
 bad_edit.bist_element       := s/(element != LAST_ELEMENT)/(element != 7)/
 bad_text.bist_element       := BIST done read
@@ -219,16 +219,25 @@ bad_edit.clear_skip         := s/clear_address <= clear_address + 8.d1;/clear_ad
 bad_text.clear_skip         := stale state after leaving test mode
 bad_runs.clear_skip         := test=scanexit
 
-# A bench that expects IDCODE version 3, and RTL that gives version 3 with a
-# bench that still expects 2, as after a metal-only revision
+# A bench that expects IDCODE version 5, and RTL that gives version 5 with a
+# bench that still expects 4, as after a metal-only revision
 bad_file.idcode_expected    := tb/acl_tb_pkg.sv
-bad_edit.idcode_expected    := s/EXPECTED_VERSION      = 4.h2;/EXPECTED_VERSION      = 3;/
-bad_text.idcode_expected    := version 2, expected 3
+bad_edit.idcode_expected    := s/EXPECTED_VERSION      = 4.h4;/EXPECTED_VERSION      = 5;/
+bad_text.idcode_expected    := version 4, expected 5
 bad_runs.idcode_expected    := test=bist
 bad_file.idcode_version     := rtl/common/acl_pkg.sv
-bad_edit.idcode_version     := s/IDCODE_VERSION  = 4.h2;/IDCODE_VERSION  = 4'"'"'h3;/
-bad_text.idcode_version     := version 3, expected 2
+bad_edit.idcode_version     := s/IDCODE_VERSION  = 4.h4;/IDCODE_VERSION  = 4'"'"'h5;/
+bad_text.idcode_version     := version 5, expected 4
 bad_runs.idcode_version     := test=bist
+
+# A table clock gate that never closes, and a table model that lets its read
+# word go as soon as ce_in falls instead of holding it
+bad_file.sram_gate_open      := rtl/slice/acl_table_sram.sv
+bad_edit.sram_gate_open      := s/\.ENA  (macro_enable),/.ENA  (1'"'"'b1),/
+bad_text.sram_gate_open      := macro clock rose in a cycle with ce_in low
+bad_file.sram_output_cleared := models/fakeram_256x128.sv
+bad_edit.sram_output_cleared := s/always_ff @(posedge clk) begin/always @(posedge clk or negedge ce_in) begin\n    if (!ce_in) rd_out <= 0;/
+bad_text.sram_output_cleared := last written
 
 # The slice bench on its own: a longer march, and a clearing that stops one
 # entry short
