@@ -326,6 +326,41 @@ inputs need none, and the budget covers the scan paths, estimated at about
 100 um2, and any functional short path. The ``HB*`` hold cells are allowed
 for the repair.
 
+4.5 Memory clock gates
+----------------------
+
+Each macro's clock pin draws 1.345 pJ on every edge by its Liberty, whether
+or not the macro is enabled, which is about 2.7 mW at 1 GHz. Each wrapper
+therefore clocks its macro through a kit clock gate
+(``ICGx6p67DC_ASAP7_75t_R``, instance ``u_clock_gate``), which is enabled
+in exactly the cycles in which the macro's enable (``ce_in``) is high. The
+gate's enable is the wrapper's ``enable & ~scan_en``, the same signal as
+``ce_in``, so no memory clock runs during shift, while capture and memory
+BIST clock the macros as before. The gate's test enable is tied low, and
+the scan swap leaves it so. The simulation models of section 4.2 hold
+their read data while ``ce_in`` is low, as the macros do.
+
+The gate drives the macro's 25 fF clock pin, and sign-off allows 60 ps of
+clock-pin transition at the typical corner. The kit's Liberty gives the
+transitions below at 23 fF and a 40 ps input transition.
+
+=====================  ====================  ====================
+Clock gate (RVT)       Transition, typical   Delay, slow corner
+=====================  ====================  ====================
+``ICGx4``              55 ps                 not computed
+``ICGx5``              47 ps                 69 ps
+``ICGx6p67DC``         34 ps                 49 ps
+=====================  ====================  ====================
+
+The tree builder traces the clock through each memory gate and balances
+the macro pin behind it as a sink, with the gate's delay included. The
+40 ps lead of section 4.3 is therefore asked at the macro pin, as before
+the gates. The routed SRAM clock report gives, for each macro at SS and
+FF, its lead over its registers, the lead that hold needs on its routed
+inputs (the lead less the worst hold slack at those inputs) and the setup
+and hold slack of its gate's enable, and fails a macro whose lead is below
+its need or whose gate misses a check.
+
 5. Clocks and modes
 ===================
 
@@ -756,25 +791,31 @@ simulation. The larger of the two sets the IR load.
 
 For the IR load each SRAM is counted at a fixed power for one access per
 cycle, scaled by its access rate. The macros' Liberty gives about 2.8 mW
-each at 1 GHz whatever the access rate, most of it clock-pin energy. The two
-are compared below.
+each at 1 GHz with a free-running clock, most of it clock-pin energy.
+Behind its clock gate (section 4.5) a macro's clock pin toggles only in the
+cycles in which it is enabled, so Liberty's figure also scales with the
+access rate. The two are compared below, with the access rates that the
+sign-off workload gives (run R19).
 
-=====================  ==================  ===================  ==================  ================
-Macro                  Counted at one      Access rate          Counted at that     Liberty
-                       access per cycle    (estimated)          rate
-=====================  ==================  ===================  ==================  ================
-256x128 table          2.5 mW              1.0                  2.5 mW              about 2.8 mW
-256x256 descriptor     4.0 mW              well under 0.7       under 2.8 mW        about 2.8 mW
-256x64 action          1.5 mW              1.0                  1.5 mW              about 2.8 mW
-=====================  ==================  ===================  ==================  ================
+=====================  ==================  ===================  ==================  ====================
+Macro                  Counted at one      Access rate in the   Counted at that     Liberty's clock pin
+                       access per cycle    workload             rate                at that rate
+=====================  ==================  ===================  ==================  ====================
+256x128 table          2.5 mW              0.68 to 0.72         1.7 to 1.8 mW       1.8 to 1.9 mW
+256x256 descriptor     4.0 mW              0.009                0.04 mW             0.02 mW
+256x64 action          1.5 mW              0.25                 0.37 mW             0.66 mW
+=====================  ==================  ===================  ==================  ====================
 
-A table is read by a key or an update slot in each cycle. The rule manager
-uses the descriptor store for a few cycles per packet, while a packet takes
-hundreds to thousands of cycles of table work. Liberty's figure is
-at least the counted figure for each macro. The sign-off
-configuration adds only the amount by which the counted figure exceeds
-Liberty's, and a project script prints both. By Liberty the 54 macros draw
-about 151 mW.
+A table is read by a key or an update slot in most cycles of the workload.
+The rule manager uses the descriptor store for a few cycles per packet,
+while a packet takes hundreds to thousands of cycles of table work.
+Liberty's figure, with the macro's leakage and its data pins, is at least
+the counted figure for each macro. The sign-off configuration adds only the
+amount by which the counted figure exceeds Liberty's, and a project script
+prints both. The saving of the gates is counted from Liberty, which charges
+every clock edge that reaches the pin. A compiled SRAM that gates its own
+clock inside would already draw less when idle, so gating in front of it
+would save less.
 
 10. Port budgets
 ================

@@ -68,6 +68,16 @@ for _ in range(4):
                                [(sram_height, channels), (sram_height, channels + 1), (band, 1)])
     core_area = (area["cells"] + taps + macro_area) / UTILIZATION
     core_height = common.snap(core_area / core_width, 2 * common.ROW_HEIGHT)
+
+# A held outline replaces the derived height, as long as the logic fits
+# it at the utilization's tolerance.
+held_height = config.get("SLICE_DIE_HEIGHT_UM")
+if held_height:
+    core_height = float(held_height) - 2 * MARGIN
+    held_utilization = (area["cells"] + taps + macro_area) / (core_width * core_height)
+    print(f"floorplan: outline held at {float(held_height):.3f} um high, utilization {100 * held_utilization:.2f}%")
+    if abs(held_utilization - UTILIZATION) > 0.01:
+        sys.exit(f"held outline gives {100 * held_utilization:.2f}% against {100 * UTILIZATION:.0f}%")
 band = core_height - 2 * sram_height - ROW_GAP
 if band < MIN_BAND:
     sys.exit(f"logic band of {band:.1f} um is under {MIN_BAND} um: widen the channels")

@@ -128,11 +128,24 @@ proc find_spot {block tile_box group_width site_width keepouts} {
 # ----------------------------------------------------------------------------
 set placed 0
 set skipped {}
+set row_height [[[lindex [$block getRows] 0] getBBox] dy]
+
+# A group named in SPARE_SHIFT is sought one row higher, to test how much
+# the later stages move with one group.
+set shifted ""
+if {[info exists ::env(SPARE_SHIFT)]} {
+  set shifted $::env(SPARE_SHIFT)
+}
 for {set row_index 0} {$row_index < $rows_count} {incr row_index} {
   for {set column_index 0} {$column_index < $columns} {incr column_index} {
     set tile [list [expr {$area_x0 + $column_index * $tile_width}] [expr {$area_y0 + $row_index * $tile_height}] \
                    [expr {$area_x0 + ($column_index + 1) * $tile_width}] [expr {$area_y0 + ($row_index + 1) * $tile_height}]]
     set prefix [format "spare_%02d_%02d" $row_index $column_index]
+    if {$prefix eq $shifted} {
+      lset tile 1 [expr {[lindex $tile 1] + $row_height}]
+      lset tile 3 [expr {[lindex $tile 3] + $row_height}]
+      puts "SPARES $prefix sought one row higher"
+    }
     set spot [find_spot $block $tile $group_width $site_width $keepouts]
     if {$spot eq ""} {
       lappend skipped $prefix

@@ -52,16 +52,30 @@ proc feeding_registers {inst} {
   return [lsort -unique $clocks]
 }
 
-# Setup and hold slack of the enable of the SRAM's own clock gate, the
-# cell that drives its clock pin
+# Setup and hold slack of the enable of the SRAM's own clock gate, found
+# from its clock pin back through any clock buffers that the tree builder
+# put after the gate
 proc gate_enable_slacks {inst} {
-  set clock_net [[$inst findITerm clk] getNet]
-  foreach iterm [$clock_net getITerms] {
-    set gate [$iterm getInst]
-    if {[$iterm isOutputSignal] && [string match ICG* [[$gate getMaster] getName]]} {
-      set enable [get_pins "[$gate getName]/ENA"]
+  set net [[$inst findITerm clk] getNet]
+  for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set enable [get_pins "[$driver getName]/ENA"]
       return [list [get_property $enable slack_max] [get_property $enable slack_min]]
     }
+    if {![regexp {^(BUF|INV)} $master]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
   }
   return {- -}
 }

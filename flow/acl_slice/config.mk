@@ -26,6 +26,9 @@ export LAYER_PARASITICS_FILE         =  $(PROJECT)/flow/parasitics.tcl
 # ----------------------------------------------------------------------------
 # Starting utilization counts cells after scan insertion, taps and SRAMs.
 export SLICE_UTILIZATION             =  0.56
+# Release 1.1's outline is held for later releases, whose memory clock
+# gates alone took the derived height one row pair higher.
+export SLICE_DIE_HEIGHT_UM           =  208.44
 export SRAM_CHANNEL                  =  18.0
 export SRAM_HALO                     =  1.0
 export SRAM_HOLD_STRIP               =  3.0
@@ -78,8 +81,15 @@ export CAP_MARGIN                    =  10
 # again against the built tree. The table SRAMs are clocked SRAM_CLOCK_LEAD
 # ps ahead of their channel registers, which saves most of the hold buffers
 # on their 50 ps pins. The tree builder balances each macro pin through
-# the SRAM's own clock gate, so the lead is asked at the macro pin.
-export CTS_MAX_SKEW                  =  25
+# the SRAM's own clock gate, so the lead is asked at the macro pin. It
+# builds the lead as skew, so its skew limit is the lead plus the 25 ps
+# that registers may differ. Under 25 ps alone it could never meet its
+# limit and sized the clock gates up instead (run R20).
+export CTS_MAX_SKEW                  =  65
+# Leaves aim at 45 ps at the registers, the slew of release 1.0's tree and
+# well inside sign-off's 60 ps, so that no leaf's aim is eased where its
+# rows lack room.
+export CTS_LEAF_SLEW                 =  45
 export CTS_ARGS                      =  -root_buf BUFx12f_ASAP7_75t_L -buf_list BUFx12f_ASAP7_75t_L \
                                         -sink_clustering_size 24 -sink_clustering_max_diameter 40 \
                                         $(ROUTER_CTS_ARGS)

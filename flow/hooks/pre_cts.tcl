@@ -12,3 +12,9 @@
 set ::sram_clock_pins [get_pins -hierarchical */u_ram/clk]
 set_clock_latency -$::env(SRAM_CLOCK_LEAD) $::sram_clock_pins
 puts "sram clocks: [llength $::sram_clock_pins] SRAM clock pins asked $::env(SRAM_CLOCK_LEAD) ps ahead"
+
+# The memory clock gates are sized for their macro pins, so the tree
+# builder may not resize them.
+set memory_gates [get_cells -hierarchical */u_clock_gate]
+set_dont_touch $memory_gates
+puts "sram clocks: [llength $memory_gates] memory clock gates held at their size"
