@@ -20,5 +20,5 @@ eco_session = env PROJECT=$(PROJECT) DESIGN=$(ECO_LEVEL) RESULTS=$(2) STAGE=6_fi
 # $(1) working folder, $(2) results folder, $(3) stage database
 eco_equivalence = $(PYTHON) $(PROJECT)/tools/equivalence.py --level $(ECO_LEVEL) --stage $(3) \
   --root $(1) --results $(2) --hints $(ECO_OUT)/synth/hints --wall $(EQUIVALENCE_WALL_S) \
-  --threads $(THREADS) --include $(ECO_SRC)/rtl/common --libs $(ECO_SLOW_LIBS) \
+  --threads $(EQUIVALENCE_THREADS) --include $(ECO_SRC)/rtl/common --libs $(ECO_SLOW_LIBS) \
   --sources $(ECO_RTL) $(ECO_EQUIVALENCE_OPTIONS)

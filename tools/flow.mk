@@ -9,6 +9,13 @@ EQUIVALENCE_EXE := eqcheck
 SYNTH_SCRIPT    := $(PROJECT)/tools/synth.tcl
 EQUIVALENCE_WALL_S := 900
 
+# The checker's search divides its work by thread, and what it finds
+# depends on that count. Since the top's RTL holds the memory clock gates,
+# 8 threads find no relation between its registers in the whole budget,
+# while 6 find it in under two minutes and the certificate is checked as
+# always, so the count is pinned.
+EQUIVALENCE_THREADS := 6
+
 # The stock flow runs every stage on the router. Its synthesis stage only
 # copies the netlist in. The router's tree builder bounds skew itself
 # (-max_skew), and builds the negative latency that the pre-tree hook sets
@@ -56,5 +63,5 @@ router_script = env PROJECT=$(PROJECT) PLATFORM_DIR=$(PLATFORM_DIR) $(1) \
 equivalence_root = $(realpath $(BUILD))/$(1)/equivalence
 equivalence = $(PYTHON) $(PROJECT)/tools/equivalence.py --level $(1) --stage $(2) \
   --root $(call equivalence_root,$(1)) --results $($(1)_RESULTS) \
-  --hints $(BUILD)/$(1)/synth/hints --wall $(EQUIVALENCE_WALL_S) --threads $(THREADS) \
+  --hints $(BUILD)/$(1)/synth/hints --wall $(EQUIVALENCE_WALL_S) --threads $(EQUIVALENCE_THREADS) \
   --include $(PROJECT)/rtl/common --libs $($(1)_SLOW_LIBS) --sources $(abspath $(3)) $(4)
