@@ -1,10 +1,10 @@
 # ============================================================================
 # differs.patch
-# Deliberate bad patch: half of the version change
+# Deliberate bad patch: the wrong version bit
 # ============================================================================
 
-# Rewires pin A2 alone. Pin A3 stays on its tie-low, so the IDCODE keeps
-# version 2 while the patched RTL gives 3. The stage must find the routed
-# netlist unlike the patched RTL.
-disconnect _23373_/A2
-connect    _23373_/A2 spare_01_04_high
+# Raises version bit 1 through pin B1 of the AO221 _23446_ in place of bit
+# 0, so the IDCODE reads version 6 while the patched RTL gives 5. The stage
+# must find the routed netlist unlike the patched RTL.
+disconnect _23446_/B1
+connect    _23446_/B1 spare_01_05_high
