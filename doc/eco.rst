@@ -20,7 +20,9 @@ section 10.1).
 The released RTL and scripts stay untouched. An ECO is a netlist patch
 applied by a flow stage to the release's own routed database, which make
 rebuilds from the release's commit, with any RTL or testbench change kept
-as a patch that make applies to a copy of the release's sources.
+as a patch that make applies to a copy of the release's sources. The
+version counts every layout revision in order, so release 1.2 reads 4 and
+its first metal-only revision 5.
 
 1. Running an ECO
 =================
@@ -64,6 +66,16 @@ its commit, by its own make with the project's fixed 8 threads and seed.
 The archive is taken again only when the commit in ``eco/releases``
 changes, and the release's make redoes only the stages whose inputs
 changed, so a second ECO on the same release starts at once.
+
+A release commit cannot hold its own hash, so a release gains its row in
+``eco/releases`` in the next commit. Until then a release named in
+``eco.mk`` but missing from ``eco/releases`` is this checkout: the stage
+starts from the checkout's own routed level in ``build`` and copies the
+checkout's tracked files for ``src/``. The release run of a release commit
+thus runs the trial on that commit's own layout. Either way the ECO's
+folder links the release's build as ``build/eco/<name>/release``, which
+the ECO's sign-off configuration names, and ``make eco-release-build``
+prints that build's folder.
 
 1.3 Outputs
 -----------
@@ -175,31 +187,30 @@ removed, resized and moved at 0.
 5. IDCODE trial
 ===============
 
-The trial ECO ``idcode_trial`` raises the IDCODE version of release 1.1
-from 2 to 3. ``rtl.patch`` changes ``IDCODE_VERSION`` in the package and
+The trial ECO ``idcode_trial`` raises the IDCODE version of release 1.2
+from 4 to 5. ``rtl.patch`` changes ``IDCODE_VERSION`` in the package and
 ``EXPECTED_VERSION``, the version that the testbench checks, in the
 testbench package: the bench holds the specified IDCODE fields apart from
-the RTL, so a revision changes both. Version bit 0 reaches the IDCODE capture
-through pins A2 and A3 of one AO32 gate, both on the net of the bit's own
-tie-low cell, and both pins move to the high net of the spare group nearest
-the version ties, which ``spare_01_04_tiehi`` drives.
+the RTL, so a revision changes both. Version bit 0 reaches the IDCODE
+capture through pin B1 of one AO221 gate, on the net of the bit's own
+tie-low cell, and the pin moves to the high net of the spare group nearest
+the version ties, which ``spare_01_05_tiehi`` drives.
 
-The figures below come from ``make eco`` on release 1.1 at commit
-``0da235f`` (run R17). The release's routed top, rebuilt from that commit
-in a folder of its own, was identical to the project build's.
+The figures below come from ``make eco`` on the checkout of release 1.2
+before its row was in ``eco/releases``, so on the checkout's own routed top
+(run R21).
 
 ======================================  =========================================
 Figure                                  Trial
 ======================================  =========================================
-Spares used                             1 (``spare_01_04_tiehi``)
+Spares used                             1 (``spare_01_05_tiehi``)
 Nets rerouted                           2, both changed by the patch
-Cells moved, resized, added, removed    0 of 135,751
-GDS vias against the DEF                -4 and -4
+Cells moved, resized, added, removed    0 of 135,284
+GDS vias against the DEF                +7 and +7
 Equivalence with the patched RTL        proved
-IDCODE read at gate level               ``0x3AC15001``
-Router session                          2.2 s, of which detailed route 0.8 s
-Stage, the release already built        149 s
-Stage with the release rebuild          356 s
+IDCODE read at gate level               ``0x5AC15001``
+Router session                          2.5 s, of which detailed route 0.8 s
+Stage, the release already built        174 s
 ======================================  =========================================
 
 Slack in ps, from the project's own timing sessions, is given below for the
@@ -208,28 +219,26 @@ release and the ECO.
 ========  ======  ============  ===========  ===========  ==========
 Mode      Corner  Setup before  Setup after  Hold before  Hold after
 ========  ======  ============  ===========  ===========  ==========
-func      slow    59.8          59.8         32.4         32.4
-func      fast    257.4         257.4        9.6          9.6
-shift     slow    156.7         156.7        30.4         30.4
-shift     fast    772.7         772.7        7.6          7.6
-capture   slow    77.6          77.6         30.4         30.4
-capture   fast    742.0         742.0        7.6          7.6
-mbist     slow    59.8          59.8         32.4         32.4
-mbist     fast    257.4         257.4        9.6          9.6
+func      slow    50.4          50.4         31.5         31.5
+func      fast    230.4         230.4        10.1         10.1
+shift     slow    250.9         250.9        29.5         29.5
+shift     fast    770.7         770.7        8.1          8.1
+capture   slow    74.4          74.4         29.5         29.5
+capture   fast    770.7         770.7        8.1          8.1
+mbist     slow    50.4          50.4         31.5         31.5
+mbist     fast    230.4         230.4        10.1         10.1
 ========  ======  ============  ===========  ===========  ==========
 
-``make eco-bad`` shows the checks failing (4 of 4 in run R17). A patch that
-moves the output of version bit 1's tie-high, a cell of the logic, stops
-with "is not a spare of the map", one with pin A4 of the AO32 stops with
-"has no pin A4", and one that rewires only one of the two pins of bit 0 is
-found not equivalent to the patched RTL and reads ``0x2AC15001`` at gate
+``make eco-bad`` shows the checks failing (4 of 4 in run R21). A patch that
+moves the output of version bit 2's tie-high, a cell of the logic, stops
+with "is not a spare of the map", one with pin B3 of the AO221 stops with
+"has no pin B3", and one that raises version bit 1 in place of bit 0 is
+found not equivalent to the patched RTL and reads ``0x6AC15001`` at gate
 level. The report fails on a DEF with a moved cell and on the release's GDS
 given as the ECO's.
 
-The trial's variant configuration passed its whole sign-off (run R17):
-``frozen`` found no change in the base layers, pins, outline or the layers
-V7 to M9, with 0 cells added, removed, resized or moved and 2 nets
-rerouted, and setup, hold, power and IR drop equalled the release's. Its
-first run failed the bench on the IDCODE version until the RTL patch also
-changed the testbench's expected version. The session's retry after an access-point error has not been needed
-yet, so it is untried.
+The same trial on release 1.1, version 2 to 3 with pins A2 and A3 of an
+AO32 moved to ``spare_01_04_high``, passed its whole sign-off with
+``frozen`` (run R17). It stays buildable from release 1.1's commit. The
+session's retry after an access-point error has not been needed yet, so it
+is untried.
