@@ -23,7 +23,7 @@ foreach phase {0 1 2 3} {
   set places [dict create]
   foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
     set cell [get_cells -of_objects $pin]
-    if {[get_property $cell is_macro]} {
+    if {[get_property $cell is_macro] || [string match fakeram* [get_property $cell ref_name]]} {
       continue
     }
     if {[llength [get_pins -quiet -of_objects $cell -filter "direction == output && is_clock"]] > 0} {

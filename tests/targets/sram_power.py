@@ -15,7 +15,7 @@ from collections import defaultdict
 SPECIFIED_MW = {"fakeram_256x128": 2.5, "fakeram7_256x256": 4.0, "fakeram_256x64": 1.5}
 LEVEL = {"fakeram_256x128": "acl_slice", "fakeram7_256x256": "acl_top", "fakeram_256x64": "acl_top"}
 COUNT = {"fakeram_256x128": 52, "fakeram7_256x256": 1, "fakeram_256x64": 1}
-LINE = re.compile(r"^SRAM\s+(\S+)\s+([\d.]+) mW\s+(\S+)$")
+LINE = re.compile(r"^SRAM\s+(\S+)\s+([\d.]+) mW\s+([\d.]+) mW\s+(\S+)$")
 ACCESS_LINE = re.compile(r"^ACCESSES\s+(\S+)\s+(\d+)\s+(\d+)\s+(\S+)$")
 CYCLES_LINE = re.compile(r"^CYCLES\s+(\d+)$")
 
@@ -90,7 +90,7 @@ def main():
             if not match:
                 print(f"TARGET ERROR cannot read '{line}'")
                 return 1
-            liberty[match.group(1)].append(float(match.group(2)))
+            liberty[match.group(1)].append((float(match.group(2)), float(match.group(3))))
     for master, count in COUNT.items():
         if len(liberty[master]) != count:
             print(f"TARGET ERROR {len(liberty[master])} {master} found, {count} expected")
@@ -99,8 +99,8 @@ def main():
     # ------------------------------------------------------------------------
     # Both figures, and what sign-off must add
     # ------------------------------------------------------------------------
-    # Liberty's figure is for a clock edge every cycle, and sign-off scales it
-    # by the edges that reach the macro.
+    # Liberty's figure is for a clock edge every cycle, and sign-off scales
+    # all but its leakage by the edges that reach the macro.
     print(f"{'macro':18} {'count':>5} {'access':>6} {'clock':>6} {'specified':>10} {'Liberty':>8} {'added':>6} "
           f"{'needed':>7}")
     failed = False
@@ -111,7 +111,9 @@ def main():
             return 1
         access_rate, clock_rate = rates[master]
         scaled = specified * access_rate
-        from_liberty = sum(liberty[master]) / len(liberty[master]) * clock_rate
+        total = sum(power for power, _ in liberty[master]) / len(liberty[master])
+        leakage = sum(leak for _, leak in liberty[master]) / len(liberty[master])
+        from_liberty = leakage + (total - leakage) * clock_rate
         needed = max(0.0, scaled - from_liberty)
         added = added_mw(configs[level], master)
         print(f"{master:18} {COUNT[master]:5d} {access_rate:6.3f} {clock_rate:6.3f} {scaled:8.2f}mW "

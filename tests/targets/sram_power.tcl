@@ -22,7 +22,8 @@ foreach line [split $text "\n"] {
   if {[llength $line] == 5 && [string is double -strict [lindex $line 3]]} {
     set name [lindex $line 4]
     set master [get_property [get_cells $name] ref_name]
-    puts [format "SRAM %-18s %9.4f mW  %s" $master [expr {[lindex $line 3] * 1e3}] $name]
+    puts [format "SRAM %-18s %9.4f mW %9.4f mW  %s" $master [expr {[lindex $line 3] * 1e3}] \
+      [expr {[lindex $line 2] * 1e3}] $name]
     incr found
   }
 }
