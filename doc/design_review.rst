@@ -11,8 +11,9 @@ Maringa-ACL design review
 The plan was reviewed before design work by reviewers who had no part in it.
 They worked concrete cases through it and recomputed its budgets, and each
 fault below was shown with its failing case. Rows R1 to R11 come from that
-review of the plan, rows C1 to C5 from a second review, and rows D1 to D4
-from the review of release 1.0. Every fix is now
+review of the plan, rows C1 to C5 from a second review, rows D1 to D4
+from the review of release 1.0, rows P1 to P5 from the review of the plan
+for release 1.2, and rows E1 to E4 from the review of release 1.1. Every fix is now
 in the plan or in the interface specification.
 
 1. Findings
@@ -360,6 +361,106 @@ the reference model only, and are not bench runs.
        files. ``make handoff-spef-bad`` shows the comparison failing on a
        deleted net, doubled capacitance and a doubled unit.
 
+   * - P1
+     - The release commit's ``make signoff-release`` runs the trial ECO,
+       which rebuilds its release from the commit in ``eco/releases``. A
+       commit cannot hold its own hash, and leaving the trial on release 1.1
+       fails the new power goals (197.9 mW against 178.1 mW).
+     - serious
+     - A release that ``eco/releases`` does not yet name is the checkout
+       itself: the ECO stage starts from the checkout's own routed level and
+       links that build into the ECO's folder, which the trial's sign-off
+       configuration names. The release's row is added in the next commit,
+       which changes nothing else, and no path names one release's build.
+     - The clean-checkout ``make signoff-release`` of the release commit,
+       with the trial on release 1.2 (run R21).
+   * - P2
+     - The tables' 40 ps lead was asked at ``*/u_ram/clk``. Behind a clock
+       gate that pin was thought to be no tree sink, so the macro clock
+       would trail its registers at FF, the hold misses on 1,690 pins per
+       slice would grow and read paths would lose about 100 ps at SS.
+     - serious
+     - Tried both ways. Asked at the gates' clock pins (lead plus gate
+       delay), the tree builder did not take those pins as sinks and the
+       macro pins came out level with their registers (0.1 to 10 ps of
+       lead at SS). It traces the clock through each SRAM's gate and
+       balances the macro pin as a sink, gate delay included, so the lead is
+       asked at the macro pin as before (specification, section 4.5). The
+       routed SRAM clock report gives each macro's lead at SS and FF, the
+       lead that hold needs on its routed inputs and its gate's enable
+       slacks, and fails a macro below its need.
+     - ``make check-routed-acl_slice`` (lead 17.7 to 34.7 ps at FF, every table
+       above its need), ``make check-routed-bad-acl_slice``, hold buffers
+       3.65% of slice cell area, and sign-off setup and hold at SS and FF
+       (run R21).
+   * - P3
+     - The macro clock pin is 25 fF. ICGx1 gives a 237 ps transition at
+       typical and ICGx4 64 ps, against sign-off's 60 ps.
+     - moderate
+     - Each memory gate is an ``ICGx6p67DC`` (34 ps at 23 fF), held at its
+       size through the tree. The tree builder may put a clock buffer after
+       it, which the lead and the report include.
+     - Sign-off ``clocks`` at both levels (run R21).
+   * - P4
+     - The slice tree's 180 extra buffers were credited with the whole rise
+       of 2.9 mW and 415 um2 from release 1.0 to 1.1, and the rest of the
+       rise was unassigned.
+     - moderate
+     - Both releases' power was compared instance by instance, and each
+       SRAM's access rate measured before the goals were relied on.
+     - Run R19: the rise is the clock network, 2.46 mW in the tree (mostly
+       its switching into the larger clock-gate pins) and 0.47 mW and
+       320 um2 in clock gates sized up. Access rates 0.68 to 0.72 for the
+       tables, 0.009 for the descriptor store and 0.25 for the action table.
+   * - P5
+     - Version 3 for release 1.2 would read the same as the trial ECO on
+       release 1.1, and later metal fixes of 1.1 would collide with 1.2's.
+     - minor
+     - The version counts every layout revision in order: 1.0 was 1, 1.1
+       was 2, the trial on 1.1 was 3, release 1.2 is 4 and its trial 5
+       (interface specification, section 10.1).
+     - The sign-off bench's IDCODE check of version 4, ``make bench-bad``
+       with versions 4 and 5 swapped, and the trial ECO's gate-level read of
+       ``0x5AC15001`` (run R21).
+   * - E1
+     - Release 1.1 was named at a commit whose clean ``make
+       signoff-release`` failed two of the project's own hand-off checks,
+       which passed only at a later commit.
+     - serious
+     - A release commit must pass every step as it stands. The release
+       commit of 1.2 is named only after its own clean run.
+     - Run R21.
+   * - E2
+     - The slice's tree went from 238 to 418 buffers with no cause found,
+       within a rise of 415 um2 and 2.9 mW that the tree does not explain.
+     - moderate
+     - Cause found: a skew limit of 25 ps under the 40 ps lead and the tree
+       builder's routing reserve, which the builder met by sizing every
+       clock gate up. The limit is now the lead plus 25 ps and the leaves
+       aim at 45 ps.
+     - Run R20: 198 buffers. Moving one spare group by one row still moves
+       the count by 11 to 24% in every variant tried, so the repeat target
+       stays open.
+   * - E3
+     - Every SRAM clock ran on every cycle, so an idle macro took as much
+       of the sign-off power as a busy one.
+     - moderate
+     - Each SRAM's clock passes its own gate, enabled in exactly the cycles
+       in which the macro is.
+     - ``make bench`` probes (the macro clock rises exactly in enabled
+       cycles, and reads after 64 or more idle cycles return the last word
+       written), their two planted faults, and sign-off power of both
+       levels (run R21).
+   * - E4
+     - 1,632 top register bits had no clock gate because their enables were
+       late or untimed.
+     - moderate
+     - That figure came from the project's first synthesis. Releases 1.0,
+       1.1 and 1.2 report none, and the 1,346 ungated bits of release 1.1
+       were traced by unit. Gating the two largest groups saves 1.3 mW, and
+       is left out of release 1.2 for want of a check that covers it.
+     - Run R22, with the updated synthesis excerpt in the tool layer.
+
 2. Open items
 =============
 
@@ -376,8 +477,11 @@ The weaknesses below have no test, or a test that runs outside CI.
   (R3, R4), and passed in runs R07 and R10. It runs outside CI, in
   ``make signoff``.
 * Hold into the table SRAMs at FF (R8) is an estimate, because the SRAM has
-  a typical timing view only. The flow reports the 40 ps clock lead of each
-  SRAM, but nothing checks it.
+  a typical timing view only. The routed SRAM clock report checks each
+  table's lead against the lead that hold needs on its routed inputs (P2),
+  in ``make check-routed-acl_slice``, outside CI.
+* The slice's clock tree still moves by 11 to 24% when one spare group
+  moves by one row (E2, run R20).
 * The return from scan of D1 runs on the routed netlists
   (``make gates-scan-exit``, run R18) from three bench seeds' chain data
   only, with cell models that have no delays. Each load is followed by one
