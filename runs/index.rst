@@ -43,5 +43,6 @@ R17    top       ECO whole sign-off  +57.6       0          +7.6 (FF)   none    
 R18    both      gate-level scan     n/a         n/a        n/a         n/a          n/a         n/a        r18
 R19    both      power breakdown     n/a         n/a        n/a         n/a          n/a         n/a        r19
 R20    slice     routed, GDS         +111.6      0          +11.5 (FF)  none         n/a         3,796      r20
+R21    both      release sign-off    +56.2       0          +8.1 (FF)   none         pass        3,704      r21
 R22    top       routed, GDS         +50.9       0          +9.6 (FF)   none         n/a         n/a        r22
 =====  ========  ==================  ==========  =========  ==========  ===========  ==========  =========  ===========

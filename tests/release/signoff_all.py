@@ -4,6 +4,8 @@
 # Rebuilds both levels and runs every sign-off step
 # ============================================================================
 
+# The SPEF step's bad inputs include a hand-off summary, which reads the
+# target scripts' results, so the targets run first.
 # The steps run one after another, so that no two sign-off runs share the
 # machine, and every step runs even when an earlier one fails, so that one
 # pass gives every result. A step passes only on exit status 0, and a
@@ -24,8 +26,8 @@ STEPS = [
     ("build",          "make all", None),
     ("signoff_slice",  "signoff run signoff/acl_slice.toml -j 8 --out build/signoff/acl_slice", "acl_slice"),
     ("signoff_top",    "signoff run signoff/acl_top.toml -j 8 --out build/signoff/acl_top", "acl_top"),
-    ("spef",           "make handoff-spef handoff-spef-bad", None),
     ("targets",        "make targets", None),
+    ("spef",           "make handoff-spef handoff-spef-bad", None),
     ("gates",          "make gates", None),
     ("proofs",         "make proofs proofs-bad", None),
     ("eco",            "make eco eco-bad ECO=idcode_trial", None),
