@@ -6,3 +6,4 @@
 # release  commit
 1.0        ad13027
 1.1        0da235f
+1.2        39dc997
