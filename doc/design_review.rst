@@ -372,8 +372,9 @@ the reference model only, and are not bench runs.
        links that build into the ECO's folder, which the trial's sign-off
        configuration names. The release's row is added in the next commit,
        which changes nothing else, and no path names one release's build.
-     - The clean-checkout ``make signoff-release`` of the release commit,
-       with the trial on release 1.2 (run R21).
+     - The clean-clone ``make signoff-release`` of the release commit
+       ``39dc997``, whose ``eco`` and ``signoff_eco`` steps ran the trial
+       on the clone's own routed top (run R21, section 3).
    * - P2
      - The tables' 40 ps lead was asked at ``*/u_ram/clk``. Behind a clock
        gate that pin was thought to be no tree sink, so the macro clock
@@ -428,8 +429,10 @@ the reference model only, and are not bench runs.
        which passed only at a later commit.
      - serious
      - A release commit must pass every step as it stands. The release
-       commit of 1.2 is named only after its own clean run.
-     - Run R21.
+       commit of 1.2 was named only after its own clean run: ``39dc997``,
+       whose clean clone passed every step of ``make signoff-release``.
+     - Run R21, section 3 (two earlier candidates' clean runs failed one
+       step each and were not named).
    * - E2
      - The slice's tree went from 238 to 418 buffers with no cause found,
        within a rise of 415 um2 and 2.9 mW that the tree does not explain.

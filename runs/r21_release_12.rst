@@ -13,9 +13,10 @@ specification, section 4.5) and bounds the slice tree's skew by the SRAM
 lead (run R20). Both levels were first signed off in the project's
 checkout with ``--record`` at commit ``f01ca91`` and its documentation
 successors, whose layouts are those of the release, and the trial ECO was
-run on the checkout's own top. The release commit ``a0bde45`` was then
-cloned beside the checkout with an empty build folder and ran ``make
-signoff-release`` (section 3).
+run on the checkout's own top. Candidate commits were then cloned beside
+the checkout with an empty build folder, each running ``make
+signoff-release`` (section 3). The third, ``39dc997``, passed every step
+and is release 1.2.
 
 1. Sign-off in the checkout
 ===========================
@@ -157,13 +158,48 @@ summary that must fail on a lost net, failed instead on the target
 scripts' results, which the release run had not yet made, because the
 step list ran the SPEF step before the targets. In the checkout the
 targets had run before, so the case passed there. The step list now runs
-the targets first (commit after ``a0bde45``). The run was stopped before
-its last step, the trial variant's whole sign-off, to leave the session
-between runs.
+the targets first (``26b21e5``, to which ``39dc997`` adds only the layout
+pictures). The run was stopped before its last step, the trial variant's
+whole sign-off, to leave the session between runs.
 
-Release 1.2 is therefore not yet named: ``eco/releases`` has no row for
-it, and the next clean ``make signoff-release`` of the commit that holds
-the new step order must pass every step before it is.
+The third clean clone, of ``39dc997``, ran on a new machine (15 cores,
+47 GB), with an empty build folder, and passed every step.
+Its trial ECO runs on the clone's own routed top, since ``eco/releases``
+had no row for 1.2 at that commit, so the step that signs off a separate
+release slice was skipped.
+
+.. code-block:: text
+
+   SKIP signoff_eco_slice: the trial's release is this checkout, whose slice the signoff_slice step signs off
+   PASS           build             6.4 min    2.0 GB  make all
+   PASS           signoff_slice    15.8 min    4.6 GB  signoff run signoff/acl_slice.toml -j 8 --out build/signoff/acl_slice --release
+   PASS           signoff_top      38.5 min   14.2 GB  signoff run signoff/acl_top.toml -j 8 --out build/signoff/acl_top --release
+   PASS           targets           3.4 min    1.4 GB  make targets
+   PASS           spef              1.0 min    0.6 GB  make handoff-spef handoff-spef-bad
+   PASS           gates             0.8 min    1.1 GB  make gates
+   PASS           proofs            0.0 min    0.1 GB  make proofs proofs-bad
+   PASS           eco               3.2 min    1.2 GB  make eco eco-bad ECO=idcode_trial
+   PASS           signoff_eco      39.2 min   13.7 GB  signoff run signoff/acl_top_idcode_trial.toml -j 8 --out build/signoff/acl_top_idcode_trial --release
+   9 of 9 steps passed in 108.4 min
+
+   SIGNOFF PASS acl_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS acl_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS acl_top_idcode_trial: 31 passed; not applicable: antenna, rebuilt, faults
+   ECO idcode_trial on release 1.2 (39dc997) ... IDCODE read through the TAP: 5ac15001 ... ECO PASS
+
+The sign-off command reported version 1.6d, and no check was left unrun
+at any level. The clean run's figures equal those of section 1 to the
+digits given there: slice 31.398 mW, setup +127.8 ps, hold +9.6 ps, IR
+0.370%; top 135.831 mW, setup +56.2 ps, hold +8.1 ps, IR 1.18%; the trial
+variant 135.831 mW with the top's slacks. The target scripts gave the
+figures of the README's table (hold cells 4.35% and 2.60%, SLVT 0.4% and
+4.9%, shift phases 2465 to 2539 ps, flat setup +52.0 ps, flat hold +8.3 ps
+at the least).
+
+Release 1.2 is ``39dc997``, and the next commit adds only its row to
+``eco/releases``. From then on ``make eco`` rebuilds release 1.2's routed
+top from that commit under the ECO's own folder, as it does for earlier
+releases.
 
 4. Not checked
 ==============
