@@ -45,4 +45,5 @@ R19    both      power breakdown     n/a         n/a        n/a         n/a     
 R20    slice     routed, GDS         +111.6      0          +11.5 (FF)  none         n/a         3,796      r20
 R21    both      release sign-off    +56.2       0          +8.1 (FF)   none         pass        3,704      r21
 R22    top       routed, GDS         +50.9       0          +9.6 (FF)   none         n/a         n/a        r22
+R23    both      gate-level scan     n/a         n/a        n/a         n/a          n/a         n/a        r23
 =====  ========  ==================  ==========  =========  ==========  ===========  ==========  =========  ===========
