@@ -198,7 +198,12 @@ the version ties, which ``spare_01_05_tiehi`` drives.
 
 The figures below come from ``make eco`` on the checkout of release 1.2
 before its row was in ``eco/releases``, so on the checkout's own routed top
-(run R21).
+(run R21). Once the row named ``39dc997``, ``make eco eco-bad
+ECO=idcode_trial`` in the project checkout at ``0bb02cc``, with an empty
+build folder, rebuilt release 1.2 from that commit under the ECO's own
+folder and gave the same cells, nets, GDS vias, equivalence and IDCODE,
+with 4 of 4 bad patches failing as planted (6.5 minutes in all, the
+release's build included).
 
 ======================================  =========================================
 Figure                                  Trial
