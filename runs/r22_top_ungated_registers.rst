@@ -162,8 +162,9 @@ mW against its goal of 178.1 mW (R21), so the 1.3 mW do not decide the
 goal, while both changes carry a risk that no check of the project
 covers. The slot-state gate is a clock gate in the RTL in front of
 registers, and the top's equivalence check (``make equivalence-top``)
-already ends inconclusive once the RTL holds the two memory clock gates
-(R21), so it would prove nothing here either. The translator's load rests
+ended inconclusive at 8 threads once the RTL held the two memory clock
+gates (R21). It proves the top at the 6 threads that the flow now pins,
+but whether it still does with a third RTL gate was not tried. The translator's load rests
 on an argument over every writer of its inputs, checked by the two benches
 alone. A gate held open changes power only, so each new enable term also
 gives mutants that no output can see. Both stay open in the README with
