@@ -22,16 +22,17 @@ modes = ["shift", "capture"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.075]
 
-# Outline fixed at RTL freeze by 56% starting utilization: 191.268 x 208.440 um
+# Outline area fixed at RTL freeze by 56% starting utilization
+# (191.268 x 208.440 um in releases 1.0 to 1.2; the aspect may change)
 [[goal]]
 figure = "die_area_um2"
 max = 39868
 
-# Release 1.2, power recovery: 10% below release 1.1's 45.7 mW (run R16) on
-# the sign-off workload, with the timing margin kept
+# Release 2.0, compact outline: power within 5% of release 1.2's 31.4 mW
+# (run R21) on the sign-off workload, with the timing margin kept
 [[goal]]
 figure = "power_mw"
-max = 41.1
+max = 33.0
 
 [[goal]]
 figure = "setup_slack_ns"

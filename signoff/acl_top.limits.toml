@@ -58,16 +58,17 @@ min = 100
 figure = "bench_lookup_rate_pct"
 min = 75
 
-# Outline fixed at RTL freeze: 394.956 x 518.940 um, four slices around the spine
+# Release 2.0 outline: four slices around a vertical spine, planned at about
+# 516 x 358 um (185,000 um2); the goal is 7.8% below release 1.2's 204,958.5 um2
 [[goal]]
 figure = "die_area_um2"
-max = 204959
+max = 189000
 
-# Release 1.2, power recovery: 10% below release 1.1's 197.9 mW (run R16) on
-# the sign-off workload, slices included, with the timing margin kept
+# Release 2.0: power within 5% of release 1.2's 135.8 mW (run R21) on the
+# sign-off workload, slices included, with the timing margin kept
 [[goal]]
 figure = "power_mw"
-max = 178.1
+max = 142.6
 
 [[goal]]
 figure = "setup_slack_ns"
