@@ -18,7 +18,7 @@ import floorplan_common as common
 TOP = os.environ["DESIGN_NAME"]
 OUT = os.environ["FLOORPLAN_OUT"]
 config = common.settings(["SLICE_UTILIZATION", "SRAM_CHANNEL", "SRAM_HOLD_STRIP", "SRAM_HALO", "CORE_MARGIN_UM",
-                          "LOGIC_BAND_MIN", "SRAM_ROW_GAP", "SCAN_EXCLUDE"])
+                          "LOGIC_BAND_MIN", "SRAM_ROW_GAP", "SCAN_EXCLUDE", "SLICE_PORT_WINDOW_UM"])
 UTILIZATION = float(config["SLICE_UTILIZATION"])
 CHANNEL = float(config["SRAM_CHANNEL"])
 HOLD_STRIP = float(config["SRAM_HOLD_STRIP"])
@@ -27,6 +27,8 @@ MARGIN = float(config["CORE_MARGIN_UM"])
 MIN_BAND = float(config["LOGIC_BAND_MIN"])
 ROW_GAP = float(config["SRAM_ROW_GAP"])
 SCAN_EXCLUDE = config["SCAN_EXCLUDE"].split()
+WINDOW = config["SLICE_PORT_WINDOW_UM"]
+MAX_DIE_AREA = float(config.get("SLICE_MAX_DIE_AREA_UM2", 0))
 TABLE_MASTER = "fakeram_256x128"
 ROWS = (6, 7)
 
@@ -50,54 +52,60 @@ sram_height = common.um(block, sram.getHeight())
 # ----------------------------------------------------------------------------
 # A column is one SRAM and half of a pin channel. Pairs face each
 # other across the channel, so the row of seven ends in a lone SRAM with a
-# channel of its own.
+# channel of its own. The two table rows take the core's height, and the
+# logic band runs along the east edge, which faces the spine at the top.
 pair_width = 2 * sram_width + CHANNEL
 columns = ROWS[1]
 macro_span = (columns // 2) * pair_width + (columns % 2) * (sram_width + CHANNEL)
-core_width = common.snap(macro_span, common.SITE_WIDTH * 2)
+core_height = common.snap(2 * sram_height + ROW_GAP, 2 * common.ROW_HEIGHT)
 
-# Rows are cut into one piece for each pin channel beside the SRAMs, and
-# the lone column of the inner row leaves one more piece there.
+# Rows are cut into one piece for each pin channel between SRAM pairs. The
+# lone SRAM's channel, and the empty column of the row of six, open onto
+# the band, so each row has one more piece, which the band joins.
 area = common.area_after_scan(block, SCAN_EXCLUDE)
 macro_area = sram_width * sram_height * len(tables)
-channels = columns // 2 + columns % 2
-core_height = 2 * sram_height + ROW_GAP + MIN_BAND
+inner_channels = columns // 2
+core_width = macro_span + MIN_BAND
 for _ in range(4):
-    band = core_height - 2 * sram_height - ROW_GAP
-    taps = common.tap_estimate(core_width, core_height,
-                               [(sram_height, channels), (sram_height, channels + 1), (band, 1)])
+    taps = common.tap_estimate(core_width, core_height, [(sram_height, inner_channels + 1),
+                                                         (sram_height, inner_channels + 1)])
     core_area = (area["cells"] + taps + macro_area) / UTILIZATION
-    core_height = common.snap(core_area / core_width, 2 * common.ROW_HEIGHT)
+    core_width = common.snap(core_area / core_height, 2 * common.SITE_WIDTH)
 
-# A held outline replaces the derived height, as long as the logic fits
-# it at the utilization's tolerance.
-held_height = config.get("SLICE_DIE_HEIGHT_UM")
-if held_height:
-    core_height = float(held_height) - 2 * MARGIN
+# A held outline replaces the derived width, as long as the logic fits
+# it at the utilization's tolerance, so that a small change of the netlist
+# leaves the outline, and the top built around it, as they are.
+held_width = config.get("SLICE_DIE_WIDTH_UM")
+if held_width:
+    core_width = float(held_width) - 2 * MARGIN
     held_utilization = (area["cells"] + taps + macro_area) / (core_width * core_height)
-    print(f"floorplan: outline held at {float(held_height):.3f} um high, utilization {100 * held_utilization:.2f}%")
+    print(f"floorplan: outline held at {float(held_width):.3f} um wide, utilization {100 * held_utilization:.2f}%")
     if abs(held_utilization - UTILIZATION) > 0.01:
         sys.exit(f"held outline gives {100 * held_utilization:.2f}% against {100 * UTILIZATION:.0f}%")
-band = core_height - 2 * sram_height - ROW_GAP
+band = core_width - macro_span
 if band < MIN_BAND:
     sys.exit(f"logic band of {band:.1f} um is under {MIN_BAND} um: widen the channels")
 
 die_width = core_width + 2 * MARGIN
 die_height = core_height + 2 * MARGIN
+if MAX_DIE_AREA and die_width * die_height > MAX_DIE_AREA:
+    sys.exit(f"slice die {die_width:.3f} x {die_height:.3f} um is {die_width * die_height:.1f} um2, "
+             f"over {MAX_DIE_AREA:.0f} um2")
 
 
 # ----------------------------------------------------------------------------
 # Table SRAMs
 # ----------------------------------------------------------------------------
-# The row of six stands next to the logic band, the row of seven against
-# the far edge, and the channels of both rows line up. The rows stand
-# ROW_GAP apart, because the clock pin at the top of an inner SRAM and the
-# first read pin at the bottom of the outer one cannot both be reached on
-# M4 where the macros abut.
+# The row of six stands along the south edge, so that its empty column
+# widens the band next to the port window, and the row of seven along the
+# north edge. The channels of both rows line up. The rows stand ROW_GAP
+# apart, because the clock pin at the top of a south SRAM and the first
+# read pin at the bottom of a north one cannot both be reached on M4 where
+# the macros abut.
 placements = []
 queue = list(tables)
 for row, count in enumerate(ROWS):
-    y = MARGIN + core_height - (2 - row) * sram_height - (1 - row) * ROW_GAP
+    y = MARGIN + row * (sram_height + ROW_GAP) + (core_height - 2 * sram_height - ROW_GAP) / 2
     for column in range(count):
         pair, side = divmod(column, 2)
         x = MARGIN + pair * pair_width
@@ -122,11 +130,16 @@ for macro in placements:
 # ----------------------------------------------------------------------------
 # Ports
 # ----------------------------------------------------------------------------
-# Every port lies in the middle third of the spine edge, which is the
-# bottom edge here.
+# Every port lies in a window of the east edge, which faces the spine at
+# the top. The window's place along the edge, counted from the south edge,
+# which faces the channel between slices at the top, follows the spine's
+# budget: the top's centre section lies between the window and the
+# channel, and the descriptor store beyond the window's far end.
+window = [float(value) for value in WINDOW.split()]
+if len(window) != 2 or not 0 <= window[0] < window[1] <= die_height:
+    sys.exit(f"port window {WINDOW} does not lie on the east edge of {die_height:.3f} um")
 ports = [term.getName() for term in block.getBTerms()]
-third = die_width / 3
-port_region = f"bottom:{third:.3f}-{2 * third:.3f}"
+port_region = f"right:{window[0]:.3f}-{window[1]:.3f}"
 
 
 # ----------------------------------------------------------------------------
@@ -152,7 +165,8 @@ summary = {
     "macro_area_um2": macro_area,
     "logic_band_um": band,
     "port_region": port_region,
-    "port_edge": "bottom",
+    "port_edge": "right",
+    "port_window_um": window,
     "macros": [m.as_dict() for m in placements],
     "hold_strips": strips,
 }

@@ -26,9 +26,13 @@ export LAYER_PARASITICS_FILE         =  $(PROJECT)/flow/parasitics.tcl
 # ----------------------------------------------------------------------------
 # Starting utilization counts cells after scan insertion, taps and SRAMs.
 export SLICE_UTILIZATION             =  0.56
-# Release 1.1's outline is held for later releases, whose memory clock
-# gates alone took the derived height one row pair higher.
-export SLICE_DIE_HEIGHT_UM           =  208.44
+# The two table rows set the height and the utilization the width. The
+# specification's die area is a goal of sign-off, and the floorplan script
+# fails on an outline over it.
+export SLICE_MAX_DIE_AREA_UM2        =  39868
+# Port window on the east edge, counted from the south edge, which faces
+# the channel between slices at the top
+export SLICE_PORT_WINDOW_UM          =  22 80
 export SRAM_CHANNEL                  =  18.0
 export SRAM_HALO                     =  1.0
 export SRAM_HOLD_STRIP               =  3.0
@@ -53,6 +57,8 @@ export POST_FLOORPLAN_TCL            =  $(PROJECT)/flow/hooks/post_floorplan.tcl
 # of one.
 export SCAN_EXCLUDE                  =  *sync*
 export SCAN_NO_CHAIN_END             =  *sync*
+# The chains start and end at the east edge, which holds the ports.
+export SCAN_PORT_EDGE                =  right
 
 # ----------------------------------------------------------------------------
 # Placement
