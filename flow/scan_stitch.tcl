@@ -18,20 +18,37 @@ foreach inst [$block getInsts] {
     lappend flops [list $inst $x $y]
   }
 }
-set flops [lsort -integer -index 1 $flops]
+# The chains start and end at the level's port edge: SCAN_PORT_EDGE is
+# bottom (the default) or right.
+set edge [expr {[info exists ::env(SCAN_PORT_EDGE)] ? $::env(SCAN_PORT_EDGE) : "bottom"}]
+if {$edge eq "bottom"} {
+  set across 1
+  set ::scan_along 2
+  set ::scan_away increasing
+} elseif {$edge eq "right"} {
+  set across 2
+  set ::scan_along 1
+  set ::scan_away decreasing
+} else {
+  utl::error FLW 902 "SCAN_PORT_EDGE is $edge, not bottom or right"
+}
+set flops [lsort -integer -index $across $flops]
 set total [llength $flops]
 if {$total < $chains} {
   utl::error FLW 901 "only $total scan flops for $chains chains"
 }
 
-# Each chain takes one vertical stripe of equal count. It climbs the left
-# half of its stripe away from the ports and comes back down the right half,
-# so both ends stay near the spine edge.
+# Each chain takes one stripe of equal count, across the port edge. It
+# runs along the first half of its stripe away from the ports and comes
+# back along the second half, so both ends stay near the port edge.
 proc stripe_order {stripe} {
+  # The flow sources this script inside a procedure, so the settings that
+  # this one shares are global by name.
+  set back [expr {$::scan_away eq "increasing" ? "decreasing" : "increasing"}]
   set half [expr {[llength $stripe] / 2}]
-  set up [lsort -integer -index 2 [lrange $stripe 0 [expr {$half - 1}]]]
-  set down [lsort -integer -decreasing -index 2 [lrange $stripe $half end]]
-  return [concat $up $down]
+  set out [lsort -integer -$::scan_away -index $::scan_along [lrange $stripe 0 [expr {$half - 1}]]]
+  set home [lsort -integer -$back -index $::scan_along [lrange $stripe $half end]]
+  return [concat $out $home]
 }
 
 proc net_of {block iterm name} {
