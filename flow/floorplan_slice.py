@@ -52,37 +52,35 @@ sram_height = common.um(block, sram.getHeight())
 # ----------------------------------------------------------------------------
 # A column is one SRAM and half of a pin channel. Pairs face each
 # other across the channel, so the row of seven ends in a lone SRAM with a
-# channel of its own. The two table rows take the core's height, and the
-# logic band runs along the east edge, which faces the spine at the top.
+# channel of its own.
 pair_width = 2 * sram_width + CHANNEL
 columns = ROWS[1]
 macro_span = (columns // 2) * pair_width + (columns % 2) * (sram_width + CHANNEL)
-core_height = common.snap(2 * sram_height + ROW_GAP, 2 * common.ROW_HEIGHT)
+core_width = common.snap(macro_span, common.SITE_WIDTH * 2)
 
-# Rows are cut into one piece for each pin channel between SRAM pairs. The
-# lone SRAM's channel, and the empty column of the row of six, open onto
-# the band, so each row has one more piece, which the band joins.
+# Rows are cut into one piece for each pin channel beside the SRAMs, and
+# the lone column of the inner row leaves one more piece there.
 area = common.area_after_scan(block, SCAN_EXCLUDE)
 macro_area = sram_width * sram_height * len(tables)
-inner_channels = columns // 2
-core_width = macro_span + MIN_BAND
+channels = columns // 2 + columns % 2
+core_height = 2 * sram_height + ROW_GAP + MIN_BAND
 for _ in range(4):
-    taps = common.tap_estimate(core_width, core_height, [(sram_height, inner_channels + 1),
-                                                         (sram_height, inner_channels + 1)])
+    band = core_height - 2 * sram_height - ROW_GAP
+    taps = common.tap_estimate(core_width, core_height,
+                               [(sram_height, channels), (sram_height, channels + 1), (band, 1)])
     core_area = (area["cells"] + taps + macro_area) / UTILIZATION
-    core_width = common.snap(core_area / core_height, 2 * common.SITE_WIDTH)
+    core_height = common.snap(core_area / core_width, 2 * common.ROW_HEIGHT)
 
-# A held outline replaces the derived width, as long as the logic fits
-# it at the utilization's tolerance, so that a small change of the netlist
-# leaves the outline, and the top built around it, as they are.
-held_width = config.get("SLICE_DIE_WIDTH_UM")
-if held_width:
-    core_width = float(held_width) - 2 * MARGIN
+# A held outline replaces the derived height, as long as the logic fits
+# it at the utilization's tolerance.
+held_height = config.get("SLICE_DIE_HEIGHT_UM")
+if held_height:
+    core_height = float(held_height) - 2 * MARGIN
     held_utilization = (area["cells"] + taps + macro_area) / (core_width * core_height)
-    print(f"floorplan: outline held at {float(held_width):.3f} um wide, utilization {100 * held_utilization:.2f}%")
+    print(f"floorplan: outline held at {float(held_height):.3f} um high, utilization {100 * held_utilization:.2f}%")
     if abs(held_utilization - UTILIZATION) > 0.01:
         sys.exit(f"held outline gives {100 * held_utilization:.2f}% against {100 * UTILIZATION:.0f}%")
-band = core_width - macro_span
+band = core_height - 2 * sram_height - ROW_GAP
 if band < MIN_BAND:
     sys.exit(f"logic band of {band:.1f} um is under {MIN_BAND} um: widen the channels")
 
@@ -96,16 +94,15 @@ if MAX_DIE_AREA and die_width * die_height > MAX_DIE_AREA:
 # ----------------------------------------------------------------------------
 # Table SRAMs
 # ----------------------------------------------------------------------------
-# The row of six stands along the south edge, so that its empty column
-# widens the band next to the port window, and the row of seven along the
-# north edge. The channels of both rows line up. The rows stand ROW_GAP
-# apart, because the clock pin at the top of a south SRAM and the first
-# read pin at the bottom of a north one cannot both be reached on M4 where
-# the macros abut.
+# The row of six stands next to the logic band, the row of seven against
+# the far edge, and the channels of both rows line up. The rows stand
+# ROW_GAP apart, because the clock pin at the top of an inner SRAM and the
+# first read pin at the bottom of the outer one cannot both be reached on
+# M4 where the macros abut.
 placements = []
 queue = list(tables)
 for row, count in enumerate(ROWS):
-    y = MARGIN + row * (sram_height + ROW_GAP) + (core_height - 2 * sram_height - ROW_GAP) / 2
+    y = MARGIN + core_height - (2 - row) * sram_height - (1 - row) * ROW_GAP
     for column in range(count):
         pair, side = divmod(column, 2)
         x = MARGIN + pair * pair_width
@@ -130,14 +127,13 @@ for macro in placements:
 # ----------------------------------------------------------------------------
 # Ports
 # ----------------------------------------------------------------------------
-# Every port lies in a window of the east edge, which faces the spine at
-# the top. The window's place along the edge, counted from the south edge,
-# which faces the channel between slices at the top, follows the spine's
-# budget: the top's centre section lies between the window and the
-# channel, and the descriptor store beyond the window's far end.
+# Every port lies in a window of the east edge at the band's end, so that
+# the window faces a vertical spine at the top, and the band's logic
+# reaches it along the band. The window is counted from the south edge,
+# which faces the channel between the slices of a column at the top.
 window = [float(value) for value in WINDOW.split()]
-if len(window) != 2 or not 0 <= window[0] < window[1] <= die_height:
-    sys.exit(f"port window {WINDOW} does not lie on the east edge of {die_height:.3f} um")
+if len(window) != 2 or not MARGIN <= window[0] < window[1] <= MARGIN + band:
+    sys.exit(f"port window {WINDOW} does not lie beside the band, {MARGIN:.2f} to {MARGIN + band:.2f} um")
 ports = [term.getName() for term in block.getBTerms()]
 port_region = f"right:{window[0]:.3f}-{window[1]:.3f}"
 

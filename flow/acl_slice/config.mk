@@ -26,13 +26,18 @@ export LAYER_PARASITICS_FILE         =  $(PROJECT)/flow/parasitics.tcl
 # ----------------------------------------------------------------------------
 # Starting utilization counts cells after scan insertion, taps and SRAMs.
 export SLICE_UTILIZATION             =  0.56
-# The two table rows set the height and the utilization the width. The
-# specification's die area is a goal of sign-off, and the floorplan script
-# fails on an outline over it.
+# Release 1.1's outline is held, whose memory clock gates alone took the
+# derived height one row pair higher. The plan's outline of two table rows
+# and a band along the east edge, 232.092 x 171.72 um, overflowed global
+# routing, since every wire between the pin channels and the band must
+# cross the SRAM rows on M6 alone (run R24). The specification's die area
+# is a goal of sign-off, and the floorplan script fails on an outline over
+# it.
+export SLICE_DIE_HEIGHT_UM           =  208.44
 export SLICE_MAX_DIE_AREA_UM2        =  39868
-# Port window on the east edge, counted from the south edge, which faces
-# the channel between slices at the top
-export SLICE_PORT_WINDOW_UM          =  22 80
+# Port window on the east edge at the band's end, counted from the south
+# edge, which faces the channel between the slices of a column at the top
+export SLICE_PORT_WINDOW_UM          =  2.0 37.0
 export SRAM_CHANNEL                  =  18.0
 export SRAM_HALO                     =  1.0
 export SRAM_HOLD_STRIP               =  3.0
