@@ -157,7 +157,7 @@ $(eval $(call level,acl_top,$(TOP_SDC)))
 # The stages read the bare copy of global placement, so they can run again
 # alone. The spares' area is the slice's core, or the top's spine.
 spare_area = $(PYTHON) -c "import json; plan = json.load(open('$(1)/floorplan.json')); \
-  core = plan['core_um']; band = plan.get('spine_um', core[1::2]); print(core[0], band[0], core[2], band[1])"
+  print(*plan.get('spine_box_um', plan['core_um']))"
 
 define spares
 $$($(1)_STAMPS)/port_buffers: $$($(1)_STAMPS)/global_place FORCE
@@ -406,15 +406,23 @@ equivalence-top: $(acl_top_STAMPS)/spares
 
 # Stage checks after global placement, and the floorplan check, which must
 # also be seen to fail on a moved macro and, at the top, on a port register
-# moved to the die centre, and on a spare group moved into a macro's halo.
+# moved to the die's south-east corner, on a spare group moved into a macro's halo, and
+# on a port moved out of its edge's window.
 # The failing runs go first, so that they are seen
-# even while the placed level itself fails. The top's action table stays in
-# the spine when moved by 5 um, so it is moved by 60 um.
+# even while the placed level itself fails. The top's action table is moved
+# north by 60 um, into the south port windows' rows.
 acl_slice_MOVED_MACRO := 0 5.0
 acl_top_MOVED_MACRO   := 0 60.0
 acl_top_MOVED_REGISTER = ! $(call check_floorplan,acl_top,--move-register 0) \
   > $(BUILD)/acl_top/checks/moved_register.log 2>&1 && \
   grep -q "^FAIL  broadcast registers of u_slice_port0 " $(BUILD)/acl_top/checks/moved_register.log
+
+# A port moved out of its place: at the slice, a scan input out of the east
+# edge's window; at the top, a key pin out of the channel's height.
+acl_slice_MOVED_PORT := scan_in[0] 60.0
+acl_slice_PORT_FAIL  := every port in the east edge's window
+acl_top_MOVED_PORT   := in_data[0] 30.0
+acl_top_PORT_FAIL    := keys, clock and reset on the west edge within the channel
 
 define level_checks
 .PHONY: check-$(1)
@@ -430,6 +438,8 @@ check-$(1): $$($(1)_STAMPS)/spares
 	$$($(1)_MOVED_REGISTER)
 	! $$(call check_floorplan,$(1),--move-spare) > $(BUILD)/$(1)/checks/moved_spare.log 2>&1
 	grep -q "^FAIL  no spare group lies in a macro halo" $(BUILD)/$(1)/checks/moved_spare.log
+	! $$(call check_floorplan,$(1),--move-port $$($(1)_MOVED_PORT)) > $(BUILD)/$(1)/checks/moved_port.log 2>&1
+	grep -q "^FAIL  $$($(1)_PORT_FAIL)" $(BUILD)/$(1)/checks/moved_port.log
 	$$(call check_floorplan,$(1),)
 endef
 $(eval $(call level_checks,acl_slice,$(SLICE_SDC)))

@@ -25,12 +25,20 @@ export LAYER_PARASITICS_FILE         =  $(PROJECT)/flow/parasitics.tcl
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-export SLICE_CHANNEL                 =  8.0
-export SPINE_CLEARANCE               =  4.32
-export DESCRIPTOR_END                =  west
-export END_GAP                       =  20.0
-export TEST_STRIP                    =  4.32
+# The slices stand in two columns either side of a vertical spine, and in
+# two rows either side of a channel that carries the key and result wires
+# from the west and east pins. The die's area is the specification's goal,
+# and the floorplan script fails on an outline over it.
+export SLICE_CHANNEL                 =  8.1
+export SPINE_WIDTH                   =  52.02
+export MAX_DIE_AREA_UM2              =  189000
 export PORT_REGION_DEPTH             =  20.0
+# The ingress's edge registers and the output register are held at the
+# channel's west and east ends, and the rule manager below the descriptor
+# store, over the lengths that the section report asks for.
+export INGRESS_REGION_LENGTH         =  40.0
+export OUTPUT_REGION_LENGTH          =  70.0
+export RULE_MANAGER_DEPTH            =  36.0
 export SRAM_HALO                     =  1.0
 export CORE_MARGIN_UM                =  2.16
 export MAX_ASPECT                    =  1.5
@@ -64,8 +72,11 @@ export PLACE_PINS_ARGS               =  -min_distance 1 -min_distance_in_tracks
 export PRE_IO_PLACEMENT_TCL          =  $(FLOORPLAN_DIR)/pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL =  $(PROJECT)/flow/hooks/post_global_place_skip_io.tcl
 
-# Spare groups at most 50 um apart, clear of the macros' halos
-export SPARE_PITCH                   =  50
+# Spare groups on a grid over the spine, clear of the macros' halos. At a
+# 50 um pitch the 52 um spine would get one column of groups, about 0.5% of
+# the top's cells. At 48 um it gets two columns of tiles 26 um wide and
+# nine rows, 18 groups, about 1% of the routed top's cells.
+export SPARE_PITCH                   =  48
 export SPARE_HALO                    =  2.0
 export TNS_END_PERCENT               =  100
 
