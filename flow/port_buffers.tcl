@@ -51,6 +51,57 @@ foreach bterm [$block getBTerms] {
   }
 }
 puts "PORT BUFFERS restored on [llength $restored] inputs: $restored"
+
+# ----------------------------------------------------------------------------
+# Buffers of ports beside an edge region
+# ----------------------------------------------------------------------------
+# Where the floorplan holds a port's registers in a region at the die's edge
+# (at the top, the channel's two ends), the port's buffer joins that
+# region, at the point of it nearest the pin. The placer had put such
+# buffers outside, so that every wire from a pin crossed the region twice.
+set moved 0
+foreach region [$block getRegions] {
+  set groups [$region getGroups]
+  set boundaries [$region getBoundaries]
+  if {[llength $groups] != 1 || [llength $boundaries] != 1} {
+    continue
+  }
+  set group [lindex $groups 0]
+  set box [lindex $boundaries 0]
+  set die [$block getDieArea]
+  set at_west [expr {[$box xMin] - [$die xMin] < [$block getDbUnitsPerMicron] * 5}]
+  set at_east [expr {[$die xMax] - [$box xMax] < [$block getDbUnitsPerMicron] * 5}]
+  if {!$at_west && !$at_east} {
+    continue
+  }
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {CLOCK POWER GROUND}} {
+      continue
+    }
+    set pin [$bterm getBBox]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    if {$pin_y < [$box yMin] || $pin_y > [$box yMax] ||
+        ($at_west && $pin_x > [$box xMin]) || ($at_east && $pin_x < [$box xMax])} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![is_buffer $inst] || [$inst getGroup] ne "NULL"} {
+        continue
+      }
+      set width [[$inst getMaster] getWidth]
+      set height [[$inst getMaster] getHeight]
+      set x [expr {$at_west ? [$box xMin] : [$box xMax] - $width}]
+      set y [expr {min(max($pin_y - $height / 2, [$box yMin]), [$box yMax] - $height)}]
+      $inst setLocation $x $y
+      $group addInst $inst
+      incr moved
+    }
+  }
+}
+puts "PORT BUFFERS moved into edge regions: $moved"
 if {[llength $unbuffered]} {
   error "outputs driven by logic: $unbuffered"
 }
