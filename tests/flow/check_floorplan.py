@@ -10,6 +10,7 @@ import os
 import re
 import sys
 
+import odb
 from openroad import Design, Tech
 
 SRAM_MASTERS = ("fakeram_256x128", "fakeram_256x64", "fakeram7_256x256")
@@ -167,13 +168,36 @@ def check_slice_srams(block, config):
 
 
 # ----------------------------------------------------------------------------
-# Top outline, slices and spine
+# Top outline, slices, spine and channel
 # ----------------------------------------------------------------------------
+# The slices stand in two columns either side of a vertical spine and in
+# two rows either side of a channel, each turned so that its port window
+# faces the spine (the spine is not a channel: the channel is the gap
+# between the north and south slices of a column).
 TOP_QUADRANTS = {0: ("west", "north", "R0"), 1: ("west", "south", "MX"),
-                 2: ("east", "north", "R0"), 3: ("east", "south", "MX")}
+                 2: ("east", "north", "MY"), 3: ("east", "south", "R180")}
+SPINE_MIN_UM = 52.0
+CHANNEL_UM = (8.0, 10.0)
 
 
-def check_top_floorplan(block, config):
+def spine_and_channel(block):
+    """x of the spine's edges and y of the channel's, from the slices."""
+    boxes = [m.getBBox() for m in macros(block) if m.getMaster().getName() == "acl_slice"]
+    die = block.getDieArea()
+    middle_x, middle_y = (die.xMin() + die.xMax()) / 2, (die.yMin() + die.yMax()) / 2
+    west = [b.xMax() for b in boxes if b.xMax() <= middle_x]
+    east = [b.xMin() for b in boxes if b.xMin() >= middle_x]
+    south = [b.yMax() for b in boxes if b.yMax() <= middle_y]
+    north = [b.yMin() for b in boxes if b.yMin() >= middle_y]
+    if not (west and east and south and north):
+        return None
+    return max(west), min(east), max(south), min(north)
+
+
+def check_top_floorplan(block, config, plan):
+    """plan is the floorplan script's summary; the target scripts, which
+    read only the channels, pass None, and the section checks then stand
+    out as failed."""
     dbu = block.getDbUnitsPerMicron()
     die = block.getDieArea()
     width, height = die.xMax() - die.xMin(), die.yMax() - die.yMin()
@@ -181,45 +205,76 @@ def check_top_floorplan(block, config):
     check(aspect <= float(config["MAX_ASPECT"]),
           f"outline {width / dbu:.1f} x {height / dbu:.1f} um is {aspect:.2f}:1, "
           f"at most {config['MAX_ASPECT']}:1")
+    area = width * height / dbu / dbu
+    check(area <= float(config["MAX_DIE_AREA_UM2"]),
+          f"die area {area:.1f} um2, at most {float(config['MAX_DIE_AREA_UM2']):.0f} um2")
 
     slices = sorted((m for m in macros(block) if m.getMaster().getName() == "acl_slice"),
                     key=lambda m: int(re.findall(r"\d+", m.getName())[0]))
     check(len(slices) == 4, f"four slices placed ({len(slices)})")
-    if len(slices) != 4:
+    found = spine_and_channel(block)
+    check(found is not None, "the slices leave a spine between two columns and a channel between two rows")
+    if len(slices) != 4 or found is None:
         return
-    middle_x = (die.xMin() + die.xMax()) / 2
-    boxes = [inst.getBBox() for inst in slices]
-    spine_bottom = max(box.yMax() for box, inst in zip(boxes, slices) if inst.getOrient() == "MX")
-    spine_top = min(box.yMin() for box, inst in zip(boxes, slices) if inst.getOrient() == "R0")
+    spine_x0, spine_x1, channel_y0, channel_y1 = found
     for index, inst in enumerate(slices):
         side, row, orientation = TOP_QUADRANTS[index]
         box = inst.getBBox()
-        at_side = (box.xMax() <= middle_x) if side == "west" else (box.xMin() >= middle_x)
-        at_row = (box.yMin() >= spine_top) if row == "north" else (box.yMax() <= spine_bottom)
+        at_side = (box.xMax() <= spine_x0) if side == "west" else (box.xMin() >= spine_x1)
+        at_row = (box.yMin() >= channel_y1) if row == "north" else (box.yMax() <= channel_y0)
         check(at_side and at_row and inst.getOrient() == orientation,
               f"{inst.getName()} is the {row}-{side} slice, {orientation}, ports toward the spine "
               f"({inst.getOrient()})")
         check(inst.getPlacementStatus() in ("FIRM", "LOCKED", "COVER"),
               f"{inst.getName()} is fixed in place ({inst.getPlacementStatus()})")
-    for west, east in ((0, 2), (1, 3)):
-        gap = (boxes[east].xMin() - boxes[west].xMax()) / dbu
-        check(0 <= gap <= 10.0, f"channel between {slices[west].getName()} and "
-                                f"{slices[east].getName()} is {gap:.1f} um, at most 10 um")
+    spine = (spine_x1 - spine_x0) / dbu
+    check(spine >= SPINE_MIN_UM, f"the spine is {spine:.2f} um wide, at least {SPINE_MIN_UM:.0f} um, "
+                                 f"and runs the die's full height")
+    boxes = [inst.getBBox() for inst in slices]
+    for north, south in ((0, 1), (2, 3)):
+        gap = (boxes[north].yMin() - boxes[south].yMax()) / dbu
+        check(CHANNEL_UM[0] <= gap <= CHANNEL_UM[1],
+              f"channel between {slices[north].getName()} and {slices[south].getName()} is {gap:.2f} um, "
+              f"{CHANNEL_UM[0]:.0f} to {CHANNEL_UM[1]:.0f} um")
 
+    sram = {m.getMaster().getName(): m for m in macros(block) if m.getMaster().getName() in SRAM_MASTERS}
     for master in ("fakeram7_256x256", "fakeram_256x64"):
-        found = [m for m in macros(block) if m.getMaster().getName() == master]
-        inside = [m for m in found if m.getBBox().yMin() >= spine_bottom and m.getBBox().yMax() <= spine_top]
-        check(len(found) == 1 and inside and found[0].getOrient() in ("R0", "MY"),
-              f"{master} stands upright in the spine")
+        inst = sram.get(master)
+        box = inst.getBBox() if inst else None
+        check(inst is not None and box.xMin() >= spine_x0 and box.xMax() <= spine_x1
+              and inst.getOrient() in ("R0", "MY"), f"{master} stands upright in the spine")
+    descriptor, table = sram.get("fakeram7_256x256"), sram.get("fakeram_256x64")
+    if descriptor is not None:
+        box = descriptor.getBBox()
+        check(box.yMin() > channel_y1 and (die.yMax() - box.yMax()) / dbu <= 5.0,
+              "the descriptor store stands at the spine's north end")
+    if table is not None:
+        box = table.getBBox()
+        near_side = min(box.xMin() - spine_x0, spine_x1 - box.xMax()) / dbu
+        south_window = plan["port_windows_um"]["south"][0] * dbu if plan else channel_y0
+        check(near_side <= 2.0 and box.yMax() <= south_window,
+              f"the action table stands against one side of the spine ({near_side:.2f} um off it), "
+              f"south of the south port windows")
+
+    # The floorplan script's section report: each spine section's cells
+    # against its rows at the placement density.
+    sections = plan.get("sections") if plan else None
+    check(bool(sections), "the floorplan holds the spine's section report")
+    for entry in sections or []:
+        check(entry["cell_area_um2"] <= entry["room_at_density_um2"],
+              f"section {entry['section']} holds {entry['cell_area_um2']:.0f} um2 of cells in "
+              f"{entry['room_at_density_um2']:.0f} um2 of rows at the placement density")
 
 
 def check_top_ports(block, config):
     die = block.getDieArea()
     misplaced = []
     layers = set()
-    spine = [m.getBBox() for m in macros(block) if m.getMaster().getName() == "acl_slice"]
-    spine_bottom = max(box.yMax() for box in spine if box.yMax() < (die.yMin() + die.yMax()) / 2)
-    spine_top = min(box.yMin() for box in spine if box.yMin() > (die.yMin() + die.yMax()) / 2)
+    found = spine_and_channel(block)
+    if found is None:
+        check(False, "ports: no spine or channel found")
+        return
+    spine_x0, spine_x1, channel_y0, channel_y1 = found
     for term in block.getBTerms():
         if term.getSigType() in ("POWER", "GROUND"):
             continue
@@ -233,15 +288,17 @@ def check_top_ports(block, config):
         for pin in term.getBPins():
             for box in pin.getBoxes():
                 layers.add(box.getTechLayer().getName())
+                centre_x = (box.xMin() + box.xMax()) / 2
                 centre_y = (box.yMin() + box.yMax()) / 2
-                in_spine = spine_bottom <= centre_y <= spine_top
-                placed = {"west": box.xMin() == die.xMin() and in_spine,
-                          "east": box.xMax() == die.xMax() and in_spine,
-                          "south": box.yMin() == die.yMin()}[wanted]
+                in_channel = channel_y0 <= centre_y <= channel_y1
+                in_spine = spine_x0 <= centre_x <= spine_x1
+                placed = {"west": box.xMin() == die.xMin() and in_channel,
+                          "east": box.xMax() == die.xMax() and in_channel,
+                          "south": box.yMin() == die.yMin() and in_spine}[wanted]
                 if not placed:
                     misplaced.append(name)
-    check(not misplaced, "keys, clock and reset on the west edge at the spine, results on the east "
-                         "edge at the spine, test pins on the south edge "
+    check(not misplaced, "keys, clock and reset on the west edge within the channel, results on the east "
+                         "edge within the channel, test pins on the south edge within the spine "
                          f"({len(misplaced)} elsewhere{', first ' + misplaced[0] if misplaced else ''})")
     check_layers(block, config, layers, "acl_top")
 
@@ -317,15 +374,16 @@ def check_port_registers(block):
 
 
 def move_port_register(block, index):
-    """Puts the first broadcast register of one slice at the die centre."""
+    """Puts the first broadcast register of one slice at the die's south-east
+    corner, far from every port window (the die centre lies within reach of
+    the windows, which face the spine at the channel)."""
     registers = sorted(inst.getName() for _, inst in port_registers(block).get((index, "broadcast"), []))
     if not registers:
         return None
     inst = block.findInst(registers[0])
     die = block.getDieArea()
     box = inst.getBBox()
-    inst.setLocation(int((die.xMin() + die.xMax() - box.getDX()) / 2),
-                     int((die.yMin() + die.yMax() - box.getDY()) / 2))
+    inst.setLocation(int(die.xMax() - box.getDX()), int(die.yMin()))
     return inst.getName()
 
 
@@ -420,9 +478,13 @@ def move_spare_group(block):
 # ----------------------------------------------------------------------------
 # Ports and layers
 # ----------------------------------------------------------------------------
-def check_slice_ports(block, config):
+def check_slice_ports(block, config, plan):
+    """Every port in the window of the east edge that faces the spine."""
     die = block.getDieArea()
-    third = (die.xMax() - die.xMin()) / 3
+    dbu = block.getDbUnitsPerMicron()
+    window = plan.get("port_window_um") if plan else None
+    check(window is not None, "the floorplan gives the slice's port window")
+    low, high = (window[0] * dbu, window[1] * dbu) if window else (0, 0)
     stray = []
     layers = set()
     for term in block.getBTerms():
@@ -431,11 +493,11 @@ def check_slice_ports(block, config):
         for pin in term.getBPins():
             for box in pin.getBoxes():
                 layers.add(box.getTechLayer().getName())
-                centre = (box.xMin() + box.xMax()) / 2
-                if box.yMin() != die.yMin() or centre < die.xMin() + third \
-                        or centre > die.xMin() + 2 * third:
+                centre = (box.yMin() + box.yMax()) / 2
+                if box.xMax() != die.xMax() or centre < die.yMin() + low or centre > die.yMin() + high:
                     stray.append(term.getName())
-    check(not stray, f"every port in the middle third of the spine edge "
+    check(not stray, f"every port in the east edge's window, {window[0] if window else 0:.1f} to "
+                     f"{window[1] if window else 0:.1f} um from the south edge "
                      f"({len(stray)} outside{', first ' + stray[0] if stray else ''})")
     check_layers(block, config, layers, "acl_slice")
 
@@ -555,13 +617,22 @@ def main():
     parser.add_argument("--move-macro", nargs=2, metavar=("INDEX", "DY"),
                         help="moves one macro up by DY um before the checks, to see them fail")
     parser.add_argument("--move-register", type=int, metavar="SLICE",
-                        help="moves one broadcast register of a slice to the die centre, to see the check fail")
+                        help="moves one broadcast register of a slice to the die's south-east corner, "
+                             "to see the check fail")
+    parser.add_argument("--move-port", nargs=2, metavar=("NAME", "DY"),
+                        help="moves one port's pins north by DY um before the checks, to see the pin "
+                             "checks fail")
     parser.add_argument("--move-spare", action="store_true",
                         help="moves the first spare group into a macro's halo, to see the check fail")
     arguments = parser.parse_args(sys.argv[sys.argv.index("--") + 1:] if "--" in sys.argv
                                   else sys.argv[1:])
 
     config = settings(arguments.config)
+    plan_file = os.path.join(arguments.floorplan, "floorplan.json")
+    plan = json.load(open(plan_file)) if os.path.exists(plan_file) else None
+    if plan is None:
+        print(f"FAIL missing {plan_file}")
+        return 1
     for path in (arguments.placed, arguments.floorplan_def):
         if not os.path.exists(path):
             print(f"FAIL missing {path}")
@@ -583,16 +654,29 @@ def main():
         print(f"moved {inst.getName()} up by {shift} um")
     if arguments.move_register is not None:
         moved = move_port_register(placed, arguments.move_register)
-        print(f"moved {moved} to the die centre")
+        print(f"moved {moved} to the die's south-east corner")
+
+    if arguments.move_port:
+        term = placed.findBTerm(arguments.move_port[0])
+        if term is None:
+            print(f"FAIL no port {arguments.move_port[0]}")
+            return 1
+        shift = int(float(arguments.move_port[1]) * placed.getDbUnitsPerMicron())
+        for pin in term.getBPins():
+            for box in pin.getBoxes():
+                odb.dbBox_create(pin, box.getTechLayer(), box.xMin(), box.yMin() + shift,
+                                 box.xMax(), box.yMax() + shift)
+                odb.dbBox_destroy(box)
+        print(f"moved port {term.getName()} north by {arguments.move_port[1]} um")
 
     if arguments.move_spare:
         print(f"moved spare group {move_spare_group(placed)} into a macro halo")
 
     if arguments.level == "acl_slice":
         check_slice_srams(placed, config)
-        check_slice_ports(placed, config)
+        check_slice_ports(placed, config, plan)
     else:
-        check_top_floorplan(placed, config)
+        check_top_floorplan(placed, config, plan)
         check_top_ports(placed, config)
         check_port_registers(placed)
     check_chains(placed, config, arguments.chain_count, arguments.chain_first)

@@ -3,6 +3,11 @@
 # Slice starting utilization and the channels between slices
 # ============================================================================
 
+# The channel is the gap between the north and south slices of a column,
+# measured north to south, which carries the key and result wires. The
+# vertical spine between the two columns holds the top's logic and SRAMs
+# and is not a channel.
+
 import argparse
 import os
 import re
@@ -33,8 +38,8 @@ def main():
     parser.add_argument("--top-final", required=True, help="DEF of the routed top")
     parser.add_argument("--slice-lefs", nargs="+", required=True)
     parser.add_argument("--top-lefs", nargs="+", required=True)
-    parser.add_argument("--move-slice", nargs=2, metavar=("NAME", "DX"),
-                        help="moves one slice east by DX um before the checks, to see them fail")
+    parser.add_argument("--move-slice", nargs=2, metavar=("NAME", "DY"),
+                        help="moves one slice north by DY um before the checks, to see them fail")
     arguments = parser.parse_args(sys.argv[sys.argv.index("--") + 1:] if "--" in sys.argv
                                   else sys.argv[1:])
     for path in (arguments.slice_floorplan, arguments.top_final, arguments.slice_config,
@@ -72,10 +77,10 @@ def main():
             return 1
         x, y = inst.getLocation()
         inst.setPlacementStatus("PLACED")
-        inst.setLocation(x + int(float(arguments.move_slice[1]) * block.getDbUnitsPerMicron()), y)
+        inst.setLocation(x, y + int(float(arguments.move_slice[1]) * block.getDbUnitsPerMicron()))
         inst.setPlacementStatus("FIRM")
-        print(f"moved {inst.getName()} east by {arguments.move_slice[1]} um")
-    floorplan.check_top_floorplan(block, floorplan.settings(arguments.top_config))
+        print(f"moved {inst.getName()} north by {arguments.move_slice[1]} um")
+    floorplan.check_top_floorplan(block, floorplan.settings(arguments.top_config), None)
     channels = last_result("channel between")
     if len(channels) != 2:
         print(f"TARGET ERROR {len(channels)} channels measured, 2 expected")
@@ -85,10 +90,10 @@ def main():
         if not match:
             print(f"TARGET ERROR cannot read '{text}'")
             return 1
-        west, east, gap = match.group(1), match.group(2), float(match.group(3))
+        north, south, gap = match.group(1), match.group(2), float(match.group(3))
         passed = 0 <= gap <= CHANNEL_UM
         failed |= not passed
-        print(f"TARGET slice_channel_{west}_{east} {gap:.2f} um (limit {CHANNEL_UM:.0f}) "
+        print(f"TARGET slice_channel_{north}_{south} {gap:.2f} um north to south (limit {CHANNEL_UM:.0f}) "
               f"{'PASS' if passed else 'FAIL'}")
     return 1 if failed else 0
 
