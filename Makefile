@@ -564,39 +564,34 @@ $(HANDOFF)/$(1)/$(1)_$(2).spef: $$($(1)_STAMPS)/finish FORCE
 endef
 
 # The mode's committed constraints are timed on the corner's parasitics,
-# read first as sign-off reads them. The slow session also writes them out
-# resolved, and the written file is then timed alone at every corner.
+# read first as sign-off reads them, and written out resolved from the same
+# session. Each corner gets an SDC of its own, because the port delays count
+# from the register nearest that corner's mean clock arrival, and the
+# corners pick different registers. Each file is then timed alone at its
+# own corner.
 # $(1) level, $(2) mode, $(3) corner
 define handoff_mode
 $(HANDOFF_WORK)/$(1)/$(2)_$(3)_project.log: $(HANDOFF)/$(1)/$(1)_$(3).spef FORCE
-	rm -f $$@ $(if $(filter slow,$(3)),$(HANDOFF)/$(1)/$(1)_$(2).sdc)
+	rm -f $$@ $(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc
 	$$(call handoff_session,$(1),$(PROJECT)/flow/write_mode_sdc.tcl,MODE_SDC=$(PROJECT)/sdc/$(1)_$(2).sdc \
 	  SPEF_FILE=$(HANDOFF)/$(1)/$(1)_$(3).spef TIMING_LIBS="$$(call handoff_libs,$(1),$(3))" \
-	  SLACK_LABEL=$(2)_$(3) $(if $(filter slow,$(3)),WRITE_SDC=$(HANDOFF)/$(1)/$(1)_$(2).sdc)) > $$@ 2>&1
+	  SLACK_LABEL=$(2)_$(3) WRITE_SDC=$(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc) > $$@ 2>&1
 
-$(HANDOFF_WORK)/$(1)/$(2)_$(3)_handoff.log: $(HANDOFF_WORK)/$(1)/$(2)_slow_project.log \
-                                            $(HANDOFF)/$(1)/$(1)_$(3).spef FORCE
-	$$(call handoff_session,$(1),$(PROJECT)/flow/read_handoff_sdc.tcl,HANDOFF_SDC=$(HANDOFF)/$(1)/$(1)_$(2).sdc \
+$(HANDOFF_WORK)/$(1)/$(2)_$(3)_handoff.log: $(HANDOFF_WORK)/$(1)/$(2)_$(3)_project.log FORCE
+	$$(call handoff_session,$(1),$(PROJECT)/flow/read_handoff_sdc.tcl,HANDOFF_SDC=$(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc \
 	  SPEF_FILE=$(HANDOFF)/$(1)/$(1)_$(3).spef TIMING_LIBS="$$(call handoff_libs,$(1),$(3))" \
 	  SLACK_LABEL=$(2)_$(3)) > $$@ 2>&1
 endef
 
-# A mode's hand-off SDC passes when it holds nothing but SDC commands with
-# literal values, loads with no unmatched object, and times as the
-# committed constraints do. Its reference pins are those nearest the mean
-# clock arrival at the slow corner, where slack must agree to 0.1 ps. At the
-# typical and fast corners the committed constraints pick their own pins,
-# a few ps off, either way. There the two may differ by up to 20 ps, which
-# is 2% of the clock period, the margin that sign-off's record takes for a
-# slack. The top's typical setup read 5.7 ps worse in run R16 and 5.9 ps
-# better in run R21, each time from the reference pins alone.
+# A mode's hand-off SDCs pass when each holds nothing but SDC commands with
+# literal values, loads with no unmatched object, and times at its corner
+# as the committed constraints do, to 0.1 ps in setup and hold slack.
 # $(1) level, $(2) mode
 define handoff_mode_check
 .PHONY: handoff-sdc-$(1)-$(2)
-handoff-sdc-$(1)-$(2): $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/$(1)/$(2)_$(corner)_project.log \
-                         $(HANDOFF_WORK)/$(1)/$(2)_$(corner)_handoff.log)
-	$(PYTHON) flow/check_handoff_sdc.py --sdc $(HANDOFF)/$(1)/$(1)_$(2).sdc --exact slow --tolerance 20 \
-	  $(foreach corner,$(HANDOFF_CORNERS),--pair $(corner) $(HANDOFF_WORK)/$(1)/$(2)_$(corner)_project.log \
+handoff-sdc-$(1)-$(2): $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/$(1)/$(2)_$(corner)_handoff.log)
+	$(PYTHON) flow/check_handoff_sdc.py $(foreach corner,$(HANDOFF_CORNERS),--pair $(corner) \
+	  $(HANDOFF)/$(1)/$(1)_$(2)_$(corner).sdc $(HANDOFF_WORK)/$(1)/$(2)_$(corner)_project.log \
 	  $(HANDOFF_WORK)/$(1)/$(2)_$(corner)_handoff.log) --allow $(HANDOFF_SDC_ALLOW) \
 	  > $(HANDOFF_WORK)/$(1)/$(2)_sdc_check.txt; status=$$$$?; cat $(HANDOFF_WORK)/$(1)/$(2)_sdc_check.txt; \
 	  exit $$$$status
@@ -751,19 +746,19 @@ handoff-reports:
 # and a sign-off report that is not there.
 handoff-bad: handoff-acl_slice
 	mkdir -p $(HANDOFF_BAD)
-	sed '$$a set_false_path -to [get_pins {u_missing/D}]' $(HANDOFF)/acl_slice/acl_slice_func.sdc \
+	sed '$$a set_false_path -to [get_pins {u_missing/D}]' $(HANDOFF)/acl_slice/acl_slice_func_slow.sdc \
 	  > $(HANDOFF_BAD)/missing_pin.sdc
 	$(call handoff_session,acl_slice,$(PROJECT)/flow/read_handoff_sdc.tcl,HANDOFF_SDC=$(HANDOFF_BAD)/missing_pin.sdc \
 	  SPEF_FILE=$(HANDOFF)/acl_slice/acl_slice_slow.spef TIMING_LIBS="$(acl_slice_SLOW_LIBS)" \
 	  SLACK_LABEL=func_slow) > $(HANDOFF_BAD)/missing_pin.log 2>&1
-	! $(PYTHON) flow/check_handoff_sdc.py --sdc $(HANDOFF_BAD)/missing_pin.sdc \
-	  --pair slow $(HANDOFF_WORK)/acl_slice/func_slow_project.log $(HANDOFF_BAD)/missing_pin.log \
+	! $(PYTHON) flow/check_handoff_sdc.py --pair slow $(HANDOFF_BAD)/missing_pin.sdc \
+	  $(HANDOFF_WORK)/acl_slice/func_slow_project.log $(HANDOFF_BAD)/missing_pin.log \
 	  --allow $(HANDOFF_SDC_ALLOW) > $(HANDOFF_BAD)/missing_pin.txt
 	grep -q "u_missing/D" $(HANDOFF_BAD)/missing_pin.txt
-	sed '1i set port_budget 200' $(HANDOFF)/acl_slice/acl_slice_func.sdc \
+	sed '1i set port_budget 200' $(HANDOFF)/acl_slice/acl_slice_func_slow.sdc \
 	  | sed 's/^set_input_delay 200.0000 /set_input_delay $$port_budget /' > $(HANDOFF_BAD)/variable.sdc
-	! $(PYTHON) flow/check_handoff_sdc.py --sdc $(HANDOFF_BAD)/variable.sdc \
-	  --pair slow $(HANDOFF_WORK)/acl_slice/func_slow_project.log $(HANDOFF_WORK)/acl_slice/func_slow_handoff.log \
+	! $(PYTHON) flow/check_handoff_sdc.py --pair slow $(HANDOFF_BAD)/variable.sdc \
+	  $(HANDOFF_WORK)/acl_slice/func_slow_project.log $(HANDOFF_WORK)/acl_slice/func_slow_handoff.log \
 	  > $(HANDOFF_BAD)/variable.txt
 	grep -q "variable substitution" $(HANDOFF_BAD)/variable.txt
 	! $(PYTHON) flow/check_views.py --lef $(HANDOFF)/acl_slice/acl_slice.lef \

@@ -28,6 +28,9 @@ SLACK = re.compile(r"^slack (\S+) setup (-?[0-9.]+) (\S+) hold (-?[0-9.]+) (\S+)
 MESSAGE = re.compile(r"^\[(WARNING|ERROR) ([A-Z]+-\d+)\]\s*(.*)$")
 MARKER = "hand-off constraints follow"
 
+# Slack agreement in ps, setup and hold alike
+LIMIT = 0.1
+
 
 def commands(text):
     """Top-level commands of a Tcl file, as (line, words at depth 0, text) tuples."""
@@ -101,37 +104,38 @@ def read_log(path):
     return slack, messages
 
 
+def check_sdc(path, failures):
+    """Commands of one hand-off SDC, with its problems added to the failures."""
+    try:
+        with open(path) as handle:
+            text = handle.read()
+    except OSError as error:
+        failures.append(f"{path}: {error}")
+        return []
+    found = commands(text)
+    if not any(command.split()[0] == "create_clock" for _, command in found):
+        failures.append(f"{path}: no create_clock")
+    for line, command in found:
+        for problem in problems_of(command):
+            failures.append(f"{path} line {line}: {problem}")
+    return found
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--sdc", required=True, help="hand-off SDC")
-    parser.add_argument("--pair", nargs=3, action="append", default=[],
-                        metavar=("CORNER", "PROJECT_LOG", "HANDOFF_LOG"),
-                        help="logs of the project's constraints and of the hand-off SDC at one corner")
-    parser.add_argument("--exact", default="slow", help="corner at which the SDC was written")
-    parser.add_argument("--tolerance", type=float, default=2.0,
-                        help="ps by which slack may read better at the other corners")
-    parser.add_argument("--pessimism", type=float, default=None,
-                        help="ps by which slack may read worse at the other corners (default: the tolerance)")
+    parser.add_argument("--pair", nargs=4, action="append", default=[],
+                        metavar=("CORNER", "SDC", "PROJECT_LOG", "HANDOFF_LOG"),
+                        help="a corner's hand-off SDC, and the logs of the project's constraints and of that SDC")
     parser.add_argument("--allow", nargs="*", default=[], help="warning codes that do not fail")
     arguments = parser.parse_args()
 
     failures = []
-    try:
-        with open(arguments.sdc) as handle:
-            text = handle.read()
-    except OSError as error:
-        print(f"FAIL {arguments.sdc}: {error}")
-        return 1
-    found = commands(text)
-    if not any(command.split()[0] == "create_clock" for _, command in found):
-        failures.append("no create_clock")
-    for line, command in found:
-        for problem in problems_of(command):
-            failures.append(f"line {line}: {problem}")
     if not arguments.pair:
         failures.append("no session logs given")
+    counts = []
 
-    for corner, project_log, handoff_log in arguments.pair:
+    for corner, sdc, project_log, handoff_log in arguments.pair:
+        counts.append((sdc, len(check_sdc(sdc, failures))))
         try:
             project, _ = read_log(project_log)
             handoff, messages = read_log(handoff_log)
@@ -144,24 +148,18 @@ def main():
         if project is None or handoff is None:
             failures.append(f"{corner}: no slack line in {project_log if project is None else handoff_log}")
             continue
-        # The SDC is written with the reference registers of the exact
-        # corner, which the project's constraints pick afresh at the others.
-        # A slack that reads worse there errs on the safe side.
-        if corner == arguments.exact:
-            better, worse = 0.1, 0.1
-        else:
-            better = arguments.tolerance
-            worse = arguments.tolerance if arguments.pessimism is None else arguments.pessimism
         for check, ours, theirs in zip(("setup", "hold"), handoff, project):
-            verdict = "PASS" if -worse <= ours - theirs <= better else "FAIL"
+            verdict = "PASS" if abs(ours - theirs) <= LIMIT else "FAIL"
             print(f"{verdict} {corner} {check}: {ours:.1f} ps alone, {theirs:.1f} ps from the project's "
-                  f"constraints (at most {better} ps better and {worse} ps worse)")
+                  f"constraints (within {LIMIT} ps)")
             if verdict == "FAIL":
                 failures.append(f"{corner} {check} slack differs by {ours - theirs:.1f} ps")
 
     for failure in failures:
         print(f"FAIL {failure}")
-    print(f"{arguments.sdc}: {len(found)} commands, {'FAIL' if failures else 'PASS'}")
+    for sdc, count in counts:
+        print(f"{sdc}: {count} commands")
+    print(f"Result: {'FAIL' if failures else 'PASS'}")
     return 1 if failures else 0
 
 
