@@ -742,8 +742,9 @@ handoff-reports:
 	  $(foreach view,$(SLICE_HANDOFF_VIEWS),--same $(HANDOFF)/acl_slice/$(view) $(call project_relative,$(SLICE_ABSTRACT)/$(view))))
 
 # Each hand-off check must fail on one bad input: a pin that the slice
-# lacks, a budget held in a variable, the slow view given as the fast one,
-# and a sign-off report that is not there.
+# lacks, a budget held in a variable, the slow corner's SDC timed at the
+# fast corner, the slow view given as the fast one, and a sign-off report
+# that is not there.
 handoff-bad: handoff-acl_slice
 	mkdir -p $(HANDOFF_BAD)
 	sed '$$a set_false_path -to [get_pins {u_missing/D}]' $(HANDOFF)/acl_slice/acl_slice_func_slow.sdc \
@@ -761,6 +762,13 @@ handoff-bad: handoff-acl_slice
 	  $(HANDOFF_WORK)/acl_slice/func_slow_project.log $(HANDOFF_WORK)/acl_slice/func_slow_handoff.log \
 	  > $(HANDOFF_BAD)/variable.txt
 	grep -q "variable substitution" $(HANDOFF_BAD)/variable.txt
+	$(call handoff_session,acl_slice,$(PROJECT)/flow/read_handoff_sdc.tcl,\
+	  HANDOFF_SDC=$(HANDOFF)/acl_slice/acl_slice_func_slow.sdc SPEF_FILE=$(HANDOFF)/acl_slice/acl_slice_fast.spef \
+	  TIMING_LIBS="$(acl_slice_FAST_LIBS)" SLACK_LABEL=func_fast) > $(HANDOFF_BAD)/slow_at_fast.log 2>&1
+	! $(PYTHON) flow/check_handoff_sdc.py --pair fast $(HANDOFF)/acl_slice/acl_slice_func_slow.sdc \
+	  $(HANDOFF_WORK)/acl_slice/func_fast_project.log $(HANDOFF_BAD)/slow_at_fast.log \
+	  --allow $(HANDOFF_SDC_ALLOW) > $(HANDOFF_BAD)/slow_at_fast.txt
+	grep -q "^FAIL fast hold: " $(HANDOFF_BAD)/slow_at_fast.txt
 	! $(PYTHON) flow/check_views.py --lef $(HANDOFF)/acl_slice/acl_slice.lef \
 	  --view slow $(HANDOFF)/acl_slice/acl_slice_slow.lib $(firstword $(acl_slice_SLOW_LIBS)) \
 	  --view fast $(HANDOFF)/acl_slice/acl_slice_slow.lib $(firstword $(acl_slice_FAST_LIBS)) \
@@ -769,7 +777,7 @@ handoff-bad: handoff-acl_slice
 	! $(call handoff_report,acl_slice,$(HANDOFF_BAD)/report.json,$(HANDOFF_BAD)/no_report_signoff.txt,\
 	  --select slice) > $(HANDOFF_BAD)/no_report.txt
 	grep -q "missing source" $(HANDOFF_BAD)/no_report.txt
-	@echo "4 passed, 0 failed"
+	@echo "5 passed, 0 failed"
 
 # ----------------------------------------------------------------------------
 # Sign-off timing of the routed levels
