@@ -26,22 +26,21 @@ and 12, and the structure and budgets in the Maringa-ACL specification.
 ``acl_top``. The views are build outputs and are not kept in the
 repository. Each level has the files below.
 
-==============================  ==========================================================  ======================
-File                            Content                                                     Corner or mode
-==============================  ==========================================================  ======================
-``<level>.gds``                 layout, with the slices merged into the top                 none
-``<level>.lef``                 outline, pins, obstructions and supply pins                 none
-``<level>_<corner>.lib``        timing view of the whole level as one cell                  slow, typical, fast
-``<level>.v``                   routed netlist with the scan chains stitched,               none
-                                without fill and tap cells
-``<level>_<corner>.spef``       parasitics extracted from the routed layout                 slow, typical, fast
-``<level>_<mode>.sdc``          constraints of one mode, standing alone                     func, shift, capture,
-                                                                                            mbist
-``<level>.stil``                scan chains and the tester frame                            shift, capture
-``acl_top_bist.json``           memory BIST description, top only                           mbist
-``<level>_spares.csv``          spare cells: cell, name, position and orientation           none
-``<level>_signoff.txt``         summary of the release sign-off and the target scripts      every mode and corner
-==============================  ==========================================================  ======================
+================================  ==========================================================  ======================
+File                              Content                                                     Corner or mode
+================================  ==========================================================  ======================
+``<level>.gds``                   layout, with the slices merged into the top                 none
+``<level>.lef``                   outline, pins, obstructions and supply pins                 none
+``<level>_<corner>.lib``          timing view of the whole level as one cell                  slow, typical, fast
+``<level>.v``                     routed netlist with the scan chains stitched,               none
+                                  without fill and tap cells
+``<level>_<corner>.spef``         parasitics extracted from the routed layout                 slow, typical, fast
+``<level>_<mode>_<corner>.sdc``   constraints of one mode at one corner, standing alone       every mode and corner
+``<level>.stil``                  scan chains and the tester frame                            shift, capture
+``acl_top_bist.json``             memory BIST description, top only                           mbist
+``<level>_spares.csv``            spare cells: cell, name, position and orientation           none
+``<level>_signoff.txt``           summary of the release sign-off and the target scripts      every mode and corner
+================================  ==========================================================  ======================
 
 The scan and BIST descriptions are written by ``make test-views``, on which
 ``make handoff`` depends. The sign-off summary is written by
@@ -115,28 +114,25 @@ Sign-off summary    Written by ``make handoff-reports``, which fails on a missin
 ---------------
 
 Each mode's SDC is the committed constraint file of that mode, read on the
-routed database after the slow corner's parasitics with the clock tree
-built, as sign-off reads it, and written out resolved. The file holds SDC
-commands with literal values only. It sources no file and reads no
-variable. Clocks are propagated. Input and output delays count from the
-clock's arrival at a named register clock pin (``-reference_pin``), which is
-the register nearest the mean clock arrival at the slow corner.
+routed database after one corner's parasitics and with that corner's
+libraries, with the clock tree built, as sign-off reads it, and written out
+resolved from the same session. Each corner has its own SDC, because the
+clock reference latencies differ by corner. Input and output delays count
+from the clock's arrival at a named register clock pin
+(``-reference_pin``), the register nearest the mean clock arrival at that
+corner, and the slow, typical and fast corners pick different registers.
+A file must therefore be used only at its own corner.
 
-The written file is then timed alone on the routed database at every
-corner and compared with the committed constraints, with the limits below.
-Any error fails the check, and so does any warning but one. The accepted
-warning appears at the top in every mode except capture, and says that case
-analysis on the slices' ``scan_en`` pins is not seen inside the slice's
-timing view. That view holds both the shift and the functional arcs.
+The file holds SDC commands with literal values only. It sources no file
+and reads no variable. Clocks are propagated.
 
-=========  ==========================  ============================================================
-Corner     Worst setup and hold slack  Reason
-=========  ==========================  ============================================================
-slow       within 0.1 ps               the committed constraints pick the same reference pins
-typical    within 5 ps                 the committed constraints pick the register nearest this
-                                       corner's mean, a few ps away
-fast       within 5 ps                 as at typical
-=========  ==========================  ============================================================
+Each file is then timed alone on the routed database at its own corner,
+and its worst setup and hold slack must equal those of the committed
+constraints within 0.1 ps. Any error fails the check, and so does any
+warning but one. The accepted warning appears at the top in every mode
+except capture, and says that case analysis on the slices' ``scan_en``
+pins is not seen inside the slice's timing view. That view holds both the
+shift and the functional arcs.
 
 1.5 Estimates
 -------------
@@ -402,8 +398,6 @@ The limits that the chip team should know are these:
   the die's windows.
 * The SPEF files hold 7 to 8% more capacitance than sign-off's own
   extraction, and fewer coupling capacitors (section 1.7).
-* The hand-off SDC names the slow corner's reference pins, and its slack at
-  the typical and fast corners may differ from sign-off's by a few ps.
 * The descriptor store and the action table are not covered by BIST, and
   no SRAM is on a scan chain.
 * BIST erases the rules, and ``rst_n`` is required after it.
