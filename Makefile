@@ -212,9 +212,30 @@ $$($(1)_STAMPS)/detail_route: $$($(1)_STAMPS)/global_route FORCE
 	@$$(STAMP) $$@ --log $(BUILD)/$(1)/logs/detail_route.log \
 	  --inputs $$($(1)_RESULTS)/5_1_grt.odb $$($(1)_RESULTS)/5_1_grt.sdc $$($(1)_SETTINGS) \
 	  -- sh -c '$$($(1)_FLOW) DONT_USE_CELLS="$$(TREE_DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route \
-	            do-5_route.sdc && test ! -s $$($(1)_REPORTS)/5_route_drc.rpt'
+	            do-5_route.sdc && test ! -s $$($(1)_REPORTS)/5_route_drc.rpt && \
+	            cp $$($(1)_RESULTS)/5_route.odb $$($(1)_RESULTS)/5_route_routed.odb'
 
-$$($(1)_STAMPS)/finish: $$($(1)_STAMPS)/detail_route FORCE
+# The last hold misses are mended on the routed level, at the fast corner
+# alone, one mode after another (flow/hold_eco.tcl says why). The stage
+# starts from the routed copy, so it can run again alone.
+$$($(1)_STAMPS)/hold_eco: $$($(1)_STAMPS)/detail_route FORCE
+	@$$(STAMP) $$@ --log $(BUILD)/$(1)/logs/hold_eco.log \
+	  --inputs $$($(1)_RESULTS)/5_route_routed.odb $$(foreach mode,$$(HOLD_ECO_MODES),sdc/$(1)_$$(mode).sdc) \
+	  flow/hold_eco.tcl flow/parasitics.tcl $$($(1)_SETTINGS) \
+	  -- sh -c 'cp $$($(1)_RESULTS)/5_route_routed.odb $$($(1)_RESULTS)/5_route_hold.odb && \
+	            for mode in $$(HOLD_ECO_MODES); do \
+	              $$(call router_script,IN_ODB=$$($(1)_RESULTS)/5_route_hold.odb OUT_ODB=$$($(1)_RESULTS)/5_route_hold.odb \
+	                OUT=$(BUILD)/$(1)/hold_eco/$$$$mode ECO_SDC=$(PROJECT)/sdc/$(1)_$$$$mode.sdc \
+	                TIMING_LIBS="$$($(1)_FAST_LIBS)" DONT_USE_CELLS="$$(TREE_DONT_USE)" \
+	                EXTRACTION_RULES=$$(EXTRACTION_RULES) HOLD_ECO_MARGIN_PS=$$(HOLD_ECO_MARGIN_PS) \
+	                MIN_ROUTING_LAYER=$$(call setting,$$($(1)_CONFIG),MIN_ROUTING_LAYER) \
+	                MAX_ROUTING_LAYER=$$(call setting,$$($(1)_CONFIG),MAX_ROUTING_LAYER) \
+	                MIN_CLK_ROUTING_LAYER=$$(call setting,$$($(1)_CONFIG),MIN_CLK_ROUTING_LAYER) \
+	                ROUTING_ADJUSTMENT=0.25 SEED=$$(SEED) FILL_CELLS="$$(HOLD_ECO_FILL_CELLS)",\
+	                $(PROJECT)/flow/hold_eco.tcl) || exit 1; \
+	            done && cp $$($(1)_RESULTS)/5_route_hold.odb $$($(1)_RESULTS)/5_route.odb'
+
+$$($(1)_STAMPS)/finish: $$($(1)_STAMPS)/hold_eco FORCE
 	@$$(STAMP) $$@ --log $(BUILD)/$(1)/logs/finish.log \
 	  --inputs $$($(1)_RESULTS)/5_route.odb $$($(1)_RESULTS)/5_route.sdc $$($(1)_SETTINGS) \
 	  -- $$($(1)_FLOW) DONT_USE_CELLS="$$(TREE_DONT_USE)" do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
@@ -267,6 +288,15 @@ check-routed-bad-$(1): $$($(1)_STAMPS)/routed_timing
 	  --sram-clocks $(BUILD)/$(1)/checks/sram_clocks_bad.txt > $(BUILD)/$(1)/checks/sram_clocks_bad.log
 	grep -q "^FAIL .* clock lead" $(BUILD)/$(1)/checks/sram_clocks_bad.log
 endef
+
+# The hold ECO's modes and margin. Capture and mbist share the shift and
+# function paths that it mends. The margin covers the 5 ps that the
+# specification's goal asks and the router's extraction, which read the
+# slice's worst hold 3.6 ps better than sign-off (run R26). At 12 ps the
+# slice took 1,276 hold cells, at 9 ps 538.
+HOLD_ECO_MODES      := shift func
+HOLD_ECO_MARGIN_PS  := 9
+HOLD_ECO_FILL_CELLS := $(foreach vt,L R SL,$(addsuffix _ASAP7_75t_$(vt),FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10))
 
 # Hold buffers are budgeted at 300 um2 in each slice.
 acl_slice_HOLD_BUDGET := --hold-budget 300
