@@ -264,22 +264,29 @@ top        fast       237.5           234.3           10.0           11.3
 2. Outline and pins
 ===================
 
-The outlines below were fixed at RTL freeze from the slice's starting
-utilization. The LEF of each level gives the exact size.
+Release 2.0 lays the slices out around a vertical spine, so its outline
+and pin plan differ from those of releases 1.0 to 1.2. Release 2.0 does
+not drop in where a 1.x release stands: the block is 44 um wider and
+90 um lower, and the key and result pins sit at mid-height in a channel
+8.1 um high instead of a spine 93 um high. The LEF of each level gives
+the exact size.
 
-=============  ======================  ==============================================
-Level          Outline (um)            Pins
-=============  ======================  ==============================================
-``acl_top``    394.956 x 518.940       signals on M4 to M7, supply on M9
-``acl_slice``  191.268 x 208.440       signals on M3 and M5, supply on M6
-=============  ======================  ==============================================
+=============  =====================  ===================  ==============================================
+Level          Release 2.0 (um)       Releases 1.x (um)    Pins
+=============  =====================  ===================  ==============================================
+``acl_top``    438.912 x 429.300      394.956 x 518.940    signals on M4 to M7, supply on M9
+``acl_slice``  191.268 x 208.440      191.268 x 208.440    signals on M4 (1.x: M3 and M5), supply on M6
+=============  =====================  ===================  ==============================================
 
 At the top, keys, ``clk`` and ``rst_n`` enter on the west edge and results
-leave on the east edge, both within the height of the spine at mid-height.
-The TAP and scan pins lie on the south edge, and the north edge has no
-pins. The counts are given in the Maringa-ACL specification, section 8.4.
-The top routes signals on M1 to M7 and its supply on M7 to M9, so chip
-signals cannot cross it. The slice routes up to M6.
+leave on the east edge, both within the 8.1 um channel between the north
+and south slices, 210.60 to 218.70 um above the south edge. The TAP and
+scan pins lie on the south edge within the spine, 193.43 to 245.48 um from
+the west edge, and the north edge has no pins. The counts are given in
+the Maringa-ACL specification, section 8.4. The top routes signals on M1
+to M7 and its supply on M7 to M9, so chip signals cannot cross it. The
+slice routes up to M6, and its ports lie on M4 in a window of its east
+edge, 2 to 37 um from its south edge.
 
 The chip's paths to and from the block must fit the port budgets, input
 drive and output load given in the Maringa-ACL specification, section 10.

@@ -592,7 +592,7 @@ the routed slice holds 3,799.5 um2 of cells (run R10).
 8.2 Slice arrangement
 ---------------------
 
-The 13 tables stand in two rows along the edge away from the spine, seven
+The 13 tables stand in two rows along the north edge, seven
 against the far edge and six beside the logic band. Their pins are on the
 west edge. The two macros of a pair face each other across an 18 um pin
 channel, the western one mirrored (MY), and the seventh macro of the far
@@ -603,73 +603,103 @@ The read register, write data and MISR of each table sit in the channel
 beside it. A 3 um soft keep-out along each pin edge holds other logic back,
 to leave room for hold cells at the SRAM inputs should the early clock of
 section 4.3 fall short. The AND tree, priority encoder, update engine and
-BIST controller sit in the logic band along the spine edge.
+BIST controller sit in the logic band along the south edge, which faces
+the channel between the slice rows at the top.
 
-The ports lie in the middle third of the spine edge, which is 64 um long.
-At one pin per three M5 tracks (0.144 um) the 369 signal ports take 53 um.
-The pins are planned on M3 and M5. The slice supply ends on M6 with its
-pins there.
+The ports lie in a window of the east edge at the logic band's end, 2 to
+37 um from the south edge, on M4. At one pin per track (0.048 um) the 369
+signal ports take 18 um of the window's 35 um. The scan chains run in
+horizontal stripes that start and end at the east edge. The slice supply
+ends on M6 with its pins there.
+
+Release 1.x placed the ports in the middle third of the south edge, which
+faced a horizontal spine. For release 2.0 the plan turned the band to the
+east edge, which gave a 232.1 x 171.7 um die, but every wire between the
+pin channels and the band then crossed the table rows on M6 alone, and
+global routing overflowed on 28% of the die (run R24). The outline of
+release 1.1 is therefore kept, with the window moved.
 
 8.3 Block
 ---------
 
-The slices sit 2x2 around a horizontal spine, which holds the top's logic
-and its two macros. The slices are placed as below.
+The slices sit 2x2 around a vertical spine, which holds the top's logic
+and its two macros, and the north and south slices of each column face
+each other across a channel. The slices are placed as below, so that every
+port window faces the spine and every logic band faces the channel.
 
 ==============  ==============  ==============
 Instance        Corner          Orientation
 ==============  ==============  ==============
 ``u_slice0``    north-west      R0
 ``u_slice1``    south-west      MX
-``u_slice2``    north-east      R0
-``u_slice3``    south-east      MX
+``u_slice2``    north-east      MY
+``u_slice3``    south-east      R180
 ==============  ==============  ==============
 
-The south slices are mirrored about the x axis so that the ports of all four
-face the spine. The block size then follows from the slice outline as
-below (estimated).
+The block size follows from the slice outline as below.
 
 ================  ==============  ==================================================================
 Item              Value           Basis
 ================  ==============  ==================================================================
-Spine height      92.9 um         84 um descriptor store and 4.32 um clearance above and below
-Width             395.0 um        two slices, an 8 um channel and a 2.16 um margin on each side
-Height            526.0 um        two slices, the spine and the margins
-Aspect ratio      1.33:1          limit 1.5:1
-Area              0.208 mm2
+Spine width       52.056 um       descriptor store and halos (35.25 um) and a 15.8 um row piece
+Channel           8.1 um          30 rows, carrying the key and result wires
+Width             438.912 um      two slices, the spine and a 2.16 um margin on each side
+Height            429.300 um      two slices, the channel and the margins
+Aspect ratio      1.02:1          limit 1.5:1
+Area              188,424.9 um2   goal at most 189,000 um2
 ================  ==============  ==================================================================
 
-The descriptor store sets the spine height, because its pins are on M4 and
-it cannot be turned. The action table sits at the spine centre, where the
-merge of the four slice results gives its address. The descriptor store
-serves only the rule manager. It stands at the west end of the spine, clear
-of the port windows, 20 um from the west edge, and is mirrored so that its
-pins face the spine centre. The east end is left to the output
-registers. The top's cells (1,820 um2 estimated) and two macros
-(3,495 um2) fill 15% of the spine's 36,300 um2. About 600 signals cross the spine
-centre (estimated), under a fifth of its M4 and M6 tracks.
+Release 1.2's die was 394.956 x 518.940 um (204,958.5 um2), with a
+horizontal spine 92.9 um high that the upright descriptor store set. The
+spine is 52 um or more so that the rows beside the descriptor store keep
+the 14 um that get taps. A wider spine is not possible within the area
+goal, which allows at most 53.3 um.
 
-The channel between the two slices of a row is planned at 8 um, within the
-10 um limit of section 11. It takes routing only, because rows that short get
-no taps, and it carries no slice port. The south channel carries the 84
-test signals from the south edge to the spine. They fit on M5 alone (166
-tracks in 8 um), and can also pass over the south slices on M7, which the
-slices leave free.
+From north to south the spine holds the sections below. The floorplan
+script reports each section's row area against the cells of its modules
+(and the unnamed logic that feeds their registers) at the placement
+density of 0.55, and fails when a section is short.
+
+=============  ================================================================  ====================
+Section        Contents                                                          Place
+=============  ================================================================  ====================
+Descriptor     descriptor store (against the west side, pins east), rule         north end, 122 um
+               manager
+North          ingress decode, configuration queue, translator, slot scheduler   above the windows
+Ports          the four slices' port regions (20 um deep in front of each        at the channel
+               window), the merge and the clock muxes
+South          action table (against the east side, pins west), result buffer   below the windows
+Test           TAP, BIST control, shift clock divider, reset synchronizers       south end
+=============  ================================================================  ====================
+
+The slices' windows lie next to the channel, because each slice's ports
+sit at its band's end. The centre section of the plan, between the port
+regions, is therefore split: the ingress decode and translator lie north
+of the port regions and the action table and result buffer south of them,
+both within 50 um of the merge.
+
+The channel between the north and south slices is 8.1 um, within the
+8 to 10 um of the plan. Its rows hold the ingress's edge registers and
+credit count at the west end (40 um), next to the key pins, because the
+path from ``in_data[126]`` into the credit count cannot take the 230 um to
+the spine, and the output register with its ``out_ready`` select at the
+east end (70 um). Each port's buffer joins its end's region at the pin.
+The 128 registered key bits and the 96 result bits then run the channel's
+length on M2, M4 and M6. The spine is not a channel.
 
 8.4 Pins
 --------
 
 The block's pins are placed as below. The west and east pins lie within
-the spine's height, and the south pins in the middle third of the south
-edge. The layers are planned.
+the channel's height, and the south pins within the spine's width.
 
 ==========================  =========================================================  =======  =========
 Edge                        Ports                                                      Count    Layers
 ==========================  =========================================================  =======  =========
-West, at the spine          ``clk``, ``rst_n``, ``in_valid``, ``in_ready``,            132      M4, M6
+West, in the channel        ``clk``, ``rst_n``, ``in_valid``, ``in_ready``,            132      M4, M6
                             ``in_data``
-East, at the spine          ``out_*``                                                  96       M4, M6
-South                       ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``,            84       M5, M7
+East, in the channel        ``out_*``                                                  96       M4, M6
+South, in the spine         ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``,            90       M5, M7
                             ``scan_clk``, ``test_mode``, ``scan_en``, ``scan_in``,
                             ``scan_out``
 ==========================  =========================================================  =======  =========
