@@ -231,6 +231,8 @@ $$($(1)_STAMPS)/hold_eco: $$($(1)_STAMPS)/detail_route FORCE
 	                MIN_ROUTING_LAYER=$$(call setting,$$($(1)_CONFIG),MIN_ROUTING_LAYER) \
 	                MAX_ROUTING_LAYER=$$(call setting,$$($(1)_CONFIG),MAX_ROUTING_LAYER) \
 	                MIN_CLK_ROUTING_LAYER=$$(call setting,$$($(1)_CONFIG),MIN_CLK_ROUTING_LAYER) \
+	                SLEW_MARGIN=$$(call setting,$$($(1)_CONFIG),SLEW_MARGIN) \
+	                CAP_MARGIN=$$(call setting,$$($(1)_CONFIG),CAP_MARGIN) \
 	                ROUTING_ADJUSTMENT=0.25 SEED=$$(SEED) FILL_CELLS="$$(HOLD_ECO_FILL_CELLS)",\
 	                $(PROJECT)/flow/hold_eco.tcl) || exit 1; \
 	            done && cp $$($(1)_RESULTS)/5_route_hold.odb $$($(1)_RESULTS)/5_route.odb'

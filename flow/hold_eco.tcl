@@ -47,7 +47,24 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
+
+# The repair may swap a port's buffer for a delay cell, which then drives
+# the port's whole net: the slice's input990 went to HB1xp67 and reached
+# 0.38 ns of slew on a 105 um net. Port buffers are therefore kept.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net isSpecial]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+    }
+  }
+}
 repair_timing -hold -hold_margin $::env(HOLD_ECO_MARGIN_PS)
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 
 set added {}
 foreach inst [$block getInsts] {
@@ -104,5 +121,9 @@ global_connect
 # ----------------------------------------------------------------------------
 routed_parasitics
 report_worst_slack -min -digits 1
+report_check_types -max_slew -max_capacitance -violators
+if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0} {
+  utl::error FLW 923 "slew or capacitance violations after the hold ECO"
+}
 write_db $::env(OUT_ODB)
 puts [format "hold eco: %.1f s" [expr {([clock milliseconds] - $started) / 1000.0}]]
