@@ -127,7 +127,7 @@ if {$sdc_mode eq "flow" && $tree_built} {
 # clk drives the logic in func and mbist, the shift phases in shift and
 # capture, and the flow times both.
 set core_timed  [expr {$sdc_mode ni {shift capture}}]
-set shift_timed [expr {$sdc_mode ni {func mbist}}]
+set shift_timed [expr {$sdc_mode in {shift capture}}]
 
 # The flow picks each budget's reference register on the wires it
 # estimates, and the routed reference has been seen to arrive up to 15 ps
@@ -147,8 +147,12 @@ if {$core_timed} {
 }
 
 # With test_mode high the top's own logic runs on shift_clk0. The flow
-# times the streams against both clocks, so that hold repair also sees the
-# shift clock's paths.
+# times the streams against clk alone. With both corners in its session,
+# shift_clk0 took the slow latency up to its divider at FF, and hold repair
+# put 370 ps of hold cells on each key bit into the ingress register, where
+# the shift mode at FF alone has 83 ps to spare and function mode at SS
+# then had 28 ps of setup left (run R26). The hold ECO stage times the shift
+# paths at FF alone.
 if {$shift_timed} {
   set add [expr {$sdc_mode eq "flow" ? "-add_delay" : ""}]
   set outside [at_mean_arrival shift_clk0]
