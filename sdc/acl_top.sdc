@@ -126,8 +126,9 @@ if {$sdc_mode eq "flow" && $tree_built} {
 # ============================================================================
 # clk drives the logic in func and mbist, the shift phases in shift and
 # capture, and the flow times both.
-set core_timed  [expr {$sdc_mode ni {shift capture}}]
-set shift_timed [expr {$sdc_mode in {shift capture}}]
+set core_timed   [expr {$sdc_mode ni {shift capture}}]
+set shift_timed  [expr {$sdc_mode ni {func mbist}}]
+set stream_shift [expr {$sdc_mode in {shift capture}}]
 
 # The flow picks each budget's reference register on the wires it
 # estimates, and the routed reference has been seen to arrive up to 15 ps
@@ -153,7 +154,7 @@ if {$core_timed} {
 # the shift mode at FF alone has 83 ps to spare and function mode at SS
 # then had 28 ps of setup left (run R26). The hold ECO stage times the shift
 # paths at FF alone.
-if {$shift_timed} {
+if {$stream_shift} {
   set add [expr {$sdc_mode eq "flow" ? "-add_delay" : ""}]
   set outside [at_mean_arrival shift_clk0]
   set_input_delay  {*}$outside -max 4000 {*}$add $stream_inputs
