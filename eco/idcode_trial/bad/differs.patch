@@ -3,8 +3,10 @@
 # Deliberate bad patch: the wrong version bit
 # ============================================================================
 
-# Raises version bit 1 through pin B1 of the AO221 _23446_ in place of bit
-# 0, so the IDCODE reads version 6 while the patched RTL gives 5. The stage
-# must find the routed netlist unlike the patched RTL.
-disconnect _23446_/B1
-connect    _23446_/B1 spare_01_05_high
+# Raises version bit 3 through pins A2 and A3 of the AO32 _23972_ in place
+# of bit 0, so the IDCODE reads version 14 while the patched RTL gives 7.
+# The stage must find the routed netlist unlike the patched RTL.
+disconnect _23972_/A2
+connect    _23972_/A2 spare_02_00_high
+disconnect _23972_/A3
+connect    _23972_/A3 spare_02_00_high
