@@ -774,9 +774,12 @@ handoff-reports:
 	  $(foreach view,$(SLICE_HANDOFF_VIEWS),--same $(HANDOFF)/acl_slice/$(view) $(call project_relative,$(SLICE_ABSTRACT)/$(view))))
 
 # Each hand-off check must fail on one bad input: a pin that the slice
-# lacks, a budget held in a variable, the slow corner's SDC timed at the
-# fast corner, the slow view given as the fast one, and a sign-off report
-# that is not there.
+# lacks, a budget held in a variable, the fast corner's SDC with 1 ps more
+# hold uncertainty than the project's constraints, the slow view given as
+# the fast one, and a sign-off report that is not there. The slow corner's
+# SDC timed at the fast corner also fails where the corners pick different
+# reference pins, but on release 2.0's slice it differed in setup alone,
+# by 0.3 ps, so it is not the planted case.
 handoff-bad: handoff-acl_slice
 	mkdir -p $(HANDOFF_BAD)
 	sed '$$a set_false_path -to [get_pins {u_missing/D}]' $(HANDOFF)/acl_slice/acl_slice_func_slow.sdc \
@@ -794,13 +797,16 @@ handoff-bad: handoff-acl_slice
 	  $(HANDOFF_WORK)/acl_slice/func_slow_project.log $(HANDOFF_WORK)/acl_slice/func_slow_handoff.log \
 	  > $(HANDOFF_BAD)/variable.txt
 	grep -q "variable substitution" $(HANDOFF_BAD)/variable.txt
+	awk '$$1 == "set_clock_uncertainty" && $$2 == "-hold" && $$4 == "clk" { $$3 = sprintf("%.4f", $$3 + 1) } \
+	  { print }' $(HANDOFF)/acl_slice/acl_slice_func_fast.sdc > $(HANDOFF_BAD)/hold_uncertainty.sdc
+	! cmp -s $(HANDOFF)/acl_slice/acl_slice_func_fast.sdc $(HANDOFF_BAD)/hold_uncertainty.sdc
 	$(call handoff_session,acl_slice,$(PROJECT)/flow/read_handoff_sdc.tcl,\
-	  HANDOFF_SDC=$(HANDOFF)/acl_slice/acl_slice_func_slow.sdc SPEF_FILE=$(HANDOFF)/acl_slice/acl_slice_fast.spef \
-	  TIMING_LIBS="$(acl_slice_FAST_LIBS)" SLACK_LABEL=func_fast) > $(HANDOFF_BAD)/slow_at_fast.log 2>&1
-	! $(PYTHON) flow/check_handoff_sdc.py --pair fast $(HANDOFF)/acl_slice/acl_slice_func_slow.sdc \
-	  $(HANDOFF_WORK)/acl_slice/func_fast_project.log $(HANDOFF_BAD)/slow_at_fast.log \
-	  --allow $(HANDOFF_SDC_ALLOW) > $(HANDOFF_BAD)/slow_at_fast.txt
-	grep -q "^FAIL fast hold: " $(HANDOFF_BAD)/slow_at_fast.txt
+	  HANDOFF_SDC=$(HANDOFF_BAD)/hold_uncertainty.sdc SPEF_FILE=$(HANDOFF)/acl_slice/acl_slice_fast.spef \
+	  TIMING_LIBS="$(acl_slice_FAST_LIBS)" SLACK_LABEL=func_fast) > $(HANDOFF_BAD)/hold_uncertainty.log 2>&1
+	! $(PYTHON) flow/check_handoff_sdc.py --pair fast $(HANDOFF_BAD)/hold_uncertainty.sdc \
+	  $(HANDOFF_WORK)/acl_slice/func_fast_project.log $(HANDOFF_BAD)/hold_uncertainty.log \
+	  --allow $(HANDOFF_SDC_ALLOW) > $(HANDOFF_BAD)/hold_uncertainty.txt
+	grep -q "^FAIL fast hold: " $(HANDOFF_BAD)/hold_uncertainty.txt
 	! $(PYTHON) flow/check_views.py --lef $(HANDOFF)/acl_slice/acl_slice.lef \
 	  --view slow $(HANDOFF)/acl_slice/acl_slice_slow.lib $(firstword $(acl_slice_SLOW_LIBS)) \
 	  --view fast $(HANDOFF)/acl_slice/acl_slice_slow.lib $(firstword $(acl_slice_FAST_LIBS)) \
