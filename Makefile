@@ -223,10 +223,12 @@ $$($(1)_STAMPS)/hold_eco: $$($(1)_STAMPS)/detail_route FORCE
 	  --inputs $$($(1)_RESULTS)/5_route_routed.odb $$(foreach mode,$$(HOLD_ECO_MODES),sdc/$(1)_$$(mode).sdc) \
 	  flow/hold_eco.tcl flow/parasitics.tcl $$($(1)_SETTINGS) \
 	  -- sh -c 'cp $$($(1)_RESULTS)/5_route_routed.odb $$($(1)_RESULTS)/5_route_hold.odb && \
-	            for mode in $$(HOLD_ECO_MODES); do \
+	            for mode in $$(HOLD_ECO_MODES) design; do \
+	              if [ $$$$mode = design ]; then task=design; sdc=func; libs="$$($(1)_SLOW_LIBS)"; \
+	              else task=hold; sdc=$$$$mode; libs="$$($(1)_FAST_LIBS)"; fi; \
 	              $$(call router_script,IN_ODB=$$($(1)_RESULTS)/5_route_hold.odb OUT_ODB=$$($(1)_RESULTS)/5_route_hold.odb \
-	                OUT=$(BUILD)/$(1)/hold_eco/$$$$mode ECO_SDC=$(PROJECT)/sdc/$(1)_$$$$mode.sdc \
-	                TIMING_LIBS="$$($(1)_FAST_LIBS)" DONT_USE_CELLS="$$(TREE_DONT_USE)" \
+	                OUT=$(BUILD)/$(1)/hold_eco/$$$$mode ECO_SDC=$(PROJECT)/sdc/$(1)_$$$$sdc.sdc ECO_TASK=$$$$task \
+	                TIMING_LIBS="$$$$libs" DONT_USE_CELLS="$$(TREE_DONT_USE)" \
 	                EXTRACTION_RULES=$$(EXTRACTION_RULES) HOLD_ECO_MARGIN_PS=$$(HOLD_ECO_MARGIN_PS) \
 	                MIN_ROUTING_LAYER=$$(call setting,$$($(1)_CONFIG),MIN_ROUTING_LAYER) \
 	                MAX_ROUTING_LAYER=$$(call setting,$$($(1)_CONFIG),MAX_ROUTING_LAYER) \
@@ -292,7 +294,8 @@ check-routed-bad-$(1): $$($(1)_STAMPS)/routed_timing
 endef
 
 # The hold ECO's modes and margin. Capture and mbist share the shift and
-# function paths that it mends. The margin covers the 5 ps that the
+# function paths that it mends. A last session at the slow corner mends the
+# slew that hold cells' nets took there (13 pins over at the top, run R26). The margin covers the 5 ps that the
 # specification's goal asks and the router's extraction, which read the
 # slice's worst hold 3.6 ps better than sign-off (run R26). At 12 ps the
 # slice took 1,276 hold cells, at 9 ps 538.

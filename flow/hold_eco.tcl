@@ -63,7 +63,12 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-repair_timing -hold -hold_margin $::env(HOLD_ECO_MARGIN_PS)
+# A fast-corner session repairs hold. The last session, at the slow
+# corner, mends the slew and load limits that the hold cells' nets break
+# there, since the fast corner's limits are looser.
+if {$::env(ECO_TASK) eq "hold"} {
+  repair_timing -hold -hold_margin $::env(HOLD_ECO_MARGIN_PS)
+}
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 
 set added {}
@@ -72,7 +77,7 @@ foreach inst [$block getInsts] {
     lappend added $inst
   }
 }
-puts "hold eco: [llength $added] cells added"
+puts "hold eco, $::env(ECO_TASK): [llength $added] cells added"
 
 set held {}
 foreach inst [$block getInsts] {
