@@ -13,8 +13,10 @@ They worked concrete cases through it and recomputed its budgets, and each
 fault below was shown with its failing case. Rows R1 to R11 come from that
 review of the plan, rows C1 to C5 from a second review, rows D1 to D4
 from the review of release 1.0, rows P1 to P5 from the review of the plan
-for release 1.2, and rows E1 to E4 from the review of release 1.1. Every fix is now
-in the plan or in the interface specification.
+for release 1.2, rows E1 to E4 from the review of release 1.1, rows Q1 to
+Q4 from the review of the plan for release 2.0, and row F1 from the review
+of release 1.2. Every fix is now in the plan or in the interface
+specification.
 
 1. Findings
 ===========
@@ -463,6 +465,67 @@ the reference model only, and are not bench runs.
        were traced by unit. Gating the two largest groups saves 1.3 mW, and
        is left out of release 1.2 for want of a check that covers it.
      - Run R22, with the updated synthesis excerpt in the tool layer.
+   * - Q1
+     - The plan for release 2.0 moved ``clk``, ``rst_n`` and ``in_*`` to the
+       north edge and ``out_*`` to the south, against the statement of
+       work's west and east edges, which the floorplan check holds.
+     - serious
+     - Keys, ``clk`` and ``rst_n`` enter on the west edge and results leave
+       on the east, within the 8.1 um channel between the slice rows, and
+       the test pins sit on the south edge within the spine. The ingress's
+       edge registers and credit count are held at the channel's west end,
+       the output register and its ``out_ready`` select at the east end,
+       and each port's buffer joins its end's region at the pin.
+     - ``make check-acl_top`` (pins in the channel and the spine, and its
+       run with ``in_data[0]`` moved out of the channel, which fails), and
+       the routed timing of the west-pin and east-pin paths at SS:
+       ``in_valid`` to ``u_ingress/credits_used[3]`` +44.0 ps and
+       ``out_ready`` to ``u_result_buffer/out_action[39]`` +81.7 ps (run
+       R26).
+   * - Q2
+     - The plan's slice outline (two table rows with the band turned to the
+       east edge) and its 45 um spine left too few rows beside the
+       descriptor store and in the spine's north end.
+     - serious
+     - The slice outline was chosen first. The plan's east band overflowed
+       global routing, so release 1.1's outline is kept with the ports in
+       an east window (R24). The spine is 52.056 um, the descriptor store
+       stands against its west side with a 15.77 um row piece beside it,
+       and the action table against its east side. The floorplan script
+       reports each section's rows against its cells at the placement
+       density and fails when one is short.
+     - Run R24 (both slice trials), the section report in run R25 (no
+       section short, the fullest 41.4%), and the placed top's global route
+       with 0.1% of the die above capacity (R25).
+   * - Q3
+     - The trial ECO's patches expected version 4 and a release 1.2 cell and
+       spare group, so ``make eco`` would fail on release 2.0.
+     - minor
+     - The trial ECO is rewritten for release 2.0, version 6 to 7, on its
+       own AO32 and the spare group nearest the version ties, with its
+       three bad patches on release 2.0's cells.
+     - ``make eco`` (ECO PASS, 0 cells changed, 2 nets rerouted, IDCODE
+       ``0x7AC15001``) and ``make eco-bad`` (4 of 4 fail as planted), run
+       R26.
+   * - Q4
+     - A 50 um spare grid over a 52 um spine has one column of groups,
+       about 0.5% of the top's cells.
+     - minor
+     - The top's spare pitch is 48 um, which gives two columns of tiles.
+     - ``make check-acl_top`` (17 groups, 204 cells) and the routed spare
+       map, 0.90% of the routed top's cells (run R26).
+   * - F1
+     - The hand-off SDC was written at the slow corner and checked at the
+       fast one with 20 ps of tolerance, so an integrator could read 20 ps
+       of hold at FF that is not there.
+     - serious
+     - Each corner's own session writes the hand-off SDC of each mode, with
+       that corner's reference pins, and each file is timed alone at its
+       own corner. All three corners agree with the project's constraints
+       to 0.1 ps, and no tolerance remains (integration notes, section 1.4).
+     - ``make handoff`` (every level, mode and corner within 0.1 ps) and
+       ``make handoff-bad``, whose fast-corner SDC with 1 ps more hold
+       uncertainty fails by 1.0 ps (run R26).
 
 2. Open items
 =============
@@ -483,8 +546,9 @@ The weaknesses below have no test, or a test that runs outside CI.
   a typical timing view only. The routed SRAM clock report checks each
   table's lead against the lead that hold needs on its routed inputs (P2),
   in ``make check-routed-acl_slice``, outside CI.
-* The slice's clock tree still moves by 11 to 24% when one spare group
-  moves by one row (E2, run R20).
+* The slice's clock tree still moves by more than 10% when one spare group
+  moves by one row: 11 to 24% in release 1.2 (E2, run R20), and 27% and
+  32% on release 2.0's slice (run R26).
 * The return from scan of D1 runs on the routed netlists
   (``make gates-scan-exit``, run R18) from three bench seeds' chain data
   only, with cell models that have no delays. Each load is followed by one

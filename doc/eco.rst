@@ -21,8 +21,8 @@ The released RTL and scripts stay untouched. An ECO is a netlist patch
 applied by a flow stage to the release's own routed database, which make
 rebuilds from the release's commit, with any RTL or testbench change kept
 as a patch that make applies to a copy of the release's sources. The
-version counts every layout revision in order, so release 1.2 reads 4 and
-its first metal-only revision 5.
+version counts every layout revision in order, so release 2.0 reads 6 and
+its first metal-only revision 7.
 
 1. Running an ECO
 =================
@@ -187,35 +187,30 @@ removed, resized and moved at 0.
 5. IDCODE trial
 ===============
 
-The trial ECO ``idcode_trial`` raises the IDCODE version of release 1.2
-from 4 to 5. ``rtl.patch`` changes ``IDCODE_VERSION`` in the package and
+The trial ECO ``idcode_trial`` raises the IDCODE version of release 2.0
+from 6 to 7. ``rtl.patch`` changes ``IDCODE_VERSION`` in the package and
 ``EXPECTED_VERSION``, the version that the testbench checks, in the
 testbench package: the bench holds the specified IDCODE fields apart from
 the RTL, so a revision changes both. Version bit 0 reaches the IDCODE
-capture through pin B1 of one AO221 gate, on the net of the bit's own
-tie-low cell, and the pin moves to the high net of the spare group nearest
-the version ties, which ``spare_01_05_tiehi`` drives.
+capture through pins A2 and A3 of one AO32 gate, on the net of the bit's
+own tie-low cell, and both pins move to the high net of the spare group
+nearest the version ties, which ``spare_02_00_tiehi`` drives.
 
-The figures below come from ``make eco`` on the checkout of release 1.2
-before its row was in ``eco/releases``, so on the checkout's own routed top
-(run R21). Once the row named ``39dc997``, ``make eco eco-bad
-ECO=idcode_trial`` in the project checkout at ``0bb02cc``, with an empty
-build folder, rebuilt release 1.2 from that commit under the ECO's own
-folder and gave the same cells, nets, GDS vias, equivalence and IDCODE,
-with 4 of 4 bad patches failing as planted (6.5 minutes in all, the
-release's build included).
+The figures below come from ``make eco`` on the checkout of release 2.0's
+candidate ``54ec239``, before release 2.0 is in ``eco/releases``, so on the
+checkout's own routed top (run R26).
 
 ======================================  =========================================
 Figure                                  Trial
 ======================================  =========================================
-Spares used                             1 (``spare_01_05_tiehi``)
+Spares used                             1 (``spare_02_00_tiehi``)
 Nets rerouted                           2, both changed by the patch
-Cells moved, resized, added, removed    0 of 135,284
-GDS vias against the DEF                +7 and +7
+Cells moved, resized, added, removed    0 of 96,169
+GDS vias against the DEF                +9 and +9
 Equivalence with the patched RTL        proved
-IDCODE read at gate level               ``0x5AC15001``
-Router session                          2.5 s, of which detailed route 0.8 s
-Stage, the release already built        174 s
+IDCODE read at gate level               ``0x7AC15001``
+Router session                          3.0 s, of which detailed route 0.8 s
+Stage, the release already built        173 s
 ======================================  =========================================
 
 Slack in ps, from the project's own timing sessions, is given below for the
@@ -224,24 +219,27 @@ release and the ECO.
 ========  ======  ============  ===========  ===========  ==========
 Mode      Corner  Setup before  Setup after  Hold before  Hold after
 ========  ======  ============  ===========  ===========  ==========
-func      slow    50.4          50.4         31.5         31.5
-func      fast    230.4         230.4        10.1         10.1
-shift     slow    250.9         250.9        29.5         29.5
-shift     fast    770.7         770.7        8.1          8.1
-capture   slow    74.4          74.4         29.5         29.5
-capture   fast    770.7         770.7        8.1          8.1
-mbist     slow    50.4          50.4         31.5         31.5
-mbist     fast    230.4         230.4        10.1         10.1
+func      slow    43.3          43.3         33.9         33.9
+func      fast    268.5         268.5        13.5         13.5
+shift     slow    198.1         198.1        31.9         31.9
+shift     fast    774.4         774.4        11.5         11.5
+capture   slow    71.4          71.4         31.9         31.9
+capture   fast    774.4         774.4        11.5         11.5
+mbist     slow    43.3          43.3         33.9         33.9
+mbist     fast    268.5         268.5        13.5         13.5
 ========  ======  ============  ===========  ===========  ==========
 
-``make eco-bad`` shows the checks failing (4 of 4 in run R21). A patch that
+``make eco-bad`` shows the checks failing (4 of 4 in run R26). A patch that
 moves the output of version bit 2's tie-high, a cell of the logic, stops
-with "is not a spare of the map", one with pin B3 of the AO221 stops with
-"has no pin B3", and one that raises version bit 1 in place of bit 0 is
-found not equivalent to the patched RTL and reads ``0x6AC15001`` at gate
+with "is not a spare of the map", one with pin A4 of the AO32 stops with
+"has no pin A4", and one that raises version bit 3 in place of bit 0 is
+found not equivalent to the patched RTL and reads ``0xEAC15001`` at gate
 level. The report fails on a DEF with a moved cell and on the release's GDS
 given as the ECO's.
 
+The trial on release 1.2, version 4 to 5 with pin B1 of an AO221 moved to
+``spare_01_05_high``, passed its whole sign-off with ``frozen`` in release
+1.2's clean run (run R21), and stays buildable from release 1.2's commit.
 The same trial on release 1.1, version 2 to 3 with pins A2 and A3 of an
 AO32 moved to ``spare_01_04_high``, passed its whole sign-off with
 ``frozen`` (run R17). It stays buildable from release 1.1's commit. The

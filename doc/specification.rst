@@ -749,10 +749,13 @@ Cell                         Count   Reason
                                      a metal fix
 ===========================  ======  ========================================================
 
-The groups are placed on a grid of tiles no larger than 50 um on a side,
-one group in each tile at the free row position nearest the tile centre.
-The slice's tiles cover its whole core, so its logic columns and its port
-band all get groups. The top's tiles cover the spine. No group lies within
+The groups are placed on a grid of tiles no larger than the level's spare
+pitch on a side, one group in each tile at the free row position nearest
+the tile centre. The slice's pitch is 50 um, and its tiles cover its whole
+core, so its logic columns and its port band all get groups. The top's
+tiles cover the vertical spine. At 50 um a spine 52 um wide would get one
+column of groups, about 0.5% of the top's cells, so the top's pitch is
+48 um, which gives two columns of tiles 26 um wide. No group lies within
 2 um of a macro, in a blockage (the strips along the SRAM pins that hold
 their hold and clock buffers), in a port-register region or in the channel
 between two slices. A group is 6.1 um wide in one row.
@@ -760,11 +763,13 @@ between two slices. A group is 6.1 um wide in one row.
 =======  ===========  ============  ======  =====  ==========================
 Level    Tiles        Tile          Groups  Cells  Share of placed instances
 =======  ===========  ============  ======  =====  ==========================
-Slice    4 x 5        47 x 41 um    20      240    0.94%
-Top      8 x 2        49 x 46 um    16      192    0.93%
+Slice    4 x 5        47 x 41 um    20      240    0.91%
+Top      2 x 9        26 x 47 um    17      204    0.90%
 =======  ===========  ============  ======  =====  ==========================
 
-The shares are those of the routed levels of run R15.
+One of the top's tiles, beside the descriptor store, has no room for a
+group. The shares are those of the routed levels of run R26, counted as
+in section 1.1.
 
 Each input is tied by the group's own tie cells, never to a rail, and each
 output is left open. The gates and tie cells are dont_touch, so that
