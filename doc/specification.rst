@@ -668,15 +668,15 @@ Descriptor     descriptor store (against the west side, pins east), rule        
 North          ingress decode, configuration queue, translator, slot scheduler   above the windows
 Ports          the four slices' port regions (20 um deep in front of each        at the channel
                window), the merge and the clock muxes
-South          action table (against the east side, pins west), result buffer   below the windows
+South          action table (against the east side, pins west) and result        below the windows
+               buffer
 Test           TAP, BIST control, shift clock divider, reset synchronizers       south end
 =============  ================================================================  ====================
 
 The slices' windows lie next to the channel, because each slice's ports
 sit at its band's end. The centre section of the plan, between the port
 regions, is therefore split: the ingress decode and translator lie north
-of the port regions and the action table and result buffer south of them,
-both within 50 um of the merge.
+of the port regions and the action table and result buffer south of them.
 
 The channel between the north and south slices is 8.1 um, within the
 8 to 10 um of the plan. Its rows hold the ingress's edge registers and

@@ -46,4 +46,10 @@ R20    slice     routed, GDS         +111.6      0          +11.5 (FF)  none    
 R21    both      release sign-off    +56.2       0          +8.1 (FF)   none         pass        3,704      r21
 R22    top       routed, GDS         +50.9       0          +9.6 (FF)   none         n/a         n/a        r22
 R23    both      gate-level scan     n/a         n/a        n/a         n/a          n/a         n/a        r23
+R24    slice     global route        +85.5       0          +16.7       87,628 tr.   n/a         n/a        r24
+R24    slice     routed, GDS         +90.1       0          +6.7 (FF)   9 tracks     0           n/a        r24
+R25    top       global route        +30.1       0          +36.1       3,724 tr.    n/a         n/a        r25
+R25    top       routed, GDS         +53.0       0          +10.0 (FF)  passed       0           n/a        r25
+R26    slice     whole sign-off      +122.2      0          +13.7       none         pass        3,921      r26
+R26    top       whole sign-off      +47.2       0          +11.5       none         pass        3,833      r26
 =====  ========  ==================  ==========  =========  ==========  ===========  ==========  =========  ===========
