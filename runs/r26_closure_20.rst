@@ -144,9 +144,21 @@ Flat timing of the two netlists passed in every mode, with setup of
 +42.6 ps at the least (function, SS) and hold of +11.6 ps at the least
 (shift, FF). The shift phases stand 2483 to 2529 ps apart, the chains
 within 0.8% of their mean, and the channel measures 8.14 um north to
-south. The top's power is 2.1 mW over release 1.2's, of which the hold
-cells (5.27% of cell area, against 2.60%) are the most likely part; this
-was not broken down.
+south.
+
+The top's power is 2.12 mW over release 1.2's (R21). The breakdown of
+the two sign-off folders by ``flow/power_breakdown.py`` (R19) puts
+1.28 mW in the four slices, 0.32 mW each, mostly clock gates (+0.21 mW)
+and repair buffers (+0.08 mW), and 0.84 mW in the top's own cells: the
+combinational logic's switching (+0.41 mW), the clock tree (+0.36 mW,
+262 buffers against 241) and the clock gates (+0.09 mW). The hold cells
+add 0.03 mW for 86 um2 more.
+
+.. code-block:: text
+
+   python3 flow/power_breakdown.py build/signoff/acl_top --against R21/acl_top \
+       --block acl_slice=build/signoff/acl_slice/report.json \
+       --against-block acl_slice=R21/acl_slice/report.json
 
 ``make gates`` passed 5 of 5, ``make handoff`` every level, mode and corner
 within 0.1 ps, ``make handoff-bad`` 5 of 5, ``make handoff-spef
