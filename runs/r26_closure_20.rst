@@ -163,15 +163,22 @@ add 0.03 mW for 86 um2 more.
 ``make gates`` passed 5 of 5, ``make handoff`` every level, mode and corner
 within 0.1 ps, ``make handoff-bad`` 5 of 5, ``make handoff-spef
 handoff-spef-bad`` 6 of 6, and the trial ECO passed with
-4 of 4 bad patches failing (Maringa-ACL metal-only ECOs, section 5). A CI
-dry run of ``.ci/run`` on
-``0b69615``, a clean clone with an empty home, passed 11 of 11.
+4 of 4 bad patches failing (Maringa-ACL metal-only ECOs, section 5). CI dry
+runs of ``.ci/run`` on ``0b69615`` and ``bba930a``, each a clean clone with
+an empty home, passed 11 of 11.
 
 A first ``make handoff-spef`` failed, because it compared the hand-off
 SPEF of an earlier build with sign-off's SPEF of the final top (24 nets of
 the last slew session missing). ``make handoff-spef`` does not write the
 hand-off SPEF again, so it must follow ``make handoff``, as it does in
 ``make signoff-release``. After ``make handoff`` it passed.
+
+The trial variant's whole sign-off with ``--record`` followed on the same
+build (``frozen`` 7 of 7):
+
+.. code-block:: text
+
+   SIGNOFF PASS acl_top_idcode_trial: 30 passed; not applicable: antenna, rebuilt, faults, record
 
 Not run here: the release bars, and a clean clone's ``make
 signoff-release``.

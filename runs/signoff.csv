@@ -33,3 +33,21 @@ acl_top,setup_slack_ns,0.047218
 acl_top,synth_cells,15999
 acl_top,timed_endpoints,62865
 acl_top,wire_length_um,370831
+acl_top_idcode_trial,bench_cycles,38134
+acl_top_idcode_trial,bench_latency_cycles,12
+acl_top_idcode_trial,bench_lookup_rate_pct,75
+acl_top_idcode_trial,bench_peak_lookup_rate_pct,100
+acl_top_idcode_trial,cell_area_um2,3833.2
+acl_top_idcode_trial,core_area_um2,184693
+acl_top_idcode_trial,die_area_um2,188425
+acl_top_idcode_trial,excepted_endpoints,1562
+acl_top_idcode_trial,exceptions,19
+acl_top_idcode_trial,hold_slack_ns,0.011525
+acl_top_idcode_trial,max_delays_ns,1
+acl_top_idcode_trial,multicycles,2
+acl_top_idcode_trial,period_ns,1
+acl_top_idcode_trial,power_mw,137.951
+acl_top_idcode_trial,setup_slack_ns,0.047218
+acl_top_idcode_trial,synth_cells,15940
+acl_top_idcode_trial,timed_endpoints,62865
+acl_top_idcode_trial,wire_length_um,370846
