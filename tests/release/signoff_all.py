@@ -8,9 +8,10 @@
 # target scripts' results, so the targets run first.
 # The steps run one after another, so that no two sign-off runs share the
 # machine, and every step runs even when an earlier one fails, so that one
-# pass gives every result. A step passes only on exit status 0, and a
-# sign-off step only on SIGNOFF PASS. Time and peak memory of each step go
-# to the summary.
+# pass gives every result. Each sign-off takes 12 jobs of the machine's 15
+# cores, since nothing else runs beside it. A step passes only on exit
+# status 0, and a sign-off step only on SIGNOFF PASS. Time and peak memory
+# of each step go to the summary.
 
 import argparse
 import re
@@ -24,16 +25,16 @@ OUT = ROOT / "build" / "release"
 
 STEPS = [
     ("build",          "make all", None),
-    ("signoff_slice",  "signoff run signoff/acl_slice.toml -j 8 --out build/signoff/acl_slice", "acl_slice"),
-    ("signoff_top",    "signoff run signoff/acl_top.toml -j 8 --out build/signoff/acl_top", "acl_top"),
+    ("signoff_slice",  "signoff run signoff/acl_slice.toml -j 12 --out build/signoff/acl_slice", "acl_slice"),
+    ("signoff_top",    "signoff run signoff/acl_top.toml -j 12 --out build/signoff/acl_top", "acl_top"),
     ("targets",        "make targets", None),
     ("spef",           "make handoff-spef handoff-spef-bad", None),
     ("gates",          "make gates", None),
     ("proofs",         "make proofs proofs-bad", None),
     ("eco",            "make eco eco-bad ECO=idcode_trial", None),
-    ("signoff_eco_slice", "signoff run signoff/acl_slice.toml -D slice_build={release}/acl_slice -j 8 "
+    ("signoff_eco_slice", "signoff run signoff/acl_slice.toml -D slice_build={release}/acl_slice -j 12 "
      "--out {release}/signoff/acl_slice", "acl_slice"),
-    ("signoff_eco",    "signoff run signoff/acl_top_idcode_trial.toml -j 8 --out build/signoff/acl_top_idcode_trial",
+    ("signoff_eco",    "signoff run signoff/acl_top_idcode_trial.toml -j 12 --out build/signoff/acl_top_idcode_trial",
      "acl_top_idcode_trial"),
 ]
 
