@@ -7,3 +7,4 @@
 1.0        ad13027
 1.1        0da235f
 1.2        39dc997
+2.0        a34f9ab
