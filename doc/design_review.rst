@@ -506,7 +506,9 @@ the reference model only, and are not bench runs.
        three bad patches on release 2.0's cells.
      - ``make eco`` (ECO PASS, 0 cells changed, 2 nets rerouted, IDCODE
        ``0x7AC15001``) and ``make eco-bad`` (4 of 4 fail as planted), run
-       R26.
+       R26, and both again in the clean clone's ``make signoff-release`` of
+       release 2.0, whose trial variant passed its whole sign-off with
+       ``frozen`` (run R27).
    * - Q4
      - A 50 um spare grid over a 52 um spine has one column of groups,
        about 0.5% of the top's cells.

@@ -52,4 +52,5 @@ R25    top       global route        +30.1       0          +36.1       3,724 tr
 R25    top       routed, GDS         +53.0       0          +10.0 (FF)  passed       0           n/a        r25
 R26    slice     whole sign-off      +122.2      0          +13.7       none         pass        3,921      r26
 R26    top       whole sign-off      +47.2       0          +11.5       none         pass        3,833      r26
+R27    both      release sign-off    +47.2       0          +11.5       none         pass        3,833      r27
 =====  ========  ==================  ==========  =========  ==========  ===========  ==========  =========  ===========
