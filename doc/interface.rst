@@ -465,7 +465,7 @@ selects BYPASS.
 ======  ===============  =======  =============================================
 Code    Instruction      Length   Register
 ======  ===============  =======  =============================================
-0001    IDCODE           32       ``0x6AC15001`` in release 2.0, captured in Capture-DR
+0001    IDCODE           32       ``0x8AC15001`` in release 2.1, captured in Capture-DR
 1000    BIST_CTRL        1        Update-DR with 1 starts BIST; captures 0
 1001    BIST_STATUS      53       status (section 10.2), captured in Capture-DR
 1111    BYPASS           1        captures 0
@@ -476,7 +476,7 @@ The IDCODE register holds the fields below, in the IEEE 1149.1 layout.
 =========  ============  ==========  ==========================================================
 Bits       Field         Value       Meaning
 =========  ============  ==========  ==========================================================
-[31:28]    Version       ``0x6``     revision of the layout, 6 in release 2.0
+[31:28]    Version       ``0x8``     revision of the layout, 8 in release 2.1
 [27:12]    Part number   ``0xAC15``
 [11:1]     Manufacturer  ``0x000``   no manufacturer code is assigned
 [0]        Marker        1           IEEE 1149.1 requires 1

@@ -246,7 +246,7 @@ are these.
 ===========  ==============  =======  ==============================================
 Code         Instruction     Length   Use
 ===========  ==============  =======  ==============================================
-``0001``     IDCODE          32       reads ``0x6AC15001``
+``0001``     IDCODE          32       reads ``0x8AC15001``
 ``1000``     BIST_CTRL       1        a 1 at Update-DR starts BIST
 ``1001``     BIST_STATUS     53       bit 0 done, bits 52 to 1 fail
 ``1111``     BYPASS          1        every other code too
@@ -280,7 +280,7 @@ Step   Action                                              ``tck`` edges      Ex
 1      hold ``rst_n`` and ``trst_n`` low for 40 ``clk``
 2      release both, wait 400 ``clk``                                         ``in_ready`` 1
 3      TAP reset, five TMS 1 and one TMS 0
-4      load IDCODE and read 32 bits                                           ``0x6AC15001``
+4      load IDCODE and read 32 bits                                           ``0x8AC15001``
 5      load BIST_CTRL and shift in a 1                     ends at edge 0
 6      load BIST_STATUS                                    1 to 10            ``in_ready`` 0
 7      read 53 bits, captured at edge 13                   11 to 68           all 0

@@ -10,12 +10,15 @@ ir_drop_pct = 1.92                # 2.4% share of the 3% budget, at 1.25 times t
 top_layer = "M7"
 top_supply_layer = "M9"
 
+# Release 2.1 speed grade: 1.1 GHz core clock at SS, 0.63 V, 100 C, as 908 ps,
+# whose half period is a whole picosecond for the testbench's 1 ps precision;
+# crossings are bounded to one core period
 [timing]
-max_delay_ns = 1.0
+max_delay_ns = 0.908
 
 [[timing.clock]]
 name = ["clk"]
-period_ns = 1.0
+period_ns = 0.908
 uncertainty_ns = [0.008, 0.030]
 
 [[timing.clock]]
@@ -58,17 +61,18 @@ min = 100
 figure = "bench_lookup_rate_pct"
 min = 75
 
-# Release 2.0 outline: four slices around a vertical spine, planned at about
-# 516 x 358 um (185,000 um2); the goal is 7.8% below release 1.2's 204,958.5 um2
+# Outline of release 2.0, kept by release 2.1: four slices around a vertical
+# spine, 438.912 x 429.300 um (188,424.9 um2, run R27)
 [[goal]]
 figure = "die_area_um2"
 max = 189000
 
-# Release 2.0: power within 5% of release 1.2's 135.8 mW (run R21) on the
-# sign-off workload, slices included, with the timing margin kept
+# Release 2.1, 1.1 GHz: power at most 1.1 times release 2.0's 137.95 mW
+# (run R27) plus 5%, on the sign-off workload at 908 ps, slices included,
+# with the margins kept
 [[goal]]
 figure = "power_mw"
-max = 142.6
+max = 159.3
 
 [[goal]]
 figure = "setup_slack_ns"

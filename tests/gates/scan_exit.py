@@ -13,6 +13,7 @@
 # reference model, and every run ends with BENCH PASS.
 
 import argparse
+import json
 import os
 import re
 import sys
@@ -69,11 +70,14 @@ def main():
     parser.add_argument('--timeout', type=int, default=600)
     parser.add_argument('--seeds', type=int, nargs='+', default=[1, 2, 3],
                         help='bench seeds, which choose the rules and the chain data; one run each')
+    parser.add_argument('--description', default=os.path.join(os.path.dirname(__file__), '..', '..', 'designs', 'acl_top.json'),
+                        help='design description, whose first clock gives the period')
     parser.add_argument('--no-exit-reset', action='store_true',
                         help='leave test mode without the rst_n pulse (a bad input: the run must fail)')
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
     started = time.time()
+    period = json.load(open(args.description))['clocks'][0]['period_ns']
 
     top = os.path.splitext(os.path.basename(args.testbench[-1]))[0]
     sources = args.cells + [args.package, args.block, args.netlist] + args.testbench
@@ -84,7 +88,7 @@ def main():
     rounds_seen = 0
     seconds = 0.0
     for seed in args.seeds:
-        plusargs = ['+test=scanexit', '+period_ns=1', '+seed=%d' % seed]
+        plusargs = ['+test=scanexit', '+period_ns=%s' % period, '+seed=%d' % seed]
         if args.no_exit_reset:
             plusargs.append('+exit_reset=0')
         try:
