@@ -9,9 +9,9 @@
 BENCH_BUILD   ?= build/bench
 BENCH_DESIGN  ?= designs/acl_top.json
 BENCH_TOP     := acl_tb
-BENCH_PERIOD  := 1
 BENCH_SEED    ?= 1
 BENCH_PYTHON  ?= python3
+BENCH_PERIOD  := $(shell $(BENCH_PYTHON) -c "import json; print(json.load(open('$(BENCH_DESIGN)'))['clocks'][0]['period_ns'])")
 FLOW_HOME     ?= /opt/orfs/flow
 
 # The design description lists the RTL and the bench, the sign-off
