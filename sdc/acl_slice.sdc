@@ -20,7 +20,9 @@ if {$test_clocks} {
   set_clock_uncertainty -setup 75 [get_clocks clk]
   set_clock_uncertainty -hold  10 [get_clocks clk]
 } else {
-  create_clock -name clk -period 1000 [get_ports clk]
+  # 1.1 GHz, whose half period is a whole picosecond for the testbench
+  set clk_period 908
+  create_clock -name clk -period $clk_period [get_ports clk]
   set_clock_uncertainty -setup 30 [get_clocks clk]
   # The flow repairs shift hold in the same run, so it takes the shift
   # clock's 10 ps hold margin in place of 8 ps.
@@ -91,7 +93,7 @@ set_input_delay {*}$outside -min 0              $controls
 # ============================================================================
 # The top gives its scan pins 40% of the chain's clock period, and 200 ps
 # are allowed for the wire from the south edge to the slice pin.
-set chain_delay [expr {$test_clocks ? 4000 + 200 : 400 + 200}]
+set chain_delay [expr {$test_clocks ? 4000 + 200 : int(0.4 * $clk_period) + 200}]
 
 set_input_delay  {*}$outside -max $chain_delay [get_ports scan_in*]
 set_input_delay  {*}$outside -min 0            [get_ports scan_in*]

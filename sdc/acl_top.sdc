@@ -13,7 +13,9 @@ set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
 # ============================================================================
 # Core clock
 # ============================================================================
-create_clock -name clk -period 1000 [get_ports clk]
+# 1.1 GHz, whose half period is a whole picosecond for the testbench
+set clk_period 908
+create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold  8  [get_clocks clk]
 
@@ -175,7 +177,7 @@ if {$stream_shift} {
 # at the bypass gate here and are timed in the test modes instead.
 if {$sdc_mode in {func mbist}} {
   # Asynchronous reset into the synchronizers
-  set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n] \
+  set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n] \
     -to [get_pins {u_reset_sync/stages*/RESETN u_*/u_port_reset_sync/stages*/RESETN}]
   # The synchronizers take the release, so hold is not timed
   set_false_path -hold -from [get_ports rst_n]
@@ -183,11 +185,11 @@ if {$sdc_mode in {func mbist}} {
 
 # The flow times rst_n against scan_clk below, where its input delay of
 # 1000 ps also counts into a set_max_delay. The bound of func and mbist is
-# given here on top of that delay, so that hold repair on the wire that the
-# synchronizers share with the slices' rst_n pins keeps to it.
+# given here on top of that delay, 1,908 ps, so that hold repair on the wire
+# that the synchronizers share with the slices' rst_n pins keeps to it.
 if {$sdc_mode eq "flow"} {
   # Asynchronous reset into the synchronizers, after the shift input delay
-  set_max_delay 2000 -ignore_clock_latency -from [get_ports rst_n] \
+  set_max_delay [expr {1000 + $clk_period}] -ignore_clock_latency -from [get_ports rst_n] \
     -to [get_pins {u_reset_sync/stages*/RESETN u_*/u_port_reset_sync/stages*/RESETN}]
 }
 
@@ -224,7 +226,7 @@ if {$shift_timed} {
 
 # trst_n clears the TAP at once and reaches the core through its own
 # synchronizer, in every mode, so its wire is bounded as well
-set_max_delay 1000 -ignore_clock_latency -from [get_ports trst_n]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports trst_n]
 # The TAP and the synchronizer take the release, so hold is not timed
 set_false_path -hold -from [get_ports trst_n]
 
@@ -274,14 +276,15 @@ if {$shift_timed} {
 
 # With test_mode low the chains' registers run on clk and the shift phases
 # stop at the muxes, so the scan ports are timed against clk at 40% of its
-# period. A stopped phase reaches no register to count from, and its paths
+# period, 363 ps. A stopped phase reaches no register to count from, and its paths
 # into clk would need an exception.
 if {$core_timed} {
   set add [expr {$sdc_mode eq "flow" ? "-add_delay" : ""}]
   set outside [at_mean_arrival clk]
-  set_input_delay  {*}$outside -max 400 {*}$add [get_ports scan_in*]
+  set scan_budget [expr {int(0.4 * $clk_period)}]
+  set_input_delay  {*}$outside -max $scan_budget {*}$add [get_ports scan_in*]
   set_input_delay  {*}$outside -min $input_hold {*}$add [get_ports scan_in*]
-  set_output_delay {*}$outside -max 400 {*}$add [get_ports scan_out*]
+  set_output_delay {*}$outside -max $scan_budget {*}$add [get_ports scan_out*]
   set_output_delay {*}$outside -min 0   {*}$add [get_ports scan_out*]
 
   # With test_mode low, scan_en is held low, so the scan inputs reach only
@@ -318,9 +321,9 @@ if {$shift_timed} {
 }
 
 # TAP to core, into the start synchronizer
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks tck] -to $core_domain
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks tck] -to $core_domain
 # BIST done and fail bits, into the TAP
-set_max_delay 1000 -ignore_clock_latency -from $core_domain -to [get_clocks tck]
+set_max_delay $clk_period -ignore_clock_latency -from $core_domain -to [get_clocks tck]
 # Both directions end on synchronizers, so hold is not timed
 set_false_path -hold -from [get_clocks tck] -to $core_domain
 # As above, core to TAP

@@ -109,6 +109,9 @@ export PRE_CTS_TCL                   =  $(PROJECT)/flow/hooks/pre_cts.tcl
 export POST_CTS_TCL                  =  $(PROJECT)/flow/hooks/post_cts.tcl
 export SRAM_CLOCK_LEAD               =  40
 export HOLD_SLACK_MARGIN             =  10
+# Sign-off's setup goal is 30 ps; the flow's extraction read the levels'
+# worst setup within 5 ps of sign-off's (run R27)
+export SETUP_SLACK_MARGIN            =  35
 
 # ----------------------------------------------------------------------------
 # Routing
