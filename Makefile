@@ -230,6 +230,8 @@ $$($(1)_STAMPS)/hold_eco: $$($(1)_STAMPS)/detail_route FORCE
 	                OUT=$(BUILD)/$(1)/hold_eco/$$$$mode ECO_SDC=$(PROJECT)/sdc/$(1)_$$$$sdc.sdc ECO_TASK=$$$$task \
 	                TIMING_LIBS="$$$$libs" DONT_USE_CELLS="$$(TREE_DONT_USE)" \
 	                EXTRACTION_RULES=$$(EXTRACTION_RULES) HOLD_ECO_MARGIN_PS=$$(HOLD_ECO_MARGIN_PS) \
+	                HOLD_ECO_SETUP_GOAL_PS=$$(HOLD_ECO_SETUP_GOAL_PS) \
+	                HOLD_ECO_ADDED="$$(foreach mode,$$(HOLD_ECO_MODES),$(BUILD)/$(1)/hold_eco/$$(mode)/added.txt)" \
 	                MIN_ROUTING_LAYER=$$(call setting,$$($(1)_CONFIG),MIN_ROUTING_LAYER) \
 	                MAX_ROUTING_LAYER=$$(call setting,$$($(1)_CONFIG),MAX_ROUTING_LAYER) \
 	                MIN_CLK_ROUTING_LAYER=$$(call setting,$$($(1)_CONFIG),MIN_CLK_ROUTING_LAYER) \
@@ -301,7 +303,29 @@ endef
 # slice took 1,276 hold cells, at 9 ps 538.
 HOLD_ECO_MODES      := shift func
 HOLD_ECO_MARGIN_PS  := 9
+# A hold cell whose path at SS is under sign-off's setup goal of 30 ps, with
+# the 5 ps by which the flow's extraction can read better, is refused.
+HOLD_ECO_SETUP_GOAL_PS := 35
 HOLD_ECO_FILL_CELLS := $(foreach vt,L R SL,$(addsuffix _ASAP7_75t_$(vt),FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10))
+
+# The hold ECO's slow-corner check must refuse hold cells once the goal is
+# planted above every path's setup slack. It runs on a copy and writes no
+# database.
+.PHONY: hold-eco-refuse-bad
+hold-eco-refuse-bad: $(acl_slice_STAMPS)/hold_eco
+	mkdir -p $(BUILD)/acl_slice/checks/hold_eco_refuse
+	$(call router_script,IN_ODB=$(acl_slice_RESULTS)/5_route_hold.odb OUT_ODB=/dev/null \
+	  OUT=$(BUILD)/acl_slice/checks/hold_eco_refuse ECO_SDC=$(PROJECT)/sdc/acl_slice_func.sdc ECO_TASK=design \
+	  TIMING_LIBS="$(acl_slice_SLOW_LIBS)" DONT_USE_CELLS="$(TREE_DONT_USE)" \
+	  EXTRACTION_RULES=$(EXTRACTION_RULES) HOLD_ECO_MARGIN_PS=$(HOLD_ECO_MARGIN_PS) \
+	  HOLD_ECO_SETUP_GOAL_PS=100000 HOLD_ECO_CHECK_ONLY=1 \
+	  HOLD_ECO_ADDED="$(foreach mode,$(HOLD_ECO_MODES),$(BUILD)/acl_slice/hold_eco/$(mode)/added.txt)" \
+	  MIN_ROUTING_LAYER=$(call setting,$(acl_slice_CONFIG),MIN_ROUTING_LAYER) \
+	  MAX_ROUTING_LAYER=$(call setting,$(acl_slice_CONFIG),MAX_ROUTING_LAYER) \
+	  MIN_CLK_ROUTING_LAYER=$(call setting,$(acl_slice_CONFIG),MIN_CLK_ROUTING_LAYER) \
+	  SLEW_MARGIN=10 CAP_MARGIN=10 ROUTING_ADJUSTMENT=0.25 SEED=$(SEED) FILL_CELLS="$(HOLD_ECO_FILL_CELLS)",\
+	  $(PROJECT)/flow/hold_eco.tcl) > $(BUILD)/acl_slice/checks/hold_eco_refuse/refuse.log 2>&1
+	grep -E "^hold eco: [0-9]+ hold cells checked at SS, [1-9][0-9]* refused" $(BUILD)/acl_slice/checks/hold_eco_refuse/refuse.log
 
 # Hold buffers are budgeted at 300 um2 in each slice.
 acl_slice_HOLD_BUDGET := --hold-budget 300
@@ -819,6 +843,85 @@ handoff-bad: handoff-acl_slice
 	  --select slice) > $(HANDOFF_BAD)/no_report.txt
 	grep -q "missing source" $(HANDOFF_BAD)/no_report.txt
 	@echo "5 passed, 0 failed"
+
+# ----------------------------------------------------------------------------
+# Pin plan
+# ----------------------------------------------------------------------------
+# Release 2.1 keeps release 2.0's outlines and pins at both levels. The plan
+# in flow/pin_plan/ is written by flow/pin_plan.py from release 2.0's
+# abstracts (make pin-plan PIN_PLAN_BUILD=<release 2.0 build>), and each
+# routed level's abstract is compared with it. The bad case moves one pin
+# of each abstract by one track and must fail.
+PIN_PLAN_RELEASE := 2.0
+PIN_PLAN_BUILD   ?= $(BUILD)
+.PHONY: pin-plan check-pin-plan check-pin-plan-bad
+pin-plan:
+	for level in acl_slice acl_top; do \
+	  $(PYTHON) flow/pin_plan.py --release $(PIN_PLAN_RELEASE) $(PIN_PLAN_BUILD)/$$level/abstract/$$level.lef \
+	    > flow/pin_plan/$$level.txt || exit 1; done
+
+check-pin-plan: $(acl_slice_STAMPS)/abstract_slow $(acl_top_STAMPS)/abstract_slow
+	for level in acl_slice acl_top; do \
+	  $(PYTHON) tests/flow/check_pin_plan.py --plan flow/pin_plan/$$level.txt \
+	    $(BUILD)/$$level/abstract/$$level.lef || exit 1; done
+
+check-pin-plan-bad: $(acl_slice_STAMPS)/abstract_slow $(acl_top_STAMPS)/abstract_slow
+	mkdir -p $(BUILD)/pin_plan_bad
+	for level in acl_slice acl_top; do \
+	  awk '/^  PIN / && !pin && !/VDD|VSS/ { pin = 1 } pin == 1 && /^ *RECT / { $$2 = $$2 + 0.144; $$4 = $$4 + 0.144; pin = 2 } { print }' \
+	    $(BUILD)/$$level/abstract/$$level.lef > $(BUILD)/pin_plan_bad/$$level.lef; \
+	  ! $(PYTHON) tests/flow/check_pin_plan.py --plan flow/pin_plan/$$level.txt \
+	    $(BUILD)/pin_plan_bad/$$level.lef > $(BUILD)/pin_plan_bad/$$level.log || exit 1; \
+	  grep -q "^FAIL pin plan .* 2 differ" $(BUILD)/pin_plan_bad/$$level.log || exit 1; done
+
+# ----------------------------------------------------------------------------
+# Setup endpoints by unit
+# ----------------------------------------------------------------------------
+# Every setup endpoint under the goal of each routed level and core mode at
+# the slow corner, grouped by start and end unit. PATH_GROUPS_BUILD points
+# at another build, such as a release's, to read its layout against this
+# checkout's constraints.
+PATH_GROUPS_BUILD ?= $(BUILD)
+PATH_GROUPS_OUT   ?= $(BUILD)/path_groups
+PATH_GROUPS_LIMIT := 30
+path_groups_libs = $(if $(filter acl_top,$(1)),$(SLOW_LIBS) $(PATH_GROUPS_BUILD)/acl_slice/abstract/acl_slice_slow.lib,$(SLOW_LIBS))
+.PHONY: path-groups
+path-groups:
+	mkdir -p $(PATH_GROUPS_OUT)
+	@for level in acl_slice acl_top; do for mode in func mbist; do \
+	  results=$(PATH_GROUPS_BUILD)/$$level/orfs/results/asap7/$$level/base; \
+	  libs="$(SLOW_LIBS)"; [ $$level = acl_top ] && libs="$(call path_groups_libs,acl_top)"; \
+	  env PROJECT=$(PROJECT) DESIGN=$$level RESULTS=$$results STAGE=6_final OUT=$(PATH_GROUPS_OUT) \
+	    STAGE_SDC=$(PROJECT)/sdc/$${level}_$$mode.sdc TIMING_LIBS="$$libs" PLATFORM_DIR=$(PLATFORM_DIR) \
+	    CLOCK_TREE=1 STAGE_SPEF=$(PATH_GROUPS_BUILD)/$$level/reports/6_final.spef \
+	    PATH_GROUPS_LIMIT=$(PATH_GROUPS_LIMIT) PATH_GROUPS_OUT=$(PATH_GROUPS_OUT)/$${level}_$$mode.tsv \
+	    $(ROUTER_EXE) -exit -no_init -threads $(THREADS) $(PROJECT)/flow/path_groups.tcl \
+	    > $(PATH_GROUPS_OUT)/$${level}_$$mode.log 2>&1 || { tail $(PATH_GROUPS_OUT)/$${level}_$$mode.log; exit 1; }; \
+	  $(PYTHON) flow/path_groups.py --title "$$level, $$mode, SS" $(PATH_GROUPS_OUT)/$${level}_$$mode.tsv \
+	    > $(PATH_GROUPS_OUT)/$${level}_$$mode.rst || exit 1; \
+	  $(PYTHON) flow/path_groups.py --title "$$level, $$mode, SS, under $(PATH_GROUPS_LIMIT) ps" \
+	    --limit $(PATH_GROUPS_LIMIT) $(PATH_GROUPS_OUT)/$${level}_$$mode.tsv > $(PATH_GROUPS_OUT)/$${level}_$${mode}_goal.rst || exit 1; \
+	  grep -h "endpoints below" $(PATH_GROUPS_OUT)/$${level}_$$mode*.rst; \
+	done; done
+
+# Hold cells of each routed level by the start and end unit of the worst
+# hold path through each, in shift and function mode at FF
+.PHONY: hold-groups
+hold-groups:
+	mkdir -p $(PATH_GROUPS_OUT)
+	@for level in acl_slice acl_top; do for mode in shift func; do \
+	  results=$(PATH_GROUPS_BUILD)/$$level/orfs/results/asap7/$$level/base; \
+	  libs="$(FAST_LIBS)"; [ $$level = acl_top ] && libs="$(FAST_LIBS) $(PATH_GROUPS_BUILD)/acl_slice/abstract/acl_slice_fast.lib"; \
+	  env PROJECT=$(PROJECT) DESIGN=$$level RESULTS=$$results STAGE=6_final OUT=$(PATH_GROUPS_OUT) \
+	    STAGE_SDC=$(PROJECT)/sdc/$${level}_$$mode.sdc TIMING_LIBS="$$libs" PLATFORM_DIR=$(PLATFORM_DIR) \
+	    CLOCK_TREE=1 STAGE_SPEF=$(PATH_GROUPS_BUILD)/$$level/reports/6_final.spef \
+	    PATH_GROUPS_OUT=$(PATH_GROUPS_OUT)/$${level}_hold_$$mode.tsv \
+	    $(ROUTER_EXE) -exit -no_init -threads $(THREADS) $(PROJECT)/flow/hold_groups.tcl \
+	    > $(PATH_GROUPS_OUT)/$${level}_hold_$$mode.log 2>&1 || { tail $(PATH_GROUPS_OUT)/$${level}_hold_$$mode.log; exit 1; }; \
+	  $(PYTHON) flow/path_groups.py --area --title "$$level, hold cells by worst $$mode path, FF" \
+	    $(PATH_GROUPS_OUT)/$${level}_hold_$$mode.tsv > $(PATH_GROUPS_OUT)/$${level}_hold_$$mode.rst || exit 1; \
+	  grep -h "hold cells," $(PATH_GROUPS_OUT)/$${level}_hold_$$mode.rst; \
+	done; done
 
 # ----------------------------------------------------------------------------
 # Sign-off timing of the routed levels

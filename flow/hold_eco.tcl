@@ -69,6 +69,54 @@ foreach bterm [$block getBTerms] {
 if {$::env(ECO_TASK) eq "hold"} {
   repair_timing -hold -hold_margin $::env(HOLD_ECO_MARGIN_PS)
 }
+
+# ----------------------------------------------------------------------------
+# Setup of the hold cells' paths at the slow corner
+# ----------------------------------------------------------------------------
+# The fast-corner sessions cannot see the slow corner's setup, so a hold
+# cell may spend setup margin that the release needs. The slow-corner
+# session reads the cells that they added and removes every one whose worst
+# setup path at SS is under the goal. Its hold miss is then reported.
+set refused {}
+set reopened {}
+if {$::env(ECO_TASK) eq "design"} {
+  set goal $::env(HOLD_ECO_SETUP_GOAL_PS)
+  set checked 0
+  foreach list $::env(HOLD_ECO_ADDED) {
+    if {![file readable $list]} {
+      utl::error FLW 924 "hold eco: cannot read the added cells in $list"
+    }
+    set handle [open $list]
+    set names [split [string trim [read $handle]] "\n"]
+    close $handle
+    foreach name $names {
+      set inst [$block findInst $name]
+      if {$name eq "" || $inst eq "NULL"} {
+        continue
+      }
+      incr checked
+      set pin [get_pins $name/Y]
+      set slack [get_property $pin slack_max]
+      if {![string is double -strict $slack] || $slack >= $goal} {
+        continue
+      }
+      set input_net  [[$inst findITerm A] getNet]
+      set output_net [[$inst findITerm Y] getNet]
+      lappend reopened [$input_net getName] [$output_net getName]
+      lappend refused $name
+      puts [format "hold eco: refused %s (%s), setup %.1f ps at SS under the goal of %s ps" \
+              $name [[$inst getMaster] getName] $slack $goal]
+    }
+  }
+  if {[llength $refused] > 0} {
+    remove_buffers {*}$refused
+  }
+  puts "hold eco: $checked hold cells checked at SS, [llength $refused] refused"
+  if {[info exists ::env(HOLD_ECO_CHECK_ONLY)]} {
+    exit 0
+  }
+}
+
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 
 set added {}
@@ -78,6 +126,13 @@ foreach inst [$block getInsts] {
   }
 }
 puts "hold eco, $::env(ECO_TASK): [llength $added] cells added"
+set handle [open $::env(OUT)/added.txt w]
+foreach inst $added {
+  if {[$inst findITerm A] ne "NULL" && [$inst findITerm Y] ne "NULL"} {
+    puts $handle [$inst getName]
+  }
+}
+close $handle
 
 set held {}
 foreach inst [$block getInsts] {
@@ -96,6 +151,16 @@ check_placement -verbose
 # Routing
 # ----------------------------------------------------------------------------
 set rerouted {}
+foreach name $reopened {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || $name in $rerouted} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  lappend rerouted $name
+}
 foreach inst $added {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]

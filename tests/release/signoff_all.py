@@ -25,6 +25,7 @@ OUT = ROOT / "build" / "release"
 
 STEPS = [
     ("build",          "make all", None),
+    ("pin_plan",       "make check-pin-plan check-pin-plan-bad", None),
     ("signoff_slice",  "signoff run signoff/acl_slice.toml -j 12 --out build/signoff/acl_slice", "acl_slice"),
     ("signoff_top",    "signoff run signoff/acl_top.toml -j 12 --out build/signoff/acl_top", "acl_top"),
     ("targets",        "make targets", None),
