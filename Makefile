@@ -170,7 +170,7 @@ $$($(1)_STAMPS)/port_buffers: $$($(1)_STAMPS)/global_place FORCE
 $$($(1)_STAMPS)/spares: $$($(1)_STAMPS)/port_buffers FORCE
 	@$$(STAMP) $$@ --log $(BUILD)/$(1)/logs/spares.log \
 	  --inputs $$($(1)_RESULTS)/3_3_place_gp_ports.odb $$($(1)_FLOORPLAN)/floorplan.json flow/spares.tcl \
-	  $$($(1)_SETTINGS) \
+	  $$($(1)_SETTINGS) --outputs $$($(1)_RESULTS)/3_3_place_gp.odb \
 	  -- $$(call router_script,IN_ODB=$$($(1)_RESULTS)/3_3_place_gp_ports.odb \
 	     OUT_ODB=$$($(1)_RESULTS)/3_3_place_gp.odb SPARE_AREA="$$(shell $$(call spare_area,$$($(1)_FLOORPLAN)))" \
 	     SPARE_PITCH=$$(call setting,$$($(1)_CONFIG),SPARE_PITCH) SPARE_HALO=$$(call setting,$$($(1)_CONFIG),SPARE_HALO),\
@@ -221,7 +221,7 @@ $$($(1)_STAMPS)/detail_route: $$($(1)_STAMPS)/global_route FORCE
 $$($(1)_STAMPS)/hold_eco: $$($(1)_STAMPS)/detail_route FORCE
 	@$$(STAMP) $$@ --log $(BUILD)/$(1)/logs/hold_eco.log \
 	  --inputs $$($(1)_RESULTS)/5_route_routed.odb $$(foreach mode,$$(HOLD_ECO_MODES),sdc/$(1)_$$(mode).sdc) \
-	  flow/hold_eco.tcl flow/parasitics.tcl $$($(1)_SETTINGS) \
+	  flow/hold_eco.tcl flow/parasitics.tcl $$($(1)_SETTINGS) --outputs $$($(1)_RESULTS)/5_route.odb \
 	  -- sh -c 'cp $$($(1)_RESULTS)/5_route_routed.odb $$($(1)_RESULTS)/5_route_hold.odb && \
 	            for mode in $$(HOLD_ECO_MODES) design; do \
 	              if [ $$$$mode = design ]; then task=design; sdc=func; libs="$$($(1)_SLOW_LIBS)"; \
@@ -367,7 +367,8 @@ $(acl_slice_STAMPS)/floorplan: $(acl_slice_STAMPS)/netlist FORCE
 $(acl_slice_STAMPS)/global_place: $(acl_slice_STAMPS)/floorplan FORCE
 	@$(STAMP) $@ --log $(SLICE)/logs/global_place.log \
 	  --inputs $(acl_slice_RESULTS)/2_floorplan.odb $(acl_slice_SETTINGS) \
-	  $(acl_slice_FLOORPLAN)/pins.tcl flow/scan_stitch.tcl flow/hooks/post_global_place_skip_io.tcl \
+	  $(acl_slice_FLOORPLAN)/pins.tcl flow/place_planned_pins.tcl flow/pin_plan/acl_slice.txt \
+	  flow/scan_stitch.tcl flow/hooks/post_global_place_skip_io.tcl \
 	  -- sh -c '$(acl_slice_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp && \
 	            cp $(acl_slice_RESULTS)/3_3_place_gp.odb $(acl_slice_RESULTS)/3_3_place_gp_bare.odb'
 
@@ -433,7 +434,8 @@ $(acl_top_STAMPS)/floorplan: $(acl_top_STAMPS)/netlist FORCE
 $(acl_top_STAMPS)/global_place: $(acl_top_STAMPS)/floorplan FORCE
 	@$(STAMP) $@ --log $(TOP)/logs/global_place.log \
 	  --inputs $(acl_top_RESULTS)/2_floorplan.odb $(acl_top_SETTINGS) \
-	  $(acl_top_FLOORPLAN)/pins.tcl flow/scan_stitch.tcl flow/hooks/post_global_place_skip_io.tcl \
+	  $(acl_top_FLOORPLAN)/pins.tcl flow/place_planned_pins.tcl flow/pin_plan/acl_top.txt \
+	  flow/scan_stitch.tcl flow/hooks/post_global_place_skip_io.tcl \
 	  -- sh -c '$(acl_top_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp && \
 	            cp $(acl_top_RESULTS)/3_3_place_gp.odb $(acl_top_RESULTS)/3_3_place_gp_bare.odb'
 

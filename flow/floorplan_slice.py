@@ -138,6 +138,12 @@ ports = [term.getName() for term in block.getBTerms()]
 port_region = f"right:{window[0]:.3f}-{window[1]:.3f}"
 
 
+# Release 2.0's pin plan fixes every signal pin, so the regions above only
+# keep the placer's other pins, if any, in their places.
+PLANNED_PINS = ("set ::env(PIN_PLAN) %s\n"
+                "source %s\n" % (os.path.join(os.environ["PROJECT"], "flow", "pin_plan", TOP + ".txt"),
+                                 os.path.join(os.environ["PROJECT"], "flow", "place_planned_pins.tcl")))
+
 # ----------------------------------------------------------------------------
 # Output
 # ----------------------------------------------------------------------------
@@ -149,6 +155,7 @@ with open(os.path.join(OUT, "macros.tcl"), "w") as tcl:
         tcl.write(f"create_blockage -region {{{x0:.3f} {y0:.3f} {x1:.3f} {y1:.3f}}} -soft\n")
 with open(os.path.join(OUT, "pins.tcl"), "w") as tcl:
     tcl.write(f"set_io_pin_constraint -region {port_region} -pin_names {{{' '.join(ports)}}}\n")
+    tcl.write(PLANNED_PINS)
 
 summary = {
     "design": TOP,

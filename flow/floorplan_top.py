@@ -365,6 +365,12 @@ edge_region $block output_edge {{{east_box}}} {{{east_pattern}}}
 """
 
 
+# Release 2.0's pin plan fixes every signal pin, so the regions above only
+# keep the placer's other pins, if any, in their places.
+PLANNED_PINS = ("set ::env(PIN_PLAN) %s\n"
+                "source %s\n" % (os.path.join(os.environ["PROJECT"], "flow", "pin_plan", TOP + ".txt"),
+                                 os.path.join(os.environ["PROJECT"], "flow", "place_planned_pins.tcl")))
+
 # ----------------------------------------------------------------------------
 # Output
 # ----------------------------------------------------------------------------
@@ -388,6 +394,7 @@ with open(os.path.join(OUT, "macros.tcl"), "w") as tcl:
 with open(os.path.join(OUT, "pins.tcl"), "w") as tcl:
     for region, names in regions.values():
         tcl.write(f"set_io_pin_constraint -region {region} -pin_names {{{' '.join(names)}}}\n")
+    tcl.write(PLANNED_PINS)
 
 summary = {
     "design": TOP,

@@ -19,7 +19,7 @@ foreach clock [all_clocks] {
 
 # The timing-driven placer keeps its last repair, and that repair may take
 # a port's buffer out, so that the port meets logic, which sign-off fails.
-# Such an input gets its buffer back here, and the tree's repair keeps it.
+# Such a port gets its buffer back here, and the tree's repair keeps it.
 # Clock ports are left to the tree builder.
 proc is_buffer {inst} {
   regexp {^(BUF|HB)} [[$inst getMaster] getName]
@@ -47,10 +47,25 @@ foreach bterm [$block getBTerms] {
       -buffer_name port_buffer -net_name port_net
     lappend restored [$bterm getName]
   } elseif {[$bterm getIoType] eq "OUTPUT" && $driver ne "" && ![is_buffer $driver]} {
-    lappend unbuffered [$bterm getName]
+    insert_buffer -net [$net getName] -buffer_cell $::env(PORT_BUFFER_CELL) \
+      -buffer_name port_buffer -net_name port_net
+    lappend restored [$bterm getName]
   }
 }
-puts "PORT BUFFERS restored on [llength $restored] inputs: $restored"
+puts "PORT BUFFERS restored on [llength $restored] ports: $restored"
+
+# Each output must now be driven by a buffer.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net isSpecial] || [$bterm getIoType] ne "OUTPUT"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && ![is_buffer [$iterm getInst]]} {
+      lappend unbuffered [$bterm getName]
+    }
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Buffers of ports beside an edge region

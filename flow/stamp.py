@@ -31,6 +31,8 @@ def main():
     parser.add_argument("stamp")
     parser.add_argument("--inputs", nargs="*", default=[])
     parser.add_argument("--env", nargs="*", default=[], help="variables whose values count")
+    parser.add_argument("--outputs", nargs="*", default=[],
+                        help="files that an earlier stage also writes, whose content must still be this stage's")
     parser.add_argument("--log", help="file that takes the command's output")
     if "--" not in sys.argv:
         sys.exit("stamp: no command after --")
@@ -44,9 +46,11 @@ def main():
     wanted = digest(paths, arguments.env, command)
     if os.path.exists(arguments.stamp):
         with open(arguments.stamp) as handle:
-            if handle.read().strip() == wanted:
-                print(f"stamp: {os.path.basename(arguments.stamp)} is up to date")
-                return 0
+            recorded = handle.read().split()
+        outputs = [digest([path], [], []) if os.path.exists(path) else "missing" for path in arguments.outputs]
+        if recorded == [wanted] + outputs:
+            print(f"stamp: {os.path.basename(arguments.stamp)} is up to date")
+            return 0
 
     if os.path.exists(arguments.stamp):
         os.remove(arguments.stamp)
@@ -63,8 +67,11 @@ def main():
     if status != 0:
         return status
     os.makedirs(os.path.dirname(os.path.abspath(arguments.stamp)), exist_ok=True)
+    for path in arguments.outputs:
+        if not os.path.exists(path):
+            sys.exit(f"stamp: output {path} was not written")
     with open(arguments.stamp, "w") as handle:
-        handle.write(wanted + "\n")
+        handle.write("\n".join([wanted] + [digest([path], [], []) for path in arguments.outputs]) + "\n")
     return 0
 
 
