@@ -36,14 +36,14 @@ module acl_ingress
 
   // Results in flight are limited to the result buffer (16 entries and the
   // output register). Ready is decided a cycle ahead from registered counts,
-  // so two more may arrive before the counts see the first.
+  // and a beat is counted only when it leaves the ingress register, so three
+  // more may arrive before the counts see the first.
   localparam int CREDIT_LIMIT = 17;
   localparam int QUEUE_LIMIT  = 4;
+  localparam int IN_FLIGHT    = 3;
 
   logic                  ready;
-  logic                  accept;
   logic                  packet_start;
-  logic [3:0]            opcode;
   logic [1:0]            expected_beat;
   logic                  slot_now;
   logic                  slot_credit_now;
@@ -53,25 +53,25 @@ module acl_ingress
   logic [4:0]            credits_kept;
   logic [2:0]            queue_used;
   logic [2:0]            queue_kept;
-  logic                  opcode_lookup;
   logic                  take_credit;
   logic                  take_entry;
   logic [1:0]            return_credits;
 
   logic [BEAT_WIDTH-1:0] beat;
+  logic                  beat_offered;
+  logic                  beat_ready;
   logic                  beat_valid;
-  logic [1:0]            beat_index;
   logic                  beat_slot;
   logic                  beat_credit;
   logic [3:0]            beat_opcode;
   logic                  beat_lookup;
 
   // --------------------------------------------------------------------------
-  // Accept
+  // Port ready
   // --------------------------------------------------------------------------
   // A synchronizer of its own beside the port drops in_ready as soon as
   // rst_n falls, without a long wire from the core reset. The gate stays off
-  // the fanout of accept, and a beat counted while the core reset is on its
+  // the ingress register, and a beat taken while the core reset is on its
   // way is flushed by that reset.
   logic port_enable;
 
@@ -82,18 +82,46 @@ module acl_ingress
     .reset_out_n (port_enable)
   );
 
-  assign in_ready     = ready & port_enable;
-  assign accept       = in_valid & ready;
-  assign opcode       = in_data[127:124];
-  assign packet_start = (expected_beat == 2'd0);
+  assign in_ready = ready & port_enable;
+
+  // --------------------------------------------------------------------------
+  // Ingress register (edge 0)
+  // --------------------------------------------------------------------------
+  // in_valid and in_data go straight into flops with no reset or enable, so
+  // that no input port drives logic. The beat taken at the edge is known
+  // afterwards from in_valid and the ready presented with it.
+  always_ff @(posedge clk) begin
+    beat         <= in_data;
+    beat_offered <= in_valid;
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
+      beat_ready  <= 1'b0;
+      beat_slot   <= 1'b0;
+      beat_credit <= 1'b0;
+    end else begin
+      beat_ready  <= ready;
+      beat_slot   <= slot_now;
+      beat_credit <= slot_credit_now;
+    end
+  end
+
+  assign beat_valid   = beat_offered & beat_ready;
+  assign beat_opcode  = beat[127:124];
+  assign packet_start = (expected_beat == 2'd0);
+  assign beat_lookup  = beat_valid & packet_start & (beat_opcode == OP_LOOKUP);
+
+  // --------------------------------------------------------------------------
+  // Packet position
+  // --------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
       expected_beat <= 2'd0;
-    end else if (accept) begin
+    end else if (beat_valid) begin
       if (!packet_start) begin
         expected_beat <= (expected_beat == 2'd2) ? 2'd0 : expected_beat + 2'd1;
-      end else if (opcode == OP_INSERT) begin
+      end else if (beat_opcode == OP_INSERT) begin
         expected_beat <= 2'd1;
       end
     end
@@ -102,14 +130,13 @@ module acl_ingress
   // --------------------------------------------------------------------------
   // Credits and queue space
   // --------------------------------------------------------------------------
-  // The counts without this edge's beat are formed from registers alone, so
-  // the input port only picks between a count and its successor. A slot's
-  // credit never meets an accepted beat, because in_ready is low in a slot.
-  assign opcode_lookup  = (opcode == OP_LOOKUP);
-  assign take_credit    = accept & packet_start & opcode_lookup;
-  assign take_entry     = accept & packet_start & ~opcode_lookup;
+  // Beats and slot credits are both counted as they leave the ingress
+  // register. A slot's credit never meets a beat there, because in_ready is
+  // low in a slot.
+  assign take_credit    = beat_lookup;
+  assign take_entry     = beat_valid & packet_start & (beat_opcode != OP_LOOKUP);
   assign return_credits = 2'(credit_release) + 2'(result_delivered);
-  assign credits_kept   = credits_used + 5'(slot_credit_now) - 5'(return_credits);
+  assign credits_kept   = credits_used + 5'(beat_credit) - 5'(return_credits);
   assign queue_kept     = queue_used - 3'(queue_pop);
 
   always_ff @(posedge clk) begin
@@ -122,8 +149,8 @@ module acl_ingress
     end
   end
 
-  assign credit_ok = (credits_used <= 5'(CREDIT_LIMIT - 2));
-  assign queue_ok  = (queue_used <= 3'(QUEUE_LIMIT - 2));
+  assign credit_ok = (credits_used <= 5'(CREDIT_LIMIT - IN_FLIGHT));
+  assign queue_ok  = (queue_used <= 3'(QUEUE_LIMIT - IN_FLIGHT));
 
   // --------------------------------------------------------------------------
   // Ready and slot registers
@@ -141,36 +168,8 @@ module acl_ingress
   end
 
   // --------------------------------------------------------------------------
-  // Ingress register (edge 0)
-  // --------------------------------------------------------------------------
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      beat_valid  <= 1'b0;
-      beat_index  <= 2'd0;
-      beat_slot   <= 1'b0;
-      beat_credit <= 1'b0;
-    end else begin
-      beat_valid  <= accept;
-      beat_index  <= expected_beat;
-      beat_slot   <= slot_now;
-      beat_credit <= slot_credit_now;
-    end
-  end
-
-  // Loaded whenever ready, so that in_valid stays off the 128 enables. A beat
-  // loaded without in_valid is never used, because beat_valid is low.
-  always_ff @(posedge clk) begin
-    if (ready) begin
-      beat <= in_data;
-    end
-  end
-
-  // --------------------------------------------------------------------------
   // Decode register (edge 1)
   // --------------------------------------------------------------------------
-  assign beat_opcode = beat[127:124];
-  assign beat_lookup = beat_valid & (beat_index == 2'd0) & (beat_opcode == OP_LOOKUP);
-
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       lookup_valid  <= 1'b0;
@@ -194,7 +193,7 @@ module acl_ingress
   // Configuration beats
   // --------------------------------------------------------------------------
   assign queue_write = beat_valid & ~beat_lookup;
-  assign queue_beat  = beat_index;
+  assign queue_beat  = expected_beat;
   assign queue_data  = beat;
 
   always_comb begin
