@@ -161,7 +161,7 @@ SECTIONS = [
     ("channel_west", "ingress edge registers", ()),
     ("channel_east", "output register", ()),
 ]
-INGRESS_EDGE = re.compile(r"^u_ingress\\?/(beat|beat_valid|beat_index|beat_slot|beat_credit|expected_beat|"
+INGRESS_EDGE = re.compile(r"^u_ingress\\?/(beat|beat_offered|beat_ready|beat_slot|beat_credit|expected_beat|"
                           r"credits_used|queue_used|ready|slot_now|slot_credit_now|u_port_reset_sync)\b")
 OUTPUT_EDGE = re.compile(r"^u_result_buffer\\?/(out_kind|out_status|out_tag|out_hit|out_index|out_action|"
                          r"output_valid|u_port_reset_sync)\b")
