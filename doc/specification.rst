@@ -681,9 +681,8 @@ of the port regions and the action table and result buffer south of them.
 The channel between the north and south slices is 8.1 um, within the
 8 to 10 um of the plan. Its rows hold the ingress's edge registers and
 credit count at the west end (40 um), next to the key pins, because the
-path from ``in_data[126]`` into the credit count cannot take the 230 um to
-the spine, and the output register with its ``out_ready`` select at the
-east end (70 um). Each port's buffer joins its end's region at the pin.
+count feeds the ready register behind ``in_ready``, and the output register
+with its ``out_ready`` select at the east end (70 um). Each port's buffer joins its end's region at the pin.
 The 128 registered key bits and the 96 result bits then run the channel's
 length on M2, M4 and M6. The spine is not a channel.
 
