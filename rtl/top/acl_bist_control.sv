@@ -23,6 +23,7 @@ module acl_bist_control
   logic       toggle_sync;
   logic       toggle_copy;
   logic       trst_hold;
+  logic [3:0] release_delay;
   logic       reload;
   logic       request;
   logic [3:0] drain_count;
@@ -51,7 +52,19 @@ module acl_bist_control
     end
   end
 
-  assign reload = ~reset_n | ~trst_sync_n | trst_hold;
+  // A toggle reaches the request up to three edges after it changes, and
+  // four when the first synchronizer stage resolves late. The request stays
+  // masked for four edges after the core reset ends, so that a start written
+  // while the core reset is held is never taken.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      release_delay <= '0;
+    end else begin
+      release_delay <= {release_delay[2:0], 1'b1};
+    end
+  end
+
+  assign reload = ~reset_n | ~release_delay[3] | ~trst_sync_n | trst_hold;
 
   always_ff @(posedge clk) begin
     toggle_copy <= toggle_sync;
