@@ -443,7 +443,10 @@ Reset                      Effect
 
 A TAP write that starts BIST is ignored when the rising ``tck`` edge that
 leaves Update-DR comes while ``rst_n`` is low or within 18 ``clk`` cycles
-after it rises.
+after it rises. It is taken when that edge comes 21 or more cycles after
+the rise. The start crosses into ``clk`` through a synchronizer, so a write
+whose edge comes between 18 and 21 cycles after the rise can be either
+ignored or taken.
 
 After ``rst_n`` falls, BIST done is cleared in the ``clk`` domain at the
 second rising ``clk`` edge and reaches the status register through three
