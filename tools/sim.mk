@@ -184,6 +184,34 @@ bench-slice: $(BENCH_BUILD)/slice/verilator/V$(SLICE_TOP)
 	$(call slice_run,$<,$(BENCH_BUILD)/slice/smoke.log)
 
 # ----------------------------------------------------------------------------
+# BIST start around the reset window
+# ----------------------------------------------------------------------------
+# The reset path and the BIST control alone, with the start toggle placed
+# in quarter periods around the end of the window at four rst_n phases
+WINDOW_RTL   := rtl/common/acl_pkg.sv rtl/common/acl_reset_mux.sv rtl/common/acl_reset_sync.sv \
+                rtl/common/acl_sync.sv rtl/top/acl_reset_stretch.sv rtl/top/acl_bist_control.sv
+WINDOW_BENCH := tests/bist/bist_reset_window_tb.sv
+WINDOW_TOP   := bist_reset_window_tb
+
+# $(1) binary, $(2) log
+define window_run
+	@mkdir -p $(dir $(2))
+	@$(1) $(VERILATOR_RUN) +period_ns=$(BENCH_PERIOD) > $(2) 2>&1; \
+	last=$$(grep -v '^- \|^\[' $(2) | tail -n 1); \
+	grep '^BENCH NOTE' $(2) | sed 's/^/      /'; \
+	if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(2); then echo "PASS  $(WINDOW_TOP) at $(BENCH_PERIOD) ns"; \
+	else echo "FAIL  $(WINDOW_TOP) at $(BENCH_PERIOD) ns  $(2)"; grep -m 5 'BENCH ERROR' $(2); tail -n 2 $(2); exit 1; fi
+endef
+
+.PHONY: bench-window
+
+$(BENCH_BUILD)/window/verilator/V$(WINDOW_TOP): $(WINDOW_RTL) $(WINDOW_BENCH)
+	$(call bench_verilator_build,$(@D),$(WINDOW_RTL) $(WINDOW_BENCH),$(WINDOW_TOP))
+
+bench-window: $(BENCH_BUILD)/window/verilator/V$(WINDOW_TOP)
+	$(call window_run,$<,$(BENCH_BUILD)/window/window_$(BENCH_PERIOD).log)
+
+# ----------------------------------------------------------------------------
 # Checks seen to fail
 # ----------------------------------------------------------------------------
 # Each case copies one RTL or bench file with one edit, which takes the
@@ -247,6 +275,19 @@ bad_edit.clear_short        := s/last_address   <= 8.hFF;/last_address   <= 254;
 slice_text.bist_element     := bist_done rose
 slice_text.clear_short      := clearing ended
 
+# The BIST start window: the mask of the original fault, one edge short,
+# and one that never ends
+window_bad_cases            := window_unmasked window_short window_stuck
+bad_file.window_unmasked    := rtl/top/acl_bist_control.sv
+bad_edit.window_unmasked    := s/ | ~release_delay\[3\]//
+window_text.window_unmasked := taken inside the window
+bad_file.window_short       := rtl/top/acl_bist_control.sv
+bad_edit.window_short       := s/~release_delay\[3\]/~release_delay[2]/
+window_text.window_short    := last masked edge
+bad_file.window_stuck       := rtl/top/acl_bist_control.sv
+bad_edit.window_stuck       := s/{release_delay\[2:0\], 1.b1}/{release_delay[2:0], 1'"'"'b0}/
+window_text.window_stuck    := ignored after the window
+
 # $(1) case, $(2) folder
 define bad_copy_rules
 $(2)/$(1)/$(notdir $(bad_file.$(1))): $(bad_file.$(1))
@@ -282,7 +323,23 @@ bench-bad-slice-$(1): $(BENCH_BAD)/slice/$(1)/verilator/V$(SLICE_TOP)
 	else echo "MISSED $(BENCH_BAD)/slice/$(1)"; tail -n 3 $(BENCH_BAD)/slice/$(1)/smoke.log; exit 1; fi
 endef
 
+define bad_window_rules
+$(call bad_copy_rules,$(1),$(BENCH_BAD)/window)
+
+$(BENCH_BAD)/window/$(1)/verilator/V$(WINDOW_TOP): $(BENCH_BAD)/window/$(1)/$(notdir $(bad_file.$(1))) $(WINDOW_RTL) \
+                                               $(WINDOW_BENCH)
+	$$(call bench_verilator_build,$$(@D),$(patsubst $(bad_file.$(1)),$(BENCH_BAD)/window/$(1)/$(notdir $(bad_file.$(1))), \
+	  $(WINDOW_RTL)) $(WINDOW_BENCH),$(WINDOW_TOP))
+
+bench-bad-window-$(1): $(BENCH_BAD)/window/$(1)/verilator/V$(WINDOW_TOP)
+	@$$< $(VERILATOR_RUN) +period_ns=$(BENCH_PERIOD) > $(BENCH_BAD)/window/$(1)/window.log 2>&1; \
+	if grep -q '$(window_text.$(1))' $(BENCH_BAD)/window/$(1)/window.log; then \
+	  echo "CAUGHT $(BENCH_BAD)/window/$(1)"; grep -h -m 1 '$(window_text.$(1))' $(BENCH_BAD)/window/$(1)/window.log | sed 's/^/      /'; \
+	else echo "MISSED $(BENCH_BAD)/window/$(1)"; tail -n 3 $(BENCH_BAD)/window/$(1)/window.log; exit 1; fi
+endef
+
 $(foreach case,$(bad_cases),$(eval $(call bad_bench_rules,$(case))))
+$(foreach case,$(window_bad_cases),$(eval $(call bad_window_rules,$(case))))
 $(foreach case,$(slice_bad_cases),$(eval $(call bad_slice_rules,$(case))))
 $(foreach case,$(bad_cases),$(if $(bad_runs.$(case)),$(eval bench-bad-$(case): BENCH_RUNS := $(bad_runs.$(case)))))
 
@@ -293,4 +350,4 @@ bench-bad-scan-exit-no-reset: bench-build
 	$(call bench_expect_failure,$(BENCH_BUILD)/verilator/V$(BENCH_TOP) $(VERILATOR_RUN),$(BENCH_BAD)/scan_exit_no_reset/logs,stale state after leaving test mode)
 
 bench-bad: $(addprefix bench-bad-,$(bad_cases)) $(addprefix bench-bad-slice-,$(slice_bad_cases)) \
-           bench-bad-scan-exit-no-reset
+           $(addprefix bench-bad-window-,$(window_bad_cases)) bench-bad-scan-exit-no-reset
