@@ -18,6 +18,7 @@ export TMPDIR := /tmp
 
 include $(PROJECT)/tools/flow.mk
 -include $(PROJECT)/tools/sim.mk
+-include $(PROJECT)/tools/bist_window.mk
 -include $(PROJECT)/model/model.mk
 -include $(PROJECT)/tools/gates.mk
 -include $(PROJECT)/tools/mutants.mk
