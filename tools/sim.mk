@@ -250,12 +250,12 @@ bad_runs.clear_skip         := test=scanexit
 # A bench that expects IDCODE version 7, and RTL that gives version 7 with a
 # bench that still expects 6, as after a metal-only revision
 bad_file.idcode_expected    := tb/acl_tb_pkg.sv
-bad_edit.idcode_expected    := s/EXPECTED_VERSION      = 4.h6;/EXPECTED_VERSION      = 7;/
-bad_text.idcode_expected    := version 6, expected 7
+bad_edit.idcode_expected    := s/EXPECTED_VERSION      = 4.h8;/EXPECTED_VERSION      = 9;/
+bad_text.idcode_expected    := version 8, expected 9
 bad_runs.idcode_expected    := test=bist
 bad_file.idcode_version     := rtl/common/acl_pkg.sv
-bad_edit.idcode_version     := s/IDCODE_VERSION  = 4.h6;/IDCODE_VERSION  = 4'"'"'h7;/
-bad_text.idcode_version     := version 7, expected 6
+bad_edit.idcode_version     := s/IDCODE_VERSION  = 4.h8;/IDCODE_VERSION  = 4'"'"'h9;/
+bad_text.idcode_version     := version 9, expected 8
 bad_runs.idcode_version     := test=bist
 
 # A table clock gate that never closes, and a table model that lets its read
