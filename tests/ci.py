@@ -22,6 +22,7 @@ STEPS = [
     ("bench_rps32",   "make bench-rps32"),
     ("bench_slice",   "make bench-slice"),
     ("bench_window",  "make bench-window"),
+    ("bist_window",   "make bench-bist-window bench-bad-bist-window"),
     ("signoff_top",   "signoff run signoff/acl_top.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_top"),
     ("signoff_slice", "signoff run signoff/acl_slice.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_slice"),
     ("bench_log",     "make bench-log-check"),
