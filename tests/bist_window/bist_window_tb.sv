@@ -10,11 +10,9 @@ module bist_window_tb;
   import acl_pkg::*;
 
   // Rule under test, in clk cycles from the rst_n rise to the tck edge that
-  // leaves Update-DR. The interface specification (section 9) gives no
-  // figure yet from which a start must be taken, so 24 cycles is used, which
-  // clears the 18-cycle hold and the start's synchronizer with a margin.
+  // leaves Update-DR, as the interface specification gives them (section 9).
   localparam real IGNORED_UNTIL_CYCLES = 18.0;
-  localparam real TAKEN_FROM_CYCLES    = 24.0;
+  localparam real TAKEN_FROM_CYCLES    = 21.0;
 
   // Reset and BIST limits, in clk edges after the rst_n rise. A start taken
   // in the clearing sets done at edge 2,851, which a status read begun at
