@@ -3,5 +3,5 @@
 # Release and level of the IDCODE trial
 # ============================================================================
 
-ECO_RELEASE := 2.0
+ECO_RELEASE := 2.1
 ECO_LEVEL   := acl_top

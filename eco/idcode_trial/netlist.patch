@@ -1,15 +1,13 @@
 # ============================================================================
 # netlist.patch
-# IDCODE version 6 to 7 on the spares
+# IDCODE version 8 to 9 on the spares
 # ============================================================================
 
-# IDCODE version 6 to 7: bit 0 turns from 0 to 1.
+# IDCODE version 8 to 9: bit 0 turns from 0 to 1.
 #
-# Version bit 0 reaches the IDCODE capture through pins A2 and A3 of the
-# AO32 _23963_, on the net of its own tie-low cell. Both pins leave that net
-# for the high net of the spare group nearest the version ties, which
-# spare_02_00_tiehi drives.
-disconnect _23963_/A2
-connect    _23963_/A2 spare_02_00_high
-disconnect _23963_/A3
-connect    _23963_/A3 spare_02_00_high
+# Version bit 0 reaches the IDCODE capture through pin B1 of the AO32
+# _23371_, on the net of its own tie-low cell. The pin leaves that net for
+# the high net of spare group 03_00, the nearest to the version ties, which
+# spare_03_00_tiehi drives. Release 2.0's trial used group 02_00.
+disconnect _23371_/B1
+connect    _23371_/B1 spare_03_00_high
