@@ -43,8 +43,8 @@ sdc  = ["sdc/acl_slice_mbist.sdc"]
 [[timing.port]]
 name      = ["scan_in*", "scan_out*"]
 modes     = ["func", "mbist"]
-input_ns  = [0.0, 0.6]
-output_ns = [0.0, 0.6]
+input_ns  = [0.0, 0.563]
+output_ns = [0.0, 0.563]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10.0
 
