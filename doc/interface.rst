@@ -9,7 +9,7 @@ Maringa-ACL interface specification
 ####################################
 
 Maringa-ACL classifies IPv4 5-tuple keys against up to 256 rules at one key
-per clock of a 1.0 GHz core clock. Each rule matches a source prefix, a
+per clock of a 1.1 GHz core clock (908 ps). Each rule matches a source prefix, a
 destination prefix, a source port range, a destination port range and a
 protocol range, and carries a 64-bit action. Rules are inserted and deleted
 in the background and become visible together at a commit. This document
@@ -50,7 +50,7 @@ combinationally on ``in_valid`` or ``out_ready``.
 ==================  =====  ======  ==========  ================================================
 Port                Dir    Width   Clock       Function
 ==================  =====  ======  ==========  ================================================
-``clk``             in     1                   core clock, 1.0 GHz
+``clk``             in     1                   core clock, 1.1 GHz (908 ps)
 ``rst_n``           in     1       async       core reset, active low
 ``in_valid``        in     1       clk         a beat is offered
 ``in_ready``        out    1       clk         the block takes the beat offered

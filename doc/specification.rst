@@ -11,7 +11,7 @@ Maringa-ACL specification
 Maringa-ACL is the ACL stage of a firewall and switch chip that carries 16
 of them for 4,096 rules. It classifies IPv4 5-tuple keys against
 4 x ``RULES_PER_SLICE`` rules with a bit-vector lookup, at one key per cycle
-of a 1.0 GHz core clock, in the ASAP7 PDK. Rules are inserted and deleted in
+of a 1.1 GHz core clock (908 ps), in the ASAP7 PDK. Rules are inserted and deleted in
 the background and become live together at a commit. The ports, packets,
 answers and registers are given in the Maringa-ACL interface specification.
 
@@ -312,7 +312,7 @@ Table read data to live-half register     Setup at SS     40 ps gained on the 21
 Table read data to live-half register     Hold at FF      40 ps lost, covered by the 218 ps clock to output
 ========================================  ==============  ===================================================
 
-The setup window is the 1.0 ns period less 30 ps uncertainty and 50 ps
+The setup window is the 908 ps period less 30 ps uncertainty and 50 ps
 macro setup. It must cover the port register's clock to output and about
 290 um of wire.
 
@@ -374,7 +374,7 @@ mode.
 Clock                       Source                Period                                     Setup / hold
                                                                                              uncertainty
 ==========================  ====================  =========================================  ================
-``clk``                     port ``clk``          1.0 ns                                     30 / 8 ps
+``clk``                     port ``clk``          908 ps                                     30 / 8 ps
 ``scan_clk``                port ``scan_clk``     2.5 ns                                     75 / 10 ps
 ``shift_clk0`` to           divider on            10 ns, rising at 0, 2.5, 5.0 and 7.5 ns    75 / 10 ps
 ``shift_clk3``              ``scan_clk``          after the divider starts
@@ -405,7 +405,7 @@ Top           ``clk``               ``shift_clk0``
 ============  ====================  ====================
 
 The slice has the single clock port ``clk``, which carries a
-1.0 ns clock in ``func`` and ``mbist`` and a 10 ns clock in ``shift`` and
+908 ps clock in ``func`` and ``mbist`` and a 10 ns clock in ``shift`` and
 ``capture``.
 
 5.3 Modes
@@ -437,7 +437,7 @@ timed against ``scan_clk`` at 40% of 2.5 ns (1.0 ns). Timed against
 -------------
 
 The crossings and asynchronous inputs are listed below. Each is bounded by
-a maximum delay of at most 1.0 ns, and each of these exceptions has its
+a maximum delay of at most one core period, 908 ps, and each of these exceptions has its
 reason written beside it in the constraints.
 
 ========================  =============  =============  ============================================
@@ -533,7 +533,7 @@ macro during shift.
 ---------------
 
 Each slice has one BIST controller, which runs March C- over its 13 tables
-in parallel on the 1.0 GHz clock. The ten operations per word take 2,560
+in parallel on the 1.1 GHz clock. The ten operations per word take 2,560
 cycles for the 256 words. The read data of each table is compacted in a
 128-bit MISR beside it, of the form described by Polian and Becker
 (reference 2), with a primitive feedback polynomial taken from the table
@@ -866,8 +866,11 @@ All other ports and modes   all                    40% of the clock's period    
 
 At 40% the TAP pins get 8.0 ns of ``tck``, ``scan_in`` and ``scan_out`` get
 4.0 ns of their shift clock, and ``scan_en`` and ``rst_n`` get 1.0 ns of
-``scan_clk`` in ``capture``. On ``clk`` the inputs leave 520 ps and the
-outputs 470 ps for the path inside the block, after the 30 ps uncertainty.
+``scan_clk`` in ``capture``. Where ``scan_in`` and ``scan_out`` are timed against
+``clk`` in ``func`` and ``mbist``, they get 40% of 908 ps, 363 ps. The stream
+budgets are absolute, since they are the neighbouring stages' clock to output
+and wire, so on ``clk`` the inputs leave 428 ps and the outputs 378 ps for the
+path inside the block, after the 30 ps uncertainty.
 
 Crossings are bounded as given in section 5.4. Slice ports are registered
 on both sides, and the paths between the
