@@ -46,7 +46,7 @@ the reference model only, and are not bench runs.
        for that long, against 0.75 per cycle.
      - serious
      - Configuration packets wait in the rule manager's queue, which holds
-       lookups only while two or more packets are queued. A commit waits in
+       lookups only while three or more packets are queued. A commit waits in
        the queue, goes down the pipeline as a switch when every slice is
        idle, and is answered from it. A commit with no change starts no copy.
      - In ``+test=workload``, ``test_workload`` fails when fewer than 75% of

@@ -294,9 +294,8 @@ answered once, and answers leave in that same order. Lookups never wait for
 the queue: they are accepted while it holds packets, and their results
 leave between the answers. A lookup accepted before a configuration packet
 leaves before that packet's answer, and one accepted after it may leave
-before or after. ``in_ready`` is low for every beat while two or more
-packets are in the queue, each counted from the edge after its first beat
-is taken.
+before or after. ``in_ready`` is low for every beat while three or
+more packets, counted from their first beat, are in the queue.
 
 An answer is sent in the first update slot that enters the lookup pipeline
 after the packet is carried out, so it leaves behind every lookup accepted
@@ -404,9 +403,9 @@ Each reset alone                            Section 9.
 ``in_ready`` is low while any of these holds: reset or the clearing after
 it (section 9), a BIST start request or BIST (section 10), a nearly full
 configuration queue, a nearly full result buffer, or an update slot. The
-result buffer holds 17 results, and ``in_ready`` is low while 15 or more
-results are in flight or buffered, each counted from the edge after its
-beat is taken, so a result is never dropped while ``out_ready`` is low.
+result buffer holds 17 results, and ``in_ready`` is low while 16 or more
+results are in flight or buffered, so a result is never dropped while
+``out_ready`` is low.
 
 8. Update slots
 ===============

@@ -36,11 +36,9 @@ module acl_ingress
 
   // Results in flight are limited to the result buffer (16 entries and the
   // output register). Ready is decided a cycle ahead from registered counts,
-  // and a beat is counted only when it leaves the ingress register, so three
-  // more may arrive before the counts see the first.
+  // so two more may arrive before the counts see the first.
   localparam int CREDIT_LIMIT = 17;
   localparam int QUEUE_LIMIT  = 4;
-  localparam int IN_FLIGHT    = 3;
 
   logic                  ready;
   logic                  packet_start;
@@ -53,6 +51,8 @@ module acl_ingress
   logic [4:0]            credits_kept;
   logic [2:0]            queue_used;
   logic [2:0]            queue_kept;
+  logic [4:0]            credits_ahead;
+  logic [2:0]            queue_ahead;
   logic                  take_credit;
   logic                  take_entry;
   logic [1:0]            return_credits;
@@ -149,8 +149,14 @@ module acl_ingress
     end
   end
 
-  assign credit_ok = (credits_used <= 5'(CREDIT_LIMIT - IN_FLIGHT));
-  assign queue_ok  = (queue_used <= 3'(QUEUE_LIMIT - IN_FLIGHT));
+  // The beat or slot credit in the ingress register is added back, so that
+  // the threshold is lowered by one only while a beat is in flight there.
+  // Ready then follows the same counts as when the port fed them directly,
+  // and the block's port behaviour is unchanged.
+  assign credits_ahead = credits_used + 5'(take_credit) + 5'(beat_credit);
+  assign queue_ahead   = queue_used + 3'(take_entry);
+  assign credit_ok     = (credits_ahead <= 5'(CREDIT_LIMIT - 2));
+  assign queue_ok      = (queue_ahead <= 3'(QUEUE_LIMIT - 2));
 
   // --------------------------------------------------------------------------
   // Ready and slot registers
