@@ -216,16 +216,17 @@ $$($(1)_STAMPS)/detail_route: $$($(1)_STAMPS)/global_route FORCE
 	            do-5_route.sdc && test ! -s $$($(1)_REPORTS)/5_route_drc.rpt && \
 	            cp $$($(1)_RESULTS)/5_route.odb $$($(1)_RESULTS)/5_route_routed.odb'
 
-# The last hold misses are mended on the routed level, at the fast corner
-# alone, one mode after another (flow/hold_eco.tcl says why). The stage
-# starts from the routed copy, so it can run again alone.
+# The last setup misses are mended on the routed level at the slow corner,
+# then the last hold misses at the fast corner alone, one mode after
+# another (flow/hold_eco.tcl says why). The stage starts from the routed
+# copy, so it can run again alone.
 $$($(1)_STAMPS)/hold_eco: $$($(1)_STAMPS)/detail_route FORCE
 	@$$(STAMP) $$@ --log $(BUILD)/$(1)/logs/hold_eco.log \
 	  --inputs $$($(1)_RESULTS)/5_route_routed.odb $$(foreach mode,$$(HOLD_ECO_MODES),sdc/$(1)_$$(mode).sdc) \
-	  flow/hold_eco.tcl flow/parasitics.tcl $$($(1)_SETTINGS) --outputs $$($(1)_RESULTS)/5_route.odb \
+	  flow/hold_eco.tcl tools/routed_setup_repair.tcl flow/parasitics.tcl $$($(1)_SETTINGS) --outputs $$($(1)_RESULTS)/5_route.odb \
 	  -- sh -c 'cp $$($(1)_RESULTS)/5_route_routed.odb $$($(1)_RESULTS)/5_route_hold.odb && \
-	            for mode in $$(HOLD_ECO_MODES) design; do \
-	              if [ $$$$mode = design ]; then task=design; sdc=func; libs="$$($(1)_SLOW_LIBS)"; \
+	            for mode in setup $$(HOLD_ECO_MODES) design; do \
+	              if [ $$$$mode = design ] || [ $$$$mode = setup ]; then task=$$$$mode; sdc=func; libs="$$($(1)_SLOW_LIBS)"; \
 	              else task=hold; sdc=$$$$mode; libs="$$($(1)_FAST_LIBS)"; fi; \
 	              $$(call router_script,IN_ODB=$$($(1)_RESULTS)/5_route_hold.odb OUT_ODB=$$($(1)_RESULTS)/5_route_hold.odb \
 	                OUT=$(BUILD)/$(1)/hold_eco/$$$$mode ECO_SDC=$(PROJECT)/sdc/$(1)_$$$$sdc.sdc ECO_TASK=$$$$task \
@@ -309,9 +310,9 @@ HOLD_ECO_MARGIN_PS  := 9
 HOLD_ECO_SETUP_GOAL_PS := 35
 HOLD_ECO_FILL_CELLS := $(foreach vt,L R SL,$(addsuffix _ASAP7_75t_$(vt),FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10))
 
-# The hold ECO's slow-corner check must refuse hold cells once the goal is
-# planted above every path's setup slack. It runs on a copy and writes no
-# database.
+# The hold ECO's slow-corner check must refuse hold cells, and give sized
+# cells their masters back, once the goal is planted above every path's
+# setup slack. It runs on a copy and writes no database.
 .PHONY: hold-eco-refuse-bad
 hold-eco-refuse-bad: $(acl_slice_STAMPS)/hold_eco
 	mkdir -p $(BUILD)/acl_slice/checks/hold_eco_refuse
@@ -327,6 +328,7 @@ hold-eco-refuse-bad: $(acl_slice_STAMPS)/hold_eco
 	  SLEW_MARGIN=10 CAP_MARGIN=10 ROUTING_ADJUSTMENT=0.25 SEED=$(SEED) FILL_CELLS="$(HOLD_ECO_FILL_CELLS)",\
 	  $(PROJECT)/flow/hold_eco.tcl) > $(BUILD)/acl_slice/checks/hold_eco_refuse/refuse.log 2>&1
 	grep -E "^hold eco: [0-9]+ hold cells checked at SS, [1-9][0-9]* refused" $(BUILD)/acl_slice/checks/hold_eco_refuse/refuse.log
+	grep -E "^hold eco: [0-9]+ sized cells checked at SS, [1-9][0-9]* restored" $(BUILD)/acl_slice/checks/hold_eco_refuse/refuse.log
 
 # Hold buffers are budgeted at 300 um2 in each slice.
 acl_slice_HOLD_BUDGET := --hold-budget 300

@@ -1,6 +1,6 @@
 # ============================================================================
 # hold_eco.tcl
-# Hold repair on the routed level, one corner
+# Setup and hold repair on the routed level, one corner a session
 # ============================================================================
 
 # The flow repairs hold with both corners in one session, where a divided
@@ -35,12 +35,71 @@ set_propagated_clock [all_clocks]
 report_worst_slack -min -digits 1
 
 # ----------------------------------------------------------------------------
+# Setup at the slow corner
+# ----------------------------------------------------------------------------
+# The first session times the routed level at SS and repairs every path
+# under the setup goal, with no cell moved and no logic rebuilt: it sizes
+# and buffers on the extracted wires, routes each round and takes back a
+# round that loses (tools/routed_setup_repair.tcl). The router's own setup
+# repair ends at global route, and a routed wire can come out longer than
+# its estimate: at 908 ps the top's descriptor RAM address, driven from the
+# rule manager some 250 um south of the RAM's pins through a weak delay
+# cell, read +6.1 ps here and +6.7 ps at sign-off (run R29). The hold
+# sessions follow, and the last session refuses any hold cell that takes
+# such a path back under the goal.
+if {$::env(ECO_TASK) eq "setup"} {
+  report_worst_slack -max -digits 1
+  remove_fillers
+  set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  set before_masters {}
+  foreach inst [$block getInsts] {
+    dict set before_masters [$inst getName] [[$inst getMaster] getName]
+  }
+  source $::env(PROJECT)/tools/routed_setup_repair.tcl
+  routed_setup_repair $::env(HOLD_ECO_SETUP_GOAL_PS) $::env(EXTRACTION_RULES) $::env(SEED) \
+    $::env(OUT)/setup_eco_route_drc.rpt
+  if {[file exists $::env(OUT)/setup_eco_route_drc.rpt] && [file size $::env(OUT)/setup_eco_route_drc.rpt] > 0} {
+    utl::error FLW 927 "detailed routing left violations after the setup ECO"
+  }
+  set added 0
+  set resized 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before_masters $name]} {
+      incr added
+    } elseif {[dict get $before_masters $name] ne [[$inst getMaster] getName]} {
+      incr resized
+    }
+  }
+  puts "setup eco: $added cells added, $resized cells resized"
+  check_placement -verbose
+  if {![design_is_routed]} {
+    utl::error FLW 925 "the design has unrouted nets after the setup ECO"
+  }
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  routed_parasitics
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_check_types -max_slew -max_capacitance -violators
+  if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0} {
+    utl::error FLW 926 "slew or capacitance violations after the setup ECO"
+  }
+  set handle [open $::env(OUT)/added.txt w]
+  close $handle
+  write_db $::env(OUT_ODB)
+  puts [format "setup eco: %.1f s" [expr {([clock milliseconds] - $started) / 1000.0}]]
+  exit 0
+}
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 # Only new cells may move: the rest is held in place around legalization.
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] 1
+  dict set before [$inst getName] [[$inst getMaster] getName]
 }
 remove_fillers
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
@@ -74,14 +133,35 @@ if {$::env(ECO_TASK) eq "hold"} {
 # Setup of the hold cells' paths at the slow corner
 # ----------------------------------------------------------------------------
 # The fast-corner sessions cannot see the slow corner's setup, so a hold
-# cell may spend setup margin that the release needs. The slow-corner
-# session reads the cells that they added and removes every one whose worst
-# setup path at SS is under the goal. Its hold miss is then reported.
+# cell may spend setup margin that the release needs. Hold repair also
+# sizes cells that stand, down to delay cells where that gains hold: in run
+# R29 it turned the BUFx2 on the top's descriptor RAM address wire into an
+# HB1xp67, whose 224 ps slew left that path at +6.7 ps at sign-off. The
+# slow-corner session reads the cells that the hold sessions added or sized,
+# removes every added cell and gives every sized cell its master back where
+# the worst setup path through it at SS is under the goal. Its hold miss is
+# then reported.
 set refused {}
+set restored {}
 set reopened {}
+proc worst_setup_slack {inst} {
+  set worst ""
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
+    if {[string is double -strict $slack] && ($worst eq "" || $slack < $worst)} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
 if {$::env(ECO_TASK) eq "design"} {
   set goal $::env(HOLD_ECO_SETUP_GOAL_PS)
   set checked 0
+  set checked_sized 0
+  set first_master {}
   foreach list $::env(HOLD_ECO_ADDED) {
     if {![file readable $list]} {
       utl::error FLW 924 "hold eco: cannot read the added cells in $list"
@@ -95,9 +175,8 @@ if {$::env(ECO_TASK) eq "design"} {
         continue
       }
       incr checked
-      set pin [get_pins $name/Y]
-      set slack [get_property $pin slack_max]
-      if {![string is double -strict $slack] || $slack >= $goal} {
+      set slack [worst_setup_slack $inst]
+      if {$slack eq "" || $slack >= $goal} {
         continue
       }
       set input_net  [[$inst findITerm A] getNet]
@@ -107,11 +186,46 @@ if {$::env(ECO_TASK) eq "design"} {
       puts [format "hold eco: refused %s (%s), setup %.1f ps at SS under the goal of %s ps" \
               $name [[$inst getMaster] getName] $slack $goal]
     }
+    # The cells that the same session sized, with their masters before it.
+    # A cell sized in both sessions goes back to its master before the first.
+    set sized_list [file join [file dirname $list] resized.txt]
+    if {![file readable $sized_list]} {
+      utl::error FLW 928 "hold eco: cannot read the sized cells in $sized_list"
+    }
+    set handle [open $sized_list]
+    foreach line [split [string trim [read $handle]] "\n"] {
+      if {[llength $line] == 3 && ![dict exists $first_master [lindex $line 0]]} {
+        dict set first_master [lindex $line 0] [lindex $line 1]
+      }
+    }
+    close $handle
   }
   if {[llength $refused] > 0} {
     remove_buffers {*}$refused
   }
+  dict for {name master} $first_master {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] eq $master} {
+      continue
+    }
+    incr checked_sized
+    set slack [worst_setup_slack $inst]
+    if {$slack eq "" || $slack >= $goal} {
+      continue
+    }
+    puts [format "hold eco: restored %s from %s to %s, setup %.1f ps at SS under the goal of %s ps" \
+            $name [[$inst getMaster] getName] $master $slack $goal]
+    replace_cell $name $master
+    lappend restored $name
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend reopened [$net getName]
+      }
+    }
+  }
   puts "hold eco: $checked hold cells checked at SS, [llength $refused] refused"
+  puts "hold eco: $checked_sized sized cells checked at SS, [llength $restored] restored"
   if {[info exists ::env(HOLD_ECO_CHECK_ONLY)]} {
     exit 0
   }
@@ -133,10 +247,21 @@ foreach inst $added {
   }
 }
 close $handle
+set handle [open $::env(OUT)/resized.txt w]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] ne [[$inst getMaster] getName]} {
+    puts $handle "$name [dict get $before $name] [[$inst getMaster] getName]"
+  }
+}
+close $handle
 
+# A cell whose master went back may be wider than the one that it leaves,
+# so it is legalized with the new cells.
 set held {}
 foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" &&
+      [$inst getName] ni $restored} {
     $inst setPlacementStatus LOCKED
     lappend held $inst
   }
