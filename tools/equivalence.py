@@ -52,6 +52,12 @@ def main():
     parser.add_argument("--blackbox", nargs="*", default=[])
     parser.add_argument("--clocks", nargs="+", default=["clk"])
     parser.add_argument("--constants", nargs="*", default=["scan_en=0"])
+    # A reset held for some clock ticks before the comparison starts. On
+    # release 2.1's top, with its registered ingress, the checker found no
+    # relation between the registers without one (exit 2), and proved the
+    # top from rst_n and trst_n held low for 4 ticks.
+    parser.add_argument("--reset", nargs="*", default=[])
+    parser.add_argument("--reset-cycles", type=int, default=4)
     arguments = parser.parse_args()
 
     root = os.path.realpath(arguments.root)
@@ -106,6 +112,10 @@ def main():
         handle.write(f"clock: [{', '.join(repr(clock) for clock in arguments.clocks)}]\n")
         constants = ", ".join(item.replace("=", ": ") for item in arguments.constants)
         handle.write(f"constants: {{{constants}}}\n")
+        if arguments.reset:
+            resets = ", ".join(item.replace("=", ": ") for item in arguments.reset)
+            handle.write(f"reset: {{{resets}}}\n")
+            handle.write(f"reset_cycles: {arguments.reset_cycles}\n")
         # Glitches and crossings between several clocks are left to sign-off.
         if len(arguments.clocks) > 1:
             handle.write("control_rule: off\n")
