@@ -462,11 +462,12 @@ ci-flow: check-acl_slice
 	$(call equivalence,acl_slice,3_3_place_gp,$(SLICE_RTL))
 
 # The top's placed netlist against its RTL, with the slices as boxes. Clock
-# muxes pass clk while test_mode is low.
+# muxes pass clk while test_mode is low, and the comparison starts from the
+# resets, as the ECO's does (flow/eco.mk says why).
 .PHONY: equivalence-top
 equivalence-top: $(acl_top_STAMPS)/spares
 	$(call equivalence,acl_top,3_3_place_gp,$(TOP_RTL),--blackbox acl_slice \
-	  --clocks clk tck scan_clk --constants scan_en=0 test_mode=0)
+	  --clocks clk tck scan_clk --constants scan_en=0 test_mode=0 --reset rst_n=0 trst_n=0 --reset-cycles 4)
 
 # Stage checks after global placement, and the floorplan check, which must
 # also be seen to fail on a moved macro and, at the top, on a port register

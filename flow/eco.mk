@@ -187,9 +187,12 @@ $(ECO_STAMPS)/timing_eco: $(ECO_STAMPS)/route FORCE
 # Equivalence
 # ----------------------------------------------------------------------------
 # The routed ECO against the patched RTL. Scan is held off and the clock
-# muxes pass clk, as in the placed top's proof.
+# muxes pass clk, as in the placed top's proof. The comparison starts from
+# rst_n and trst_n held low for four ticks: on release 2.1's top, without
+# a reset, the checker found no relation between the registers and gave no
+# answer (exit 2), and with it proved the trial in about three minutes.
 ECO_EQUIVALENCE_OPTIONS = $(if $(filter acl_top,$(ECO_LEVEL)),--blackbox acl_slice --clocks clk tck scan_clk \
-  --constants scan_en=0 test_mode=0)
+  --constants scan_en=0 test_mode=0 --reset rst_n=0 trst_n=0 --reset-cycles 4)
 ECO_EQUIVALENCE_ROOT = $(realpath $(BUILD))/eco/$(ECO)/equivalence
 
 $(ECO_STAMPS)/equivalence: $(ECO_STAMPS)/route FORCE
