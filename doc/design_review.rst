@@ -14,8 +14,9 @@ fault below was shown with its failing case. Rows R1 to R11 come from that
 review of the plan, rows C1 to C5 from a second review, rows D1 to D4
 from the review of release 1.0, rows P1 to P5 from the review of the plan
 for release 1.2, rows E1 to E4 from the review of release 1.1, rows Q1 to
-Q4 from the review of the plan for release 2.0, and row F1 from the review
-of release 1.2. Every fix is now in the plan or in the interface
+Q4 from the review of the plan for release 2.0, row F1 from the review
+of release 1.2, rows S1 to S4 from the review of the plan for release 2.1,
+and rows G1 to G3 from the review of release 2.0. Every fix is now in the plan or in the interface
 specification.
 
 1. Findings
@@ -528,6 +529,104 @@ the reference model only, and are not bench runs.
      - ``make handoff`` (every level, mode and corner within 0.1 ps) and
        ``make handoff-bad``, whose fast-corner SDC with 1 ps more hold
        uncertainty fails by 1.0 ps (run R26).
+   * - S1
+     - A period of 908 ps must stand in the limits, both design
+       descriptions and every SDC, with the budgets restated at 908 ps and
+       the flow's own ``rst_n`` bound at 1,908 ps.
+     - serious
+     - ``clk`` is 908 ps in both descriptions and every SDC; ``rst_n``,
+       ``trst_n`` and the ``tck`` crossings are bounded to 908 ps, the
+       flow's ``rst_n`` bound is 1,908 ps, the scan ports are timed at
+       363 ps (40% of 908 ps) in ``func`` and ``mbist``, and the slice's
+       scan port budgets are 0.563 ns. The specification and interface give
+       the stream ports' own shares as 428 ps in and 378 ps out.
+     - Sign-off ``sdc`` and ``bench`` at both levels (run R29 for the slice,
+       R30 for the top), and the routed ``rst_n`` recovery at SS, +227.5 ps
+       into the result buffer's port reset synchronizer (R29 and R30 top
+       sign-off).
+   * - S2
+     - The 92 ps cut breaks the ingress counts from ``in_valid`` and the
+       opcode, ``out_ready`` into the result buffer's output registers and
+       ``u_slice*/scan_out`` to the ``scan_out`` pins in ``func``.
+     - serious
+     - Every ``in_*`` pin goes into a register with no logic in front, and
+       the counts come from the registered beat with the beat in flight
+       added back, so ``ready`` follows release 2.0's counts edge for edge.
+       ``out_ready`` keeps its path, fixed by the output region and pin
+       buffers. ``scan_out`` is timed at 363 ps against ``clk`` in
+       ``func``, as the interface specification states for every test pin.
+     - Path-group table of release 2.0 at 908 ps (R28: top -48.0 ps, 155
+       endpoints under 30 ps, ingress -48.0, ``out_ready`` -10.3,
+       ``scan_out`` -11.7) against this layout (R30: no endpoint under
+       30 ps at either level, ``out_ready`` to ``out_action[19]`` +56.7 ps),
+       and the sign-off bench's latency of 12 cycles and peak rate of 100%
+       at both levels.
+   * - S3
+     - The slice keeps its budget at 908 ps, and flat timing follows the
+       ingress fix.
+     - minor
+     - The slice's port budgets are split only in its favour; it is built
+       with the top's flow settings and no change of structure was needed.
+     - The slice's sign-off (SIGNOFF PASS, setup +35.0 ps, hold +11.6 ps,
+       run R29) and flat timing in all four modes (``make flat-timing``,
+       run R30).
+   * - S4
+     - The interface specification ignores a BIST start whose Update-DR
+       ``tck`` edge comes within 18 ``clk`` cycles after ``rst_n`` rises;
+       release 2.0 ignored it for only about 15.5 cycles, since the start
+       toggle's synchronizer was not counted, and took a start there that
+       kept ``in_ready`` low until the next reset.
+     - serious
+     - The BIST control holds its start mask four ``clk`` edges past the
+       core reset, counting the toggle synchronizer's three edges and a
+       late-resolving first stage. The interface specification, section 9,
+       says that a start 21 or more cycles after the rise is taken, and one
+       between 18 and 21 cycles may be either.
+     - ``make bench-window`` (in CI) and ``make bench-bist-window``, which
+       sweeps the release across the window at 1.0 and 0.908 ns (38 of 38
+       pass), and ``make bench-bad-bist-window``, which fails 8 of 38 on
+       release 2.0's BIST control (both in CI); the sign-off bench's
+       ``test=bist`` at 908 ps at both levels (R29, R30).
+   * - G1
+     - The hold ECO stage timed the fast corner alone, so its hold cells
+       could spend the slow corner's setup margin, which this release no
+       longer has.
+     - serious
+     - The stage's last session times the routed level at SS, removes every
+       hold cell whose worst setup path is under 35 ps (sign-off's 30 ps and
+       the flow's 5 ps of extraction), and gives every cell that the hold
+       sessions sized its master back under the same test. Sized cells were
+       first left out: in R29 a hold session turned the BUFx2 on the
+       descriptor RAM address wire into an HB1xp67, and that path read
+       +6.7 ps at sign-off. A first session at SS now also repairs setup on
+       the extracted wires before the hold sessions.
+     - ``make hold-eco-refuse-bad``: with the goal planted at 100 ns the
+       check refuses every hold cell (386 of 386) and restores every sized
+       cell (1 of 1) of the slice. In R30 the top's last session checked
+       412 hold cells and 19 sized cells and changed none, and the
+       descriptor RAM path reads +53.8 ps in the flow's routed report.
+   * - G2
+     - The top's hold cells went from 2.60% to 5.27% of cell area in
+       release 2.0 with no cause written.
+     - minor
+     - The cells are grouped by start and end unit at FF (R28): most sit
+       on ``in_data`` into the ingress register, the result buffer's scan
+       hops and the rule manager's data paths, with median hold slack of
+       34 to 50 ps against a 10 ps margin. They are placed by the flow's
+       hold repair with both corners loaded, where a divided clock (the
+       shift clocks) takes the slow corner's latency up to its divider at
+       the fast corner too. With the ingress registered and no logic in
+       front of ``beat``, release 2.1's top has 3.40% (R29).
+     - ``make hold-groups`` (R28) and the flow's routed report. The
+       one-corner hold repair before routing is not built; see the open
+       items.
+   * - G3
+     - Release 2.0's rebuild from its ``eco/releases`` row was not run.
+     - minor
+     - It was run once.
+     - ``make eco-release ECO_RELEASE=2.0`` built both levels in 3.3
+       minutes and left ``6_final.def`` and ``6_final.v`` of both levels
+       byte-identical to release 2.0's release run (R28).
 
 2. Open items
 =============

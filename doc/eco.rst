@@ -21,8 +21,8 @@ The released RTL and scripts stay untouched. An ECO is a netlist patch
 applied by a flow stage to the release's own routed database, which make
 rebuilds from the release's commit, with any RTL or testbench change kept
 as a patch that make applies to a copy of the release's sources. The
-version counts every layout revision in order, so release 2.0 reads 6 and
-its first metal-only revision 7.
+version counts every layout revision in order, so release 2.0 reads 6,
+release 2.1 reads 8, and 2.1's first metal-only revision 9.
 
 1. Running an ECO
 =================
@@ -150,7 +150,9 @@ Timing         wires of the release and of the ECO extracted from their DEF, the
                that read them ahead of the constraints, one mode and one corner a session, in the
                four modes at the slow and fast corners, as the routed levels are timed
 Equivalence    the routed ECO against a reference synthesized from the patched RTL, with the
-               placed levels' equivalence script
+               placed levels' equivalence script; at the top the comparison starts from
+               ``rst_n`` and ``trst_n`` held low for four ticks, since without a reset the
+               checker gave no answer on release 2.1's top
 Gate level     at the top, the four-state run of the routed ECO, which reads IDCODE through the
                TAP and compares it with the patched package
 Report         the figures of ``eco_report.txt``
@@ -187,30 +189,30 @@ removed, resized and moved at 0.
 5. IDCODE trial
 ===============
 
-The trial ECO ``idcode_trial`` raises the IDCODE version of release 2.0
-from 6 to 7. ``rtl.patch`` changes ``IDCODE_VERSION`` in the package and
+The trial ECO ``idcode_trial`` raises the IDCODE version of release 2.1
+from 8 to 9. ``rtl.patch`` changes ``IDCODE_VERSION`` in the package and
 ``EXPECTED_VERSION``, the version that the testbench checks, in the
 testbench package: the bench holds the specified IDCODE fields apart from
 the RTL, so a revision changes both. Version bit 0 reaches the IDCODE
-capture through pins A2 and A3 of one AO32 gate, on the net of the bit's
-own tie-low cell, and both pins move to the high net of the spare group
-nearest the version ties, which ``spare_02_00_tiehi`` drives.
+capture through pin B1 of one AO221 gate (``_23356_``), on the net of the
+bit's own tie-low cell, and that pin moves to the high net of the spare
+group nearest the version ties, which ``spare_03_00_tiehi`` drives.
 
-The figures below come from ``make eco`` on the checkout of release 2.0's
-candidate ``54ec239``, before release 2.0 is in ``eco/releases``, so on the
-checkout's own routed top (run R26).
+The figures below come from ``make eco`` on the checkout ``6fba82d``,
+before release 2.1 is in ``eco/releases``, so on the checkout's own routed
+top (run R30).
 
 ======================================  =========================================
 Figure                                  Trial
 ======================================  =========================================
-Spares used                             1 (``spare_02_00_tiehi``)
+Spares used                             1 (``spare_03_00_tiehi``)
 Nets rerouted                           2, both changed by the patch
-Cells moved, resized, added, removed    0 of 96,169
-GDS vias against the DEF                +9 and +9
-Equivalence with the patched RTL        proved
-IDCODE read at gate level               ``0x7AC15001``
-Router session                          3.0 s, of which detailed route 0.8 s
-Stage, the release already built        173 s
+Cells moved, resized, added, removed    0 of 94,219
+GDS vias against the DEF                +7 and +7
+Equivalence with the patched RTL        proved, from the resets
+IDCODE read at gate level               ``0x9AC15001``
+Router session                          2.9 s, of which detailed route 0.8 s
+Stage, the release already built        182 s
 ======================================  =========================================
 
 Slack in ps, from the project's own timing sessions, is given below for the
@@ -219,24 +221,28 @@ release and the ECO.
 ========  ======  ============  ===========  ===========  ==========
 Mode      Corner  Setup before  Setup after  Hold before  Hold after
 ========  ======  ============  ===========  ===========  ==========
-func      slow    43.3          43.3         33.9         33.9
-func      fast    268.5         268.5        13.5         13.5
-shift     slow    198.1         198.1        31.9         31.9
-shift     fast    774.4         774.4        11.5         11.5
-capture   slow    71.4          71.4         31.9         31.9
-capture   fast    774.4         774.4        11.5         11.5
-mbist     slow    43.3          43.3         33.9         33.9
-mbist     fast    268.5         268.5        13.5         13.5
+func      slow    47.4          47.4         49.0         49.0
+func      fast    206.7         206.7        15.5         15.5
+shift     slow    273.8         273.8        47.0         47.0
+shift     fast    592.4         592.4        13.5         13.5
+capture   slow    101.6         101.6        47.0         47.0
+capture   fast    592.4         592.4        13.5         13.5
+mbist     slow    47.4          47.4         49.0         49.0
+mbist     fast    206.7         206.7        15.5         15.5
 ========  ======  ============  ===========  ===========  ==========
 
-``make eco-bad`` shows the checks failing (4 of 4 in run R26). A patch that
-moves the output of version bit 2's tie-high, a cell of the logic, stops
-with "is not a spare of the map", one with pin A4 of the AO32 stops with
-"has no pin A4", and one that raises version bit 3 in place of bit 0 is
-found not equivalent to the patched RTL and reads ``0xEAC15001`` at gate
-level. The report fails on a DEF with a moved cell and on the release's GDS
-given as the ECO's.
+``make eco-bad`` shows the checks failing (4 of 4 in run R30). A patch that
+moves the output of version bit 3's tie-high, a cell of the logic, stops
+with "is not a spare of the map", one with pin B3 of the AO221 stops with
+"has no pin B3", and one that raises version bit 2 in place of bit 0 is
+found not equivalent to the patched RTL (exit 1) and reads ``0xCAC15001``
+at gate level. The report fails on a DEF with a moved cell and on the
+release's GDS given as the ECO's.
 
+The trial on release 2.0, version 6 to 7 with pins A2 and A3 of an AO32
+moved to ``spare_02_00_high``, passed its whole sign-off with ``frozen`` in
+release 2.0's clean run (run R27), and stays buildable from release 2.0's
+commit.
 The trial on release 1.2, version 4 to 5 with pin B1 of an AO221 moved to
 ``spare_01_05_high``, passed its whole sign-off with ``frozen`` in release
 1.2's clean run (run R21), and stays buildable from release 1.2's commit.

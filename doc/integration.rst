@@ -264,6 +264,18 @@ top        fast       237.5           234.3           10.0           11.3
 2. Outline and pins
 ===================
 
+Release 2.1, the 1.1 GHz speed grade, drops in where release 2.0 stands:
+both levels keep release 2.0's outline, pin names, layers and positions,
+supply pins, bumps and grid, and the project checks each level's LEF
+against release 2.0's pin plan (``make check-pin-plan``). What changes for
+the chip is the timing: release 2.1's Liberty views, SPEF files and
+hand-off SDCs are written at a ``clk`` period of 908 ps, and the views and
+SDCs of release 2.0 must not be mixed with its layout. Release 2.1 is
+signed off at 908 ps only. The block's share of the key and result port
+budgets shrinks to 428 ps in and 378 ps out, while the chip's side keeps
+the specification's 450 ps and 500 ps (Maringa-ACL specification,
+section 10), and test pins timed against ``clk`` get 363 ps.
+
 Release 2.0 lays the slices out around a vertical spine, so its outline
 and pin plan differ from those of releases 1.0 to 1.2. Release 2.0 does
 not drop in where a 1.x release stands: the block is 44 um wider and
@@ -314,7 +326,8 @@ The block has three clock inputs, listed below.
 ============  =============  ==================================================================
 Clock         Frequency      Relation
 ============  =============  ==================================================================
-``clk``       1.0 GHz        core clock, used while ``test_mode`` is low
+``clk``       1.1 GHz        core clock, used while ``test_mode`` is low; 908 ps in release
+                             2.1, 1.0 GHz in release 2.0 and earlier
 ``scan_clk``  400 MHz        used while ``test_mode`` is high, not related to ``clk``
 ``tck``       50 MHz         asynchronous to both
 ============  =============  ==================================================================

@@ -53,4 +53,8 @@ R25    top       routed, GDS         +53.0       0          +10.0 (FF)  passed  
 R26    slice     whole sign-off      +122.2      0          +13.7       none         pass        3,921      r26
 R26    top       whole sign-off      +47.2       0          +11.5       none         pass        3,833      r26
 R27    both      release sign-off    +47.2       0          +11.5       none         pass        3,833      r27
+R28    top       2.0 read at 908 ps  -48.0       n/a        n/a         n/a          n/a         n/a        r28
+R29    slice     whole sign-off      +35.0       0          +11.6       none         pass        3,933      r29
+R29    top       whole sign-off      +6.7        0          +13.5       none         pass        3,753      r29
+R30    top       whole sign-off      +54.4       0          +13.5       none         pass        3,753      r30
 =====  ========  ==================  ==========  =========  ==========  ===========  ==========  =========  ===========
