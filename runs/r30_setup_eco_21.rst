@@ -118,9 +118,47 @@ capture, SS        +98.2       +48.0
 capture, FF        +587.5      +12.6
 =================  ==========  ==========
 
-4. Not run here
+4. Clock tree repeat test
+=========================
+
+The slice of this checkout was built again to its tree in two build
+folders of its own, each with one spare group sought one row higher
+(``SPARE_SHIFT``, 8 threads, as the final slice), and the tree builder's
+count of clock buffers read from its log.
+
+===============================  =======  =======
+Slice build                      Buffers  Change
+===============================  =======  =======
+Final (R29 layout)               277
+``spare_01_02`` one row higher   264      -4.7%
+``spare_03_01`` one row higher   245      -11.6%
+===============================  =======  =======
+
+The second move misses the target of 10%, as in releases 1.2 and 2.0, and
+the item stays open.
+
+5. Trial ECO and its variant
+============================
+
+``make eco ECO=idcode_trial`` on this checkout's routed top gave ECO PASS:
+one spare used (``spare_03_00_tiehi``), 2 nets rerouted, 0 of 94,219 cells
+changed, the routed ECO equivalent to the patched RTL from the resets in
+90 s, and IDCODE ``0x9AC15001`` at gate level. ``make eco-bad`` failed 4 of
+4 bad inputs as planted. Without a reset in the equivalence job the
+checker gave no answer (exit 2, 900 s), so the job now starts from
+``rst_n`` and ``trst_n`` held low for 4 ticks. The variant then passed its
+whole sign-off with ``frozen`` and ``--record``:
+
+.. code-block:: text
+
+   SIGNOFF PASS acl_top_idcode_trial: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Its figures equal the top's (+54.4 ps setup, +13.5 ps hold, 152.449 mW).
+``make handoff`` also passed on these layouts.
+
+6. Not run here
 ===============
 
-The trial ECO, its variant's sign-off, the target scripts other than flat
-timing, the SPEF comparison, the gate-level runs and the release run were
-not part of this run.
+The target scripts other than flat timing and the cell mix, the SPEF
+comparison, the gate-level runs and the release run were not part of this
+run.

@@ -19,7 +19,7 @@ acl_top,bench_cycles,38134
 acl_top,bench_latency_cycles,12
 acl_top,bench_lookup_rate_pct,75
 acl_top,bench_peak_lookup_rate_pct,100
-acl_top,cell_area_um2,3753.43
+acl_top,cell_area_um2,3753.04
 acl_top,core_area_um2,184693
 acl_top,die_area_um2,188425
 acl_top,excepted_endpoints,1562
@@ -28,26 +28,26 @@ acl_top,hold_slack_ns,0.013512
 acl_top,max_delays_ns,0.908
 acl_top,multicycles,2
 acl_top,period_ns,0.908
-acl_top,power_mw,152.45
-acl_top,setup_slack_ns,0.006731
+acl_top,power_mw,152.449
+acl_top,setup_slack_ns,0.054376
 acl_top,synth_cells,15690
 acl_top,timed_endpoints,62782
-acl_top,wire_length_um,359315
+acl_top,wire_length_um,359326
 acl_top_idcode_trial,bench_cycles,38134
 acl_top_idcode_trial,bench_latency_cycles,12
 acl_top_idcode_trial,bench_lookup_rate_pct,75
 acl_top_idcode_trial,bench_peak_lookup_rate_pct,100
-acl_top_idcode_trial,cell_area_um2,3833.2
+acl_top_idcode_trial,cell_area_um2,3753.04
 acl_top_idcode_trial,core_area_um2,184693
 acl_top_idcode_trial,die_area_um2,188425
 acl_top_idcode_trial,excepted_endpoints,1562
 acl_top_idcode_trial,exceptions,19
-acl_top_idcode_trial,hold_slack_ns,0.011525
-acl_top_idcode_trial,max_delays_ns,1
+acl_top_idcode_trial,hold_slack_ns,0.013512
+acl_top_idcode_trial,max_delays_ns,0.908
 acl_top_idcode_trial,multicycles,2
-acl_top_idcode_trial,period_ns,1
-acl_top_idcode_trial,power_mw,137.951
-acl_top_idcode_trial,setup_slack_ns,0.047218
-acl_top_idcode_trial,synth_cells,15940
-acl_top_idcode_trial,timed_endpoints,62865
-acl_top_idcode_trial,wire_length_um,370846
+acl_top_idcode_trial,period_ns,0.908
+acl_top_idcode_trial,power_mw,152.449
+acl_top_idcode_trial,setup_slack_ns,0.054376
+acl_top_idcode_trial,synth_cells,15708
+acl_top_idcode_trial,timed_endpoints,62782
+acl_top_idcode_trial,wire_length_um,359344
