@@ -12,7 +12,9 @@ from collections import defaultdict
 BALANCE_PCT = 5.0
 SLICES = 4
 CLOCK_MUX = re.compile(r"^u_clock_mux_(top|slice(\d))/u_gate$")
-THROUGH = re.compile(r"^(BUF|INV|HB)")
+# Buffers, inverters, delay cells and clock inverters: the routed slice
+# carries a scan hop through a CKINVDCx20 that repair put on the chain.
+THROUGH = re.compile(r"^(BUF|INV|HB|CKINV)")
 SCAN_FLOP = re.compile(r"^SDF")
 LATCH = re.compile(r"^(DHL|DLL)")
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bhdoBHDO][0-9a-fA-FxXzZ_]+|\d+|[^\s]")
