@@ -824,20 +824,23 @@ simulation. The larger of the two sets the IR load.
 --------------
 
 For the IR load each SRAM is counted at a fixed power for one access per
-cycle, scaled by its access rate. The macros' Liberty gives about 2.8 mW
-each at 1 GHz with a free-running clock, most of it clock-pin energy.
-Behind its clock gate (section 4.5) a macro's clock pin toggles only in the
-cycles in which it is enabled, so Liberty's figure also scales with the
-access rate. The two are compared below, with the access rates that the
-sign-off workload gives (run R19).
+cycle, scaled by its access rate. The fixed power is 2.5, 4.0 and 1.5 mW
+per 256x128, 256x256 and 256x64 macro at 1 GHz and scales with the clock:
+at 1.1 GHz (908 ps) it is 2.75, 4.4 and 1.65 mW. The macros' Liberty gives
+about 2.8 mW each at 1 GHz with a free-running clock, most of it clock-pin
+energy. Behind its clock gate (section 4.5) a macro's clock pin toggles
+only in the cycles in which it is enabled, so Liberty's figure also scales
+with the access rate. The two are compared below at 908 ps, with the
+access rates that the sign-off workload gives, as the project's SRAM power
+report prints them (``make sram-power``, run R30).
 
 =====================  ==================  ===================  ==================  ====================
-Macro                  Counted at one      Access rate in the   Counted at that     Liberty's clock pin
-                       access per cycle    workload             rate                at that rate
+Macro                  Counted at one      Access rate in the   Counted at that     Liberty at that
+                       access per cycle    workload             rate                rate
 =====================  ==================  ===================  ==================  ====================
-256x128 table          2.5 mW              0.68 to 0.72         1.7 to 1.8 mW       1.8 to 1.9 mW
-256x256 descriptor     4.0 mW              0.009                0.04 mW             0.02 mW
-256x64 action          1.5 mW              0.25                 0.37 mW             0.66 mW
+256x128 table          2.75 mW             0.699                1.92 mW             2.21 mW
+256x256 descriptor     4.4 mW              0.0087               0.04 mW             0.15 mW
+256x64 action          1.65 mW             0.246                0.41 mW             0.86 mW
 =====================  ==================  ===================  ==================  ====================
 
 A table is read by a key or an update slot in most cycles of the workload.

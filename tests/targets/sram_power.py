@@ -10,12 +10,15 @@ import sys
 import tomllib
 from collections import defaultdict
 
-# The specification's power at one access per cycle, in mW, and the level
-# whose sign-off configuration counts each macro.
-SPECIFIED_MW = {"fakeram_256x128": 2.5, "fakeram7_256x256": 4.0, "fakeram_256x64": 1.5}
+# The specification's power at one access per cycle of a 1 GHz clock, in
+# mW, which scales with the clock: at 908 ps, 2.75, 4.4 and 1.65 mW
+# (Maringa-ACL specification, section 9.3). The level whose sign-off
+# configuration counts each macro.
+SPECIFIED_MW_AT_1GHZ = {"fakeram_256x128": 2.5, "fakeram7_256x256": 4.0, "fakeram_256x64": 1.5}
 LEVEL = {"fakeram_256x128": "acl_slice", "fakeram7_256x256": "acl_top", "fakeram_256x64": "acl_top"}
 COUNT = {"fakeram_256x128": 52, "fakeram7_256x256": 1, "fakeram_256x64": 1}
 LINE = re.compile(r"^SRAM\s+(\S+)\s+([\d.]+) mW\s+([\d.]+) mW\s+(\S+)$")
+PERIOD_LINE = re.compile(r"^FIGURE sram_clock_period ([\d.]+) ps$")
 ACCESS_LINE = re.compile(r"^ACCESSES\s+(\S+)\s+(\d+)\s+(\d+)\s+(\S+)$")
 CYCLES_LINE = re.compile(r"^CYCLES\s+(\d+)$")
 
@@ -84,6 +87,12 @@ def main():
     except OSError as error:
         print(f"TARGET ERROR cannot read {arguments.log}: {error}")
         return 1
+    periods = [float(match.group(1)) for match in map(PERIOD_LINE.match, lines) if match]
+    if len(periods) != 1 or periods[0] <= 0:
+        print(f"TARGET ERROR no single clock period in {arguments.log}")
+        return 1
+    ghz = 1000.0 / periods[0]
+    print(f"FIGURE sram_specified_clock {ghz:.3f} GHz")
     for line in lines:
         if line.startswith("SRAM"):
             match = LINE.match(line)
@@ -104,7 +113,8 @@ def main():
     print(f"{'macro':18} {'count':>5} {'access':>6} {'clock':>6} {'specified':>10} {'Liberty':>8} {'added':>6} "
           f"{'needed':>7}")
     failed = False
-    for master, specified in SPECIFIED_MW.items():
+    for master, at_1ghz in SPECIFIED_MW_AT_1GHZ.items():
+        specified = at_1ghz * ghz
         level = LEVEL[master]
         if level not in configs:
             print(f"TARGET ERROR no sign-off configuration given for {level}")
