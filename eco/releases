@@ -8,3 +8,4 @@
 1.1        0da235f
 1.2        39dc997
 2.0        a34f9ab
+2.1        1270438
