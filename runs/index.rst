@@ -57,4 +57,5 @@ R28    top       2.0 read at 908 ps  -48.0       n/a        n/a         n/a     
 R29    slice     whole sign-off      +35.0       0          +11.6       none         pass        3,933      r29
 R29    top       whole sign-off      +6.7        0          +13.5       none         pass        3,753      r29
 R30    top       whole sign-off      +54.4       0          +13.5       none         pass        3,753      r30
+R31    both      release sign-off    +54.4       0          +13.5       none         pass        3,753      r31
 =====  ========  ==================  ==========  =========  ==========  ===========  ==========  =========  ===========
