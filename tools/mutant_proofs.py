@@ -22,6 +22,29 @@ PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap
 MACRO_LIBRARY = PLATFORM / "lib/NLDM/fakeram_256x128.lib"
 
 # ----------------------------------------------------------------------------
+# Memory clock gates
+# ----------------------------------------------------------------------------
+# Since release 1.2 each SRAM wrapper clocks its macro through a kit clock
+# gate, which the reference synthesis has no model for. In all three
+# wrappers (acl_table_sram, acl_descriptor_ram, acl_action_ram) the gate's
+# enable is the macro's ce_in and its test enable is tied low, and the
+# macro acts on a clock edge only while ce_in is high (its model, and the
+# box compared at its pins). A gate that always passes the clock therefore
+# gives the same state and outputs on every edge, and both sides of each
+# proof take the same model. The gates' own cycle behaviour is checked by
+# the bench's clock probes, not here.
+CLOCK_GATE_MODEL = """\
+module ICGx6p67DC_ASAP7_75t_R (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+  assign GCLK = CLK;
+endmodule
+"""
+
+# ----------------------------------------------------------------------------
 # Environment of the slice
 # ----------------------------------------------------------------------------
 # Assumption: upd_valid is never high on two clock edges in a row at the
@@ -220,6 +243,9 @@ class ProofError(Exception):
 def write_reference(proof, folder, threads):
     """The original as a flat word-level reference, and its top name."""
     sources = sources_of(proof)
+    gate_model = folder / "clock_gate_model.sv"
+    gate_model.write_text(CLOCK_GATE_MODEL)
+    sources.append(gate_model)
     top = proof["top"]
     if proof["environment"]:
         wrapper = folder / "environment.sv"
