@@ -58,4 +58,5 @@ R29    slice     whole sign-off      +35.0       0          +11.6       none    
 R29    top       whole sign-off      +6.7        0          +13.5       none         pass        3,753      r29
 R30    top       whole sign-off      +54.4       0          +13.5       none         pass        3,753      r30
 R31    both      release sign-off    +54.4       0          +13.5       none         pass        3,753      r31
+R32    both      mutant proofs       n/a         n/a        n/a         n/a          n/a         n/a        r32
 =====  ========  ==================  ==========  =========  ==========  ===========  ==========  =========  ===========
