@@ -11,11 +11,30 @@ set first_stage $::env(SCAN_NO_CHAIN_END)
 # ----------------------------------------------------------------------------
 # Flops by location
 # ----------------------------------------------------------------------------
+# Each flop carries its clock gate: the net on its clock pin where a clock
+# gate drives that net, else a group of its own. A hop from a flop behind
+# one gate to a flop behind another crosses two branches of the tree, and
+# their skew at FF is what hold repair then pays for: on release 2.1's
+# routed top every scan hop with a hold cell crossed from one clock net to
+# another (994 hold cells), and of 3,119 hops within one net only one had a
+# hold cell (run R33). The slice showed the same (1,063 hold cells, all on
+# crossing hops).
+proc clock_group {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        return [$net getName]
+      }
+    }
+  }
+  return "free:[$inst getName]"
+}
 set flops {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
     lassign [$inst getLocation] x y
-    lappend flops [list $inst $x $y]
+    lappend flops [list $inst $x $y [clock_group $inst]]
   }
 }
 # The chains start and end at the level's port edge: SCAN_PORT_EDGE is
@@ -40,14 +59,36 @@ if {$total < $chains} {
 
 # Each chain takes one stripe of equal count, across the port edge. It
 # runs along the first half of its stripe away from the ports and comes
-# back along the second half, so both ends stay near the port edge.
-proc stripe_order {stripe} {
+# back along the second half, so both ends stay near the port edge. Within
+# each half the flops of one clock gate follow one another, in the order of
+# their mean place along the half, so that a chain crosses from one gate to
+# another about once for each gate in it.
+proc half_order {flops direction} {
   # The flow sources this script inside a procedure, so the settings that
   # this one shares are global by name.
+  set sum {}
+  set count {}
+  foreach entry $flops {
+    dict incr count [lindex $entry 3]
+    dict set sum [lindex $entry 3] \
+      [expr {[dict exists $sum [lindex $entry 3]] ? [dict get $sum [lindex $entry 3]] : 0} + [lindex $entry $::scan_along]]
+  }
+  set keyed {}
+  foreach entry $flops {
+    set group [lindex $entry 3]
+    lappend keyed [list {*}$entry [expr {double([dict get $sum $group]) / [dict get $count $group]}]]
+  }
+  # Sorted by place, then by the gate's mean place: lsort is stable, so a
+  # gate's flops keep their order by place.
+  set keyed [lsort -integer -$direction -index $::scan_along $keyed]
+  set keyed [lsort -real -$direction -index 4 $keyed]
+  return [lmap entry $keyed {lrange $entry 0 3}]
+}
+proc stripe_order {stripe} {
   set back [expr {$::scan_away eq "increasing" ? "decreasing" : "increasing"}]
   set half [expr {[llength $stripe] / 2}]
-  set out [lsort -integer -$::scan_away -index $::scan_along [lrange $stripe 0 [expr {$half - 1}]]]
-  set home [lsort -integer -$back -index $::scan_along [lrange $stripe $half end]]
+  set out [half_order [lrange $stripe 0 [expr {$half - 1}]] $::scan_away]
+  set home [half_order [lrange $stripe $half end] $back]
   return [concat $out $home]
 }
 
@@ -65,6 +106,7 @@ proc net_of {block iterm name} {
 # ----------------------------------------------------------------------------
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 set start 0
+set crossings 0
 for {set chain 0} {$chain < $chains} {incr chain} {
   set end [expr {($chain + 1) * $total / $chains}]
   set order [stripe_order [lrange $flops $start [expr {$end - 1}]]]
@@ -83,8 +125,14 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set previous [odb::dbNet_create $block "scan_in\[$port\]"]
     $scan_in connect $previous
   }
+  set clock_net ""
   foreach entry $order {
     set inst [lindex $entry 0]
+    set net [[$inst findITerm CLK] getNet]
+    if {$clock_net ne "" && $net ne $clock_net} {
+      incr crossings
+    }
+    set clock_net $net
     [$inst findITerm SI] connect $previous
     set previous [net_of $block [$inst findITerm QN] "[$inst getName]__qn"]
     puts $report "$port [$inst getName]"
@@ -104,4 +152,4 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   $scan_out connect $previous
 }
 close $report
-puts "scan stitch: $total flops in $chains chains"
+puts "scan stitch: $total flops in $chains chains, $crossings hops from one clock net to another"
