@@ -125,8 +125,39 @@ foreach bterm [$block getBTerms] {
 # A fast-corner session repairs hold. The last session, at the slow
 # corner, mends the slew and load limits that the hold cells' nets break
 # there, since the fast corner's limits are looser.
+#
+# Nor may a hold session size the driver of a net into a block (a slice or
+# an SRAM) down to a delay cell: the slow corner's session then sizes it up
+# again for the sharp edge that the block's pin needs, and the hold is
+# gone. In run R33 the shift session made two BUFx2 drivers of the top's
+# scan_in[20] wire into slice 2 HB1xp67 cells, the last session made them
+# BUFx2 in SLVT, and the path read +0.4 ps at FF. Such drivers are kept
+# while hold is repaired, so that the hold cells go in front of them.
+set block_drivers {}
 if {$::env(ECO_TASK) eq "hold"} {
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} {
+        continue
+      }
+      foreach driver [$net getITerms] {
+        set cell [$driver getInst]
+        if {[$driver isOutputSignal] && ![[$cell getMaster] isBlock] && ![$cell isDoNotTouch]} {
+          $cell setDoNotTouch 1
+          lappend block_drivers $cell
+        }
+      }
+    }
+  }
+  puts "hold eco: [llength $block_drivers] drivers of nets into blocks kept"
   repair_timing -hold -hold_margin $::env(HOLD_ECO_MARGIN_PS)
+  foreach cell $block_drivers {
+    $cell setDoNotTouch 0
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -142,6 +173,7 @@ if {$::env(ECO_TASK) eq "hold"} {
 # the worst setup path through it at SS is under the goal. Its hold miss is
 # then reported.
 set refused {}
+set hold_names {}
 set restored {}
 set reopened {}
 proc worst_setup_slack {inst} {
@@ -175,6 +207,7 @@ if {$::env(ECO_TASK) eq "design"} {
         continue
       }
       incr checked
+      lappend hold_names $name
       set slack [worst_setup_slack $inst]
       if {$slack eq "" || $slack >= $goal} {
         continue
@@ -231,7 +264,27 @@ if {$::env(ECO_TASK) eq "design"} {
   }
 }
 
+# The slow corner's slew repair may not size the cells that the hold
+# sessions added or sized, since it would give back their delay: in run
+# R33 it sized two HB1xp67 cells on the top's scan_in[20] wire into slice 2
+# to BUFx2, from which hold at FF read +4.2 ps against the 9 ps that the
+# shift session had left. They are kept, and a net whose slew they break is
+# buffered after them instead.
+set hold_kept {}
+if {$::env(ECO_TASK) eq "design"} {
+  foreach name [concat $hold_names [dict keys $first_master]] {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && $name ni $refused && $name ni $restored && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend hold_kept $inst
+    }
+  }
+  puts "hold eco: [llength $hold_kept] hold cells and sized cells kept from the slew repair"
+}
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+foreach inst $hold_kept {
+  $inst setDoNotTouch 0
+}
 
 set added {}
 foreach inst [$block getInsts] {
