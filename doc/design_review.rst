@@ -609,17 +609,27 @@ the reference model only, and are not bench runs.
      - The top's hold cells went from 2.60% to 5.27% of cell area in
        release 2.0 with no cause written.
      - minor
-     - The cells are grouped by start and end unit at FF (R28): most sit
-       on ``in_data`` into the ingress register, the result buffer's scan
-       hops and the rule manager's data paths, with median hold slack of
-       34 to 50 ps against a 10 ps margin. They are placed by the flow's
-       hold repair with both corners loaded, where a divided clock (the
-       shift clocks) takes the slow corner's latency up to its divider at
-       the fast corner too. With the ingress registered and no logic in
-       front of ``beat``, release 2.1's top has 3.40% (R29).
-     - ``make hold-groups`` (R28) and the flow's routed report. The
-       one-corner hold repair before routing is not built; see the open
-       items.
+     - The cells are grouped by start and end unit at FF (R28, R33). The
+       cause first named, hold repair before routing with both corners
+       loaded, was tested and withdrawn: timed with both corners and with
+       FF alone, the top after its tree gave equal hold slack on register
+       paths and 11.3 ps more on port paths with both corners (R33). The
+       cause of the largest groups was the scan stitch: every scan hop
+       with a hold cell but one crossed from one clock net to another (994
+       cells at the top, 1,063 in the slice), since the chains were
+       stitched by place alone. The chains now follow their clock gates,
+       which took the hold cells on scan hops to 433 and 324. The routed
+       hold ECO keeps the drivers of nets into blocks while it repairs
+       hold, and its last session's slew repair keeps the hold cells,
+       after a trial where the slew repair gave back the delay of two
+       sized cells (+0.4 ps). The other large groups, ``in_data`` into the
+       ingress register and the SRAM inputs, have their causes in the
+       input hold window under on-chip variation and in the macros'
+       views; they are written down, not changed. The top's share stays
+       at 4.05% (release 2.1: 4.07%); the slice's fell from 5.70% to
+       4.42%.
+     - ``make hold-groups`` and ``make cell-mix`` on the rebuilt levels,
+       and both levels' SIGNOFF PASS with the new layouts (R33).
    * - G3
      - Release 2.0's rebuild from its ``eco/releases`` row was not run.
      - minor
