@@ -276,6 +276,15 @@ budgets shrinks to 428 ps in and 378 ps out, while the chip's side keeps
 the specification's 450 ps and 500 ps (Maringa-ACL specification,
 section 10), and test pins timed against ``clk`` get 363 ps.
 
+Release 2.1.1 drops in where release 2.1 stands: the same RTL, synthesized
+netlists, outline, pins, bumps, grid and constraints, on layouts whose
+scan chains follow their clock gates and whose routed hold repair keeps
+its cells (run R33). Its Liberty views, SPEF files and hand-off SDCs are
+written from its own layouts at 908 ps, and those of release 2.1 must not
+be mixed with them. The order of the flops on each scan chain differs from
+release 2.1's, so scan patterns are made from release 2.1.1's routed
+netlists; the chains' ports, counts and lengths do not change.
+
 Release 2.0 lays the slices out around a vertical spine, so its outline
 and pin plan differ from those of releases 1.0 to 1.2. Release 2.0 does
 not drop in where a 1.x release stands: the block is 44 um wider and
