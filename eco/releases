@@ -9,3 +9,4 @@
 1.2        39dc997
 2.0        a34f9ab
 2.1        1270438
+2.1.1      941cc95
