@@ -61,4 +61,5 @@ R31    both      release sign-off    +54.4       0          +13.5       none    
 R32    both      mutant proofs       n/a         n/a        n/a         n/a          n/a         n/a        r32
 R33    slice     whole sign-off      +49.3       0          +13.9       none         pass        3,916      r33
 R33    top       whole sign-off      +38.6       0          +14.0       none         pass        3,739      r33
+R34    both      release sign-off    +38.6       0          +14.0       none         pass        3,739      r34
 =====  ========  ==================  ==========  =========  ==========  ===========  ==========  =========  ===========
