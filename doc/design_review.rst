@@ -627,9 +627,13 @@ the reference model only, and are not bench runs.
        input hold window under on-chip variation and in the macros'
        views; they are written down, not changed. The top's share stays
        at 4.05% (release 2.1: 4.07%); the slice's fell from 5.70% to
-       4.42%.
+       4.42%. Release 2.1.1's clean run found 191 hold cells on the top's
+       shared ``scan_en`` trunk, placed by the tree stage's repair for an
+       SRAM enable that it read at -316.8 ps and that reads +146.5 ps once
+       routed (R34); that cause is not mended.
      - ``make hold-groups`` and ``make cell-mix`` on the rebuilt levels,
-       and both levels' SIGNOFF PASS with the new layouts (R33).
+       both levels' SIGNOFF PASS with the new layouts (R33), and the clean
+       release run of 2.1.1 (R34).
    * - G3
      - Release 2.0's rebuild from its ``eco/releases`` row was not run.
      - minor

@@ -239,6 +239,14 @@ found not equivalent to the patched RTL (exit 1) and reads ``0xCAC15001``
 at gate level. The report fails on a DEF with a moved cell and on the
 release's GDS given as the ECO's.
 
+Release 2.1.1 carries the same netlist on new layouts, and the trial moved
+to it with the same patch. In release 2.1.1's clean run (run R34) it used
+the same spare, rerouted the same 2 nets, changed 0 of 94,088 cells, gave
+GDS vias +4 against +4 in the DEF, was proved equivalent from the resets,
+read ``0x9AC15001`` at gate level, failed 4 of 4 bad patches, and its
+variant passed its whole sign-off with ``frozen``. The figures above are
+release 2.1's, from run R30.
+
 The trial on release 2.0, version 6 to 7 with pins A2 and A3 of an AO32
 moved to ``spare_02_00_high``, passed its whole sign-off with ``frozen`` in
 release 2.0's clean run (run R27), and stays buildable from release 2.0's
