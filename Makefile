@@ -469,7 +469,10 @@ equivalence-top: $(acl_top_STAMPS)/spares
 	$(call equivalence,acl_top,3_3_place_gp,$(TOP_RTL),--blackbox acl_slice \
 	  --clocks clk tck scan_clk --constants scan_en=0 test_mode=0 --reset rst_n=0 trst_n=0 --reset-cycles 4)
 
-# Stage checks after global placement, and the floorplan check, which must
+# Stage checks after global placement, whose log check must also be seen to
+# fail on the log with a generated clock without a source, and with a
+# summary line that it has no pattern for, planted before its last line;
+# and the floorplan check, which must
 # also be seen to fail on a moved macro and, at the top, on a port register
 # moved to the die's south-east corner, on a spare group moved into a macro's halo, and
 # on a port moved out of its edge's window.
@@ -496,6 +499,14 @@ check-$(1): $$($(1)_STAMPS)/spares
 	$$(call router_session,$(1),3_3_place_gp,checks,$(PROJECT)/flow/checks.tcl,$(2)) \
 	  > $(BUILD)/$(1)/checks/3_3_place_gp.log 2>&1 || true
 	$(PYTHON) flow/check_log.py $(BUILD)/$(1)/checks/3_3_place_gp.log
+	sed 's/^CHECKS DONE/Warning: There is 1 generated clock not connected to a clock source.\n  planted\nCHECKS DONE/' \
+	  $(BUILD)/$(1)/checks/3_3_place_gp.log > $(BUILD)/$(1)/checks/generated_clock.log
+	! $(PYTHON) flow/check_log.py $(BUILD)/$(1)/checks/generated_clock.log > $(BUILD)/$(1)/checks/generated_clock.out
+	grep -q "^FAIL generated clocks without a source" $(BUILD)/$(1)/checks/generated_clock.out
+	sed 's/^CHECKS DONE/Warning: There are 2 register\/latch pins with multiple clocks.\nCHECKS DONE/' \
+	  $(BUILD)/$(1)/checks/3_3_place_gp.log > $(BUILD)/$(1)/checks/unread_finding.log
+	! $(PYTHON) flow/check_log.py $(BUILD)/$(1)/checks/unread_finding.log > $(BUILD)/$(1)/checks/unread_finding.out
+	grep -q "^FAIL unread finding" $(BUILD)/$(1)/checks/unread_finding.out
 	$$(call router_session,$(1),2_floorplan,checks,$(PROJECT)/flow/write_def.tcl,$(2)) \
 	  > $(BUILD)/$(1)/checks/2_floorplan.log 2>&1
 	! $$(call check_floorplan,$(1),--move-macro $$($(1)_MOVED_MACRO)) > $(BUILD)/$(1)/checks/moved_macro.log 2>&1

@@ -12,12 +12,18 @@ FINDINGS = [
     (r"CHECK FAIL (.*)", "check"),
     (r"There (?:is|are) (\d+) unconstrained endpoints?", "unconstrained endpoints"),
     (r"There (?:is|are) (\d+) combinational loops?", "combinational loops"),
+    (r"There (?:is|are) (\d+) generated clocks? not connected to a clock source",
+     "generated clocks without a source"),
     (r"\[WARNING STA-\d+\].*\bnot found\b", "constraint that matches nothing"),
     (r"\[WARNING STA-\d+\].*\bmatch(?:es)? nothing\b", "constraint that matches nothing"),
     (r"\[(?:ERROR|WARNING) PDN-\d+\].*not connected", "unconnected supply"),
     (r"^Error: (.*)", "error"),
 ]
 DONE = re.compile(r"CHECKS DONE with (\d+) failures")
+
+# Every summary line of the timer's setup check is a finding. One that no
+# pattern above names fails as unread, so that a new kind is never passed.
+SUMMARY = re.compile(r"^Warning: There (?:is|are) \d+ ")
 
 # Spare flops have their clock pins tied, which the timer lists as
 # unclocked. checks.tcl proves the ties, so only other pins count.
@@ -50,9 +56,13 @@ def main():
         if match:
             unclocked = int(match.group(1))
             continue
+        named = False
         for pattern, kind in FINDINGS:
             if re.search(pattern, line):
                 failures.append(f"{kind}: {line.strip()}")
+                named = True
+        if not named and SUMMARY.search(line):
+            failures.append(f"unread finding: {line.strip()}")
     if unclocked:
         failures.append(f"unclocked registers: {unclocked} pins not listed")
     if not finished:
