@@ -77,7 +77,8 @@ Port                Dir    Width   Clock       Function
 
 A transfer happens on a rising edge of ``clk`` at which valid and ready are
 both high. ``in_data`` must hold while ``in_valid`` is high and ``in_ready``
-low. A result is held on the ``out_*`` ports until it is transferred.
+low. ``in_valid`` may fall before its beat is taken. A result is held on the
+``out_*`` ports until it is transferred.
 
 3. Ingress beats
 ================
@@ -112,6 +113,8 @@ Code    Name        Beats   Arguments in beat 0
 3       COMMIT      1       none
 4       READ        1       [103:96] slot, [89:88] word
 ======  ==========  ======  ============================================
+
+Bits of any beat that no table of this section names are ignored.
 
 3.2 Key
 -------
@@ -152,7 +155,7 @@ Beat    Bits         Field
 2       [63:0]       action
 ======  ===========  ==================================
 
-Bits not named are ignored. Prefix bits beyond the prefix length are
+Prefix bits beyond the prefix length are
 ignored in matching, and are kept in the descriptor as received. An insert whose prefix length exceeds 32, or whose low port or
 protocol exceeds its high one, is refused with status ``FORMAT``.
 
@@ -229,13 +232,13 @@ Kind        Fields
 LOOKUP      ``out_hit`` is 1 if any live rule matches. ``out_index`` is the lowest matching
             slot and ``out_action`` its action. On a miss both are 0.
 INSERT      ``out_index`` is the first slot. ``out_action[3:0]`` is the number of pieces
-            when the status is OK.
+            when the status is OK, and 0 otherwise.
 DELETE      ``out_index`` is the slot. ``out_action[3:0]`` is the number of pieces removed
-            when the status is OK.
+            when the status is OK, and 0 otherwise.
 COMMIT      ``out_action[0]`` is 1 when the commit switched the tables, which it does when an
             insert or delete has been accepted since the last such commit or since reset.
 READ        ``out_index`` is the slot. ``out_action`` is the descriptor word asked for
-            (section 6.5) when the status is OK.
+            (section 6.5) when the status is OK, and 0 otherwise.
 UNKNOWN     ``out_status`` is FORMAT.
 ==========  ===============================================================================
 
@@ -251,9 +254,10 @@ action. Lookups leave in the order they were accepted.
 
 With no reset or BIST, a lookup accepted after the result buffer has
 emptied, with ``out_ready`` held high from then on, is transferred at most 12
-edges later. Beats are accepted at every edge while no configuration work is
-pending. While work is pending, one edge in four is an update slot, at which
-``in_ready`` is low, so at least three beats in four are accepted.
+edges later. While the result buffer has room, beats are accepted at every
+edge while no configuration work is pending. While work is pending, one edge
+in four is an update slot, at which ``in_ready`` is low, so at least three
+beats in four are accepted while the result buffer has room.
 
 6. Configuration
 ================
@@ -294,8 +298,9 @@ answered once, and answers leave in that same order. Lookups never wait for
 the queue: they are accepted while it holds packets, and their results
 leave between the answers. A lookup accepted before a configuration packet
 leaves before that packet's answer, and one accepted after it may leave
-before or after. ``in_ready`` is low for every beat while three or
-more packets, counted from their first beat, are in the queue.
+before or after. ``in_ready`` is low for every beat at edge n when three or
+more packets, counted from their first beat, were in the queue after edge
+n - 2. A packet leaves the queue when the block starts to carry it out.
 
 An answer is sent in the first update slot that enters the lookup pipeline
 after the packet is carried out, so it leaves behind every lookup accepted
@@ -402,10 +407,14 @@ Each reset alone                            Section 9.
 
 ``in_ready`` is low while any of these holds: reset or the clearing after
 it (section 9), a BIST start request or BIST (section 10), a nearly full
-configuration queue, a nearly full result buffer, or an update slot. The
-result buffer holds 17 results, and ``in_ready`` is low while 16 or more
-results are in flight or buffered, so a result is never dropped while
-``out_ready`` is low.
+configuration queue, a nearly full result buffer, or an update slot.
+
+The result buffer holds 17 results. Each lookup holds a place in it from
+its acceptance until its result is transferred, and each update slot from
+its edge until the merge nine edges later, or until the transfer of the
+answer that it carries. ``in_ready`` is low at edge n when the places taken
+up to edge n - 2, less those freed up to edge n - 3, are 16 or more. At most
+17 places are held, so a result is never dropped while ``out_ready`` is low.
 
 8. Update slots
 ===============
@@ -543,6 +552,8 @@ The times of a run are exact. They are counted in rising ``clk`` edges from
 the edge at which the request is taken, which is the second rising ``clk``
 edge after the rising ``tck`` edge that leaves Update-DR. With no table work
 pending they are those below, and lookups in flight do not change them.
+Each edge is the one at which the output or register changes, so
+``in_ready`` is still high at edge 2 and low from edge 3.
 
 ==============================================  ======
 Event                                           Edge
@@ -578,9 +589,10 @@ it high the top and slice 0 run on ``shift_clk0`` and slice ``k`` on
 edges follow each other by one ``scan_clk`` period. While ``test_mode`` is
 low the divider is cleared at each ``scan_clk`` edge, and ``shift_clk0``
 rises first, on the first ``scan_clk`` edge after ``test_mode`` rises. With
-``test_mode`` high ``rst_n`` reaches the registers without the synchronizer,
-and ``scan_en`` shifts the chains. The SRAMs are disabled while ``scan_en``
-is high. With ``test_mode`` high and ``scan_en`` low, the block carries out
+``test_mode`` high ``rst_n`` reaches the registers without the synchronizer
+and without the 16-cycle hold, so the reset window of section 9 applies with
+``test_mode`` low only, and ``scan_en`` shifts the chains. The SRAMs are
+disabled while ``scan_en`` is high. With ``test_mode`` high and ``scan_en`` low, the block carries out
 the clearing after reset and configuration packets on the shift clocks,
 counted in ``shift_clk0`` cycles, and lookup results are undefined, because
 the slices' phases follow the top's within one period.
@@ -596,11 +608,10 @@ clearing after reset included, and words that a clearing writes while
 ``scan_en`` is high are lost, because the SRAMs are disabled. Before the
 first beat the tester therefore lowers ``scan_en`` and then ``test_mode``,
 and applies a pulse of ``rst_n`` with ``test_mode`` low. The block then
-clears the tables and the store again (section 9), and ``in_ready`` rises
-at the 283rd rising ``clk`` edge after ``rst_n`` rises, counting as the
-first the edge at which the synchronizer takes the rise. The tester offers
-the first beat at that edge or later. The 283 edges were measured by the
-testbench run ``+test=testmode``.
+clears the tables and the store again (section 9), and a beat offered at the
+283rd rising ``clk`` edge after ``rst_n`` rises, counting as the first the
+edge at which the synchronizer takes the rise, or later, is taken. The 283
+edges were measured by the testbench run ``+test=testmode``.
 
 Scan port ``k * SLICE_CHAINS + c`` is chain ``c`` of slice ``k``, and port
 ``SLICES * SLICE_CHAINS + j`` is the top's chain ``j``. The chains are

@@ -119,8 +119,7 @@ Test              The IEEE 1149.1 TAP, the shift-clock divider, the five clock m
 ---------------------
 
 A key accepted at clock edge 0 is registered at the edges below. Its result
-is transferred at edge 12 when ``out_ready`` is high and no update slot
-stands in its way.
+is transferred at edge 12 when ``out_ready`` is high.
 
 ======  ==============================================  ==============================================
 Edge    Register                                        Place
