@@ -477,7 +477,7 @@ selects BYPASS.
 ======  ===============  =======  =============================================
 Code    Instruction      Length   Register
 ======  ===============  =======  =============================================
-0001    IDCODE           32       ``0x8AC15001`` in release 2.1, captured in Capture-DR
+0001    IDCODE           32       ``0xAAC15001`` in release 2.1.2, captured in Capture-DR
 1000    BIST_CTRL        1        Update-DR with 1 starts BIST; captures 0
 1001    BIST_STATUS      53       status (section 10.2), captured in Capture-DR
 1111    BYPASS           1        captures 0
@@ -488,7 +488,7 @@ The IDCODE register holds the fields below, in the IEEE 1149.1 layout.
 =========  ============  ==========  ==========================================================
 Bits       Field         Value       Meaning
 =========  ============  ==========  ==========================================================
-[31:28]    Version       ``0x8``     revision of the layout, 8 in release 2.1
+[31:28]    Version       ``0xA``     revision of the layout, 10 in release 2.1.2
 [27:12]    Part number   ``0xAC15``
 [11:1]     Manufacturer  ``0x000``   no manufacturer code is assigned
 [0]        Marker        1           IEEE 1149.1 requires 1
@@ -511,9 +511,15 @@ Version    Layout revision
 5          trial metal-only ECO on release 1.2 (not released)
 6          release 2.0, the compact outline around a vertical spine
 7          trial metal-only ECO on release 2.0 (not released)
+8          release 2.1, and release 2.1.1, whose layouts read the
+           version of release 2.1
+9          trial metal-only ECO on release 2.1 (not released), and the
+           same trial on release 2.1.1 (not released)
+10         release 2.1.2, release 2.1's RTL and outline on a top laid out
+           again at version 10
 =========  ==========================================================
 
-The next revision of either kind takes 8.
+The next revision of either kind takes 11.
 
 10.2 BIST status
 ----------------

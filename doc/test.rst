@@ -246,11 +246,14 @@ are these.
 ===========  ==============  =======  ==============================================
 Code         Instruction     Length   Use
 ===========  ==============  =======  ==============================================
-``0001``     IDCODE          32       reads ``0x8AC15001``
+``0001``     IDCODE          32       reads ``0xAAC15001`` in release 2.1.2
 ``1000``     BIST_CTRL       1        a 1 at Update-DR starts BIST
 ``1001``     BIST_STATUS     53       bit 0 done, bits 52 to 1 fail
 ``1111``     BYPASS          1        every other code too
 ===========  ==============  =======  ==============================================
+
+Releases 2.1 and 2.1.1 read ``0x8AC15001``. Each layout revision reads its
+own version (interface specification, section 10.1).
 
 Fail bit ``1 + 13k + t`` belongs to table ``t`` of slice ``k``, the SRAM
 ``u_slice<k>/g_table[<t>].u_table/u_ram``. Table ``t`` holds key byte
@@ -280,7 +283,7 @@ Step   Action                                              ``tck`` edges      Ex
 1      hold ``rst_n`` and ``trst_n`` low for 40 ``clk``
 2      release both, wait 400 ``clk``                                         ``in_ready`` 1
 3      TAP reset, five TMS 1 and one TMS 0
-4      load IDCODE and read 32 bits                                           ``0x8AC15001``
+4      load IDCODE and read 32 bits                                           ``0xAAC15001``
 5      load BIST_CTRL and shift in a 1                     ends at edge 0
 6      load BIST_STATUS                                    1 to 10            ``in_ready`` 0
 7      read 53 bits, captured at edge 13                   11 to 68           all 0

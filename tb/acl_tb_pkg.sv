@@ -47,7 +47,7 @@ package acl_tb_pkg;
   // IDCODE fields
   // --------------------------------------------------------------------------
   // A metal-only revision raises the version, and changes this constant alone
-  localparam bit [3:0]  EXPECTED_VERSION      = 4'h8;
+  localparam bit [3:0]  EXPECTED_VERSION      = 4'hA;
   localparam bit [15:0] EXPECTED_PART         = 16'hAC15;
   localparam bit [10:0] EXPECTED_MANUFACTURER = 11'h000;
 

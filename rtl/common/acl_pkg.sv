@@ -75,7 +75,7 @@ package acl_pkg;
 
   // IDCODE fields. The version comes from tie cells that a metal-only
   // revision rewires, so it stays out of the constant below.
-  parameter logic [3:0]  IDCODE_VERSION  = 4'h8;
+  parameter logic [3:0]  IDCODE_VERSION  = 4'hA;
   parameter logic [15:0] IDCODE_PART     = 16'hAC15;
   parameter logic [10:0] IDCODE_MAKER    = 11'h000;
   parameter logic [27:0] IDCODE_FIXED    = {IDCODE_PART, IDCODE_MAKER, 1'b1};
