@@ -247,15 +247,16 @@ bad_edit.clear_skip         := s/clear_address <= clear_address + 8.d1;/clear_ad
 bad_text.clear_skip         := stale state after leaving test mode
 bad_runs.clear_skip         := test=scanexit
 
-# A bench that expects IDCODE version 7, and RTL that gives version 7 with a
-# bench that still expects 6, as after a metal-only revision
+# A bench that expects the next IDCODE version, and RTL that gives the next
+# version with a bench that still expects this one, as after a metal-only
+# revision
 bad_file.idcode_expected    := tb/acl_tb_pkg.sv
-bad_edit.idcode_expected    := s/EXPECTED_VERSION      = 4.h8;/EXPECTED_VERSION      = 9;/
-bad_text.idcode_expected    := version 8, expected 9
+bad_edit.idcode_expected    := s/EXPECTED_VERSION      = 4.hA;/EXPECTED_VERSION      = 11;/
+bad_text.idcode_expected    := version a, expected b
 bad_runs.idcode_expected    := test=bist
 bad_file.idcode_version     := rtl/common/acl_pkg.sv
-bad_edit.idcode_version     := s/IDCODE_VERSION  = 4.h8;/IDCODE_VERSION  = 4'"'"'h9;/
-bad_text.idcode_version     := version 9, expected 8
+bad_edit.idcode_version     := s/IDCODE_VERSION  = 4.hA;/IDCODE_VERSION  = 4'"'"'hB;/
+bad_text.idcode_version     := version b, expected a
 bad_runs.idcode_version     := test=bist
 
 # A table clock gate that never closes, and a table model that lets its read
