@@ -3,7 +3,6 @@
 # Release and level of the IDCODE trial
 # ============================================================================
 
-# Release 2.1.1 carries release 2.1's RTL and netlist (IDCODE version 8)
-# on the layouts whose scan chains follow their clock gates.
-ECO_RELEASE := 2.1.1
+# The trial raises version 10 of release 2.1.2 to 11.
+ECO_RELEASE := 2.1.2
 ECO_LEVEL   := acl_top

@@ -5,5 +5,5 @@
 
 # The trial with pin B1 typed as B3, which the AO221 lacks. The stage must
 # stop before any edit.
-disconnect _23356_/B3
-connect    _23356_/B3 spare_03_00_high
+disconnect _23347_/B3
+connect    _23347_/B3 spare_03_00_high

@@ -7,5 +7,5 @@
 # and not a spare, whose output therefore may not move to another net.
 disconnect u_tap\/u_version\/g_bit3.u_version_bit3/H
 connect    u_tap\/u_version\/g_bit3.u_version_bit3/H eco_version_bit0
-disconnect _23356_/B1
-connect    _23356_/B1 eco_version_bit0
+disconnect _23347_/B1
+connect    _23347_/B1 eco_version_bit0
