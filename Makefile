@@ -198,7 +198,7 @@ define backend
 $$($(1)_STAMPS)/cts: $$($(1)_STAMPS)/detail_place FORCE
 	@$$(STAMP) $$@ --log $(BUILD)/$(1)/logs/cts.log \
 	  --inputs $$($(1)_RESULTS)/3_place.odb $$($(1)_RESULTS)/3_place.sdc $(2) $$($(1)_SETTINGS) \
-	  flow/hooks/pre_cts.tcl flow/hooks/post_cts.tcl flow/sram_clocks.tcl $$(wildcard flow/$(1)/post_cts.tcl) \
+	  flow/hooks/pre_cts.tcl flow/hooks/post_cts.tcl flow/sram_clocks.tcl $$(wildcard flow/$(1)/pre_cts.tcl flow/$(1)/post_cts.tcl) \
 	  -- $$($(1)_FLOW) DONT_USE_CELLS="$$(TREE_DONT_USE)" do-cts
 
 $$($(1)_STAMPS)/global_route: $$($(1)_STAMPS)/cts FORCE

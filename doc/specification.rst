@@ -351,6 +351,15 @@ Clock gate (RVT)       Transition, typical   Delay, slow corner
 ``ICGx6p67DC``         34 ps                 49 ps
 =====================  ====================  ====================
 
+At the top the two macros' clock pins lie 40 to 200 um from their gates,
+and the tree builder drives each pin through clock buffers of its own, so
+the gate's size buys no slew there. The gate's enable is timed against the
+early clock in front of those buffers, and the DC gate's enable setup at
+SS is about 50 ps longer than a plain gate's (107 against 59 ps at 40 ps
+slews in the kit's Liberty). The flow therefore makes the top's two gates
+``ICGx5_ASAP7_75t_R`` before the tree is built; the slice's gates stay as
+the RTL gives them.
+
 The tree builder traces the clock through each memory gate and balances
 the macro pin behind it as a sink, with the gate's delay included. The
 40 ps lead of section 4.3 is therefore asked at the macro pin, as before

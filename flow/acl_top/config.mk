@@ -96,7 +96,7 @@ export CTS_ARGS                      =  -root_buf BUFx12f_ASAP7_75t_L -buf_list 
                                         -sink_clustering_size 24 -sink_clustering_max_diameter 40 \
                                         $(ROUTER_CTS_ARGS)
 export SKIP_CTS_REPAIR_TIMING        =  1
-export PRE_CTS_TCL                   =  $(PROJECT)/flow/hooks/pre_cts.tcl
+export PRE_CTS_TCL                   =  $(PROJECT)/flow/acl_top/pre_cts.tcl
 export POST_CTS_TCL                  =  $(PROJECT)/flow/acl_top/post_cts.tcl
 export SRAM_CLOCK_LEAD               =  0
 export HOLD_SLACK_MARGIN             =  10
