@@ -10,3 +10,4 @@
 2.0        a34f9ab
 2.1        1270438
 2.1.1      941cc95
+2.1.2      902281a
