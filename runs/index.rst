@@ -62,4 +62,7 @@ R32    both      mutant proofs       n/a         n/a        n/a         n/a     
 R33    slice     whole sign-off      +49.3       0          +13.9       none         pass        3,916      r33
 R33    top       whole sign-off      +38.6       0          +14.0       none         pass        3,739      r33
 R34    both      release sign-off    +38.6       0          +14.0       none         pass        3,739      r34
+R35    top       routed, GDS         +6.8        0          +13.6 (FF)  none         n/a         n/a        r35
+R35    top       routed, GDS         +44.5       0          +13.7 (FF)  none         n/a         n/a        r35
+R35    both      release sign-off    +44.1       0          +13.9       none         pass        3,690      r35
 =====  ========  ==================  ==========  =========  ==========  ===========  ==========  =========  ===========
