@@ -630,10 +630,13 @@ the reference model only, and are not bench runs.
        4.42%. Release 2.1.1's clean run found 191 hold cells on the top's
        shared ``scan_en`` trunk, placed by the tree stage's repair for an
        SRAM enable that it read at -316.8 ps and that reads +146.5 ps once
-       routed (R34); that cause is not mended.
+       routed (R34); that cause is not mended. Release 2.1.2's top, laid
+       out again at IDCODE version 10, has 56 such cells and a hold share
+       of 2.98%, while its tree stage still reads the action RAM's enable
+       hold at -323.3 ps (R35).
      - ``make hold-groups`` and ``make cell-mix`` on the rebuilt levels,
        both levels' SIGNOFF PASS with the new layouts (R33), and the clean
-       release run of 2.1.1 (R34).
+       release runs of 2.1.1 (R34) and 2.1.2 (R35).
    * - G3
      - Release 2.0's rebuild from its ``eco/releases`` row was not run.
      - minor

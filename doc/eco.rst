@@ -189,30 +189,30 @@ removed, resized and moved at 0.
 5. IDCODE trial
 ===============
 
-The trial ECO ``idcode_trial`` raises the IDCODE version of release 2.1
-from 8 to 9. ``rtl.patch`` changes ``IDCODE_VERSION`` in the package and
+The trial ECO ``idcode_trial`` raises the IDCODE version of release 2.1.2
+from 10 to 11. ``rtl.patch`` changes ``IDCODE_VERSION`` in the package and
 ``EXPECTED_VERSION``, the version that the testbench checks, in the
 testbench package: the bench holds the specified IDCODE fields apart from
 the RTL, so a revision changes both. Version bit 0 reaches the IDCODE
-capture through pin B1 of one AO221 gate (``_23356_``), on the net of the
+capture through pin B1 of one AO221 gate (``_23347_``), on the net of the
 bit's own tie-low cell, and that pin moves to the high net of the spare
-group nearest the version ties, which ``spare_03_00_tiehi`` drives.
+group nearest that gate, which ``spare_03_00_tiehi`` drives.
 
-The figures below come from ``make eco`` on the checkout ``6fba82d``,
-before release 2.1 is in ``eco/releases``, so on the checkout's own routed
-top (run R30).
+The figures below come from ``make eco`` in release 2.1.2's clean run,
+before release 2.1.2 is in ``eco/releases``, so on that run's own routed
+top (run R35).
 
 ======================================  =========================================
 Figure                                  Trial
 ======================================  =========================================
 Spares used                             1 (``spare_03_00_tiehi``)
 Nets rerouted                           2, both changed by the patch
-Cells moved, resized, added, removed    0 of 94,219
-GDS vias against the DEF                +7 and +7
+Cells moved, resized, added, removed    0 of 93,177
+GDS vias against the DEF                +5 and +5
 Equivalence with the patched RTL        proved, from the resets
-IDCODE read at gate level               ``0x9AC15001``
-Router session                          2.9 s, of which detailed route 0.8 s
-Stage, the release already built        182 s
+IDCODE read at gate level               ``0xBAC15001``
+Router session                          2.0 s, of which detailed route 0.6 s
+Stage, the release already built        136 s
 ======================================  =========================================
 
 Slack in ps, from the project's own timing sessions, is given below for the
@@ -221,31 +221,30 @@ release and the ECO.
 ========  ======  ============  ===========  ===========  ==========
 Mode      Corner  Setup before  Setup after  Hold before  Hold after
 ========  ======  ============  ===========  ===========  ==========
-func      slow    47.4          47.4         49.0         49.0
-func      fast    206.7         206.7        15.5         15.5
-shift     slow    273.8         273.8        47.0         47.0
-shift     fast    592.4         592.4        13.5         13.5
-capture   slow    101.6         101.6        47.0         47.0
-capture   fast    592.4         592.4        13.5         13.5
-mbist     slow    47.4          47.4         49.0         49.0
-mbist     fast    206.7         206.7        15.5         15.5
+func      slow    44.5          44.5         49.8         49.8
+func      fast    216.2         216.2        15.9         15.9
+shift     slow    152.2         152.2        47.8         47.8
+shift     fast    635.8         635.8        13.7         13.7
+capture   slow    110.9         110.9        47.8         47.8
+capture   fast    635.8         635.8        13.7         13.7
+mbist     slow    44.5          44.5         49.8         49.8
+mbist     fast    216.2         216.2        15.9         15.9
 ========  ======  ============  ===========  ===========  ==========
 
-``make eco-bad`` shows the checks failing (4 of 4 in run R30). A patch that
+``make eco-bad`` shows the checks failing (4 of 4 in run R35). A patch that
 moves the output of version bit 3's tie-high, a cell of the logic, stops
 with "is not a spare of the map", one with pin B3 of the AO221 stops with
-"has no pin B3", and one that raises version bit 2 in place of bit 0 is
-found not equivalent to the patched RTL (exit 1) and reads ``0xCAC15001``
-at gate level. The report fails on a DEF with a moved cell and on the
-release's GDS given as the ECO's.
+"has no pin B3", and one that raises version bit 2 through ``_23353_`` in
+place of bit 0 is found not equivalent to the patched RTL (exit 1) and
+reads ``0xEAC15001`` at gate level. The report fails on a DEF with a moved
+cell and on the release's GDS given as the ECO's.
 
-Release 2.1.1 carries the same netlist on new layouts, and the trial moved
-to it with the same patch. In release 2.1.1's clean run (run R34) it used
-the same spare, rerouted the same 2 nets, changed 0 of 94,088 cells, gave
-GDS vias +4 against +4 in the DEF, was proved equivalent from the resets,
-read ``0x9AC15001`` at gate level, failed 4 of 4 bad patches, and its
-variant passed its whole sign-off with ``frozen``. The figures above are
-release 2.1's, from run R30.
+The trial on releases 2.1 and 2.1.1, version 8 to 9 with pin B1 of the
+AO221 ``_23356_`` moved to ``spare_03_00_high``, passed its whole sign-off
+with ``frozen`` in release 2.1.1's clean run (run R34) and on release 2.1
+(run R31). Its files stay in ``eco/idcode_trial_211``, outside the build
+and CI; it runs as ``make eco`` at commit ``f47b54d``, where they stood as
+``eco/idcode_trial``, with that commit's sign-off configuration.
 
 The trial on release 2.0, version 6 to 7 with pins A2 and A3 of an AO32
 moved to ``spare_02_00_high``, passed its whole sign-off with ``frozen`` in

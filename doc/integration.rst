@@ -285,6 +285,14 @@ be mixed with them. The order of the flops on each scan chain differs from
 release 2.1's, so scan patterns are made from release 2.1.1's routed
 netlists; the chains' ports, counts and lengths do not change.
 
+Release 2.1.2 drops in where release 2.1.1 stands: the slice is release
+2.1.1's layout, and the top is laid out again, with the same outline,
+pins, bumps, grid and constraints, from RTL that reads IDCODE version 10
+(``0xAAC15001``, interface specification, section 10.1). The top's views,
+SPEF files and hand-off SDCs are written from its own layout, and the
+flops of the top's chains are ordered anew, so scan patterns are made from
+release 2.1.2's routed netlists and chosen by its IDCODE.
+
 Release 2.0 lays the slices out around a vertical spine, so its outline
 and pin plan differ from those of releases 1.0 to 1.2. Release 2.0 does
 not drop in where a 1.x release stands: the block is 44 um wider and
