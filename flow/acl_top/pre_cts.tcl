@@ -1,6 +1,6 @@
 # ============================================================================
 # pre_cts.tcl
-# Top's memory clock gates for their enable setup, then the shared hook
+# Top's memory clock gates for their enable setup, then the common hook
 # ============================================================================
 
 # In the slice each memory clock gate drives its macro's clock pin, for
